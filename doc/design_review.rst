@@ -1,0 +1,98 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in it and worked concrete cases through
+it by hand. A second reading of the plan and the requirements added cases S1 to S5. Each finding below held for the
+plan as written. The table gives the failing case, its severity, the fix and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A sample on ``rx_`` in cycle 0 passed seven flops in series (input, subtract, four relays, output) and
+       reached ``cr_`` in cycle 7, against the limit of 6.
+     - serious
+     - Three relay flops, six stages in all. Latency is defined at the pins as exactly 6 cycles.
+     - bench ``FIGURE clutter_latency``, held to 6 by the locked goal
+   * - R2
+     - With 8 snapshots the DMA holds ``rec_ready`` low for about 50,000 cycles. Frame k+1's search rewrote the
+       only detection list before the overrun check, so frame k's records carried frame k+1's detections.
+     - serious
+     - The check is made when frame k+1's search would start. Frame k+1 is then skipped as a whole,
+       ``RESULT_OVERRUN`` is set and its prediction is made up at the next tracker run.
+     - bench run ``overrun``
+   * - R3
+     - A toggle left at 1 on both sides after an odd number of frames raised a false interrupt when one domain was
+       reset alone, and a toggle request could repeat a table access.
+     - serious
+     - Only levels cross. Events are two-cycle pulses, table access is a four-phase handshake, and ``core_up`` lets
+       the bus side answer SLVERR while the core is in reset.
+     - bench runs ``reset_core`` and ``reset_bus``
+   * - R4
+     - A frame whose ``rx_sof`` came 1,000 cycles after the last one wrote the map banks while the search still read
+       them, giving a searched map that mixed two frames, or lost writes, with no error.
+     - serious
+     - A frame accepted before the search has finished reading the map is not imaged, is marked bad and sets
+       ``FRAME_ERR``. The clutter stream continues.
+     - bench run ``framing`` (d)
+   * - R5
+     - In SoC test the tester drives ``clk`` at 25 MHz and the divider gives ``aclk`` 12.5 MHz, so a chain that
+       crossed from ``clk`` to ``aclk`` flops lost every second bit.
+     - serious
+     - Chain 7 holds the ``aclk`` flops alone. The integration notes require ``aclk`` from the test clock with the
+       divider bypassed in test mode.
+     - scan shift simulation through all eight chains; floorplan and scan check in CI
+   * - R6
+     - With the lanes two cycles apart, lane 1 needed coefficient word 0 while the RAM was delivering word 2.
+     - minor
+     - Lane l takes its coefficient slice and its sample through 2l cycles of delay flops.
+     - bench run ``workload``, which checks every beam of every lane through the records and the map
+   * - R7
+     - The plan used the address hold figure of 0.85 ns for every SRAM input, but data and mask need 0.91 ns
+       (512x32) and 1.05 ns (64x64).
+     - minor
+     - Hold is budgeted pin by pin from the Liberty tables. ``A_BM`` is tied high on every macro that writes whole
+       words.
+     - hold slack at the slow and fast corners in the sign-off run
+   * - S1
+     - A snapshot of 511 samples: the clutter unit had prefetched entry 511 when the next sample arrived with
+       ``rx_sos``, subtracted the wrong background and wrote an average based on entry 511 into entry 0.
+     - serious
+     - A register copy of entry 0's background, written together with the RAM, is used for every sample that carries
+       a marker.
+     - bench run ``framing`` (a), which checks every clutter output against the model
+   * - S2
+     - The clocks enter at separate pins. With 2 ns of unshared delay in the SoC, a 5% variation alone makes
+       ``aclk`` 0.1 ns late, and a path closed with zero hold slack fails, while both the block and the SoC sign
+       off clean.
+     - serious
+     - The integration notes require the rising edges of ``clk`` and ``aclk`` at our pins within 0.3 ns of each
+       other. The constraints add 0.3 ns to the setup and hold uncertainty of every path between the two clocks.
+     - hold and setup slack between ``clk`` and ``aclk`` in the sign-off run
+   * - S3
+     - ``rst_n`` released before sample 200 of a snapshot: processing that resumed at once seeded entries 0 to 311
+       from bins 25 to 63, and later snapshots subtracted wrong backgrounds.
+     - serious
+     - After a core reset no sample leaves until the next accepted ``rx_sof``, and the background is reseeded until
+       one complete snapshot of 512 samples has been written.
+     - bench run ``reset_core``
+   * - S4
+     - After a stall of one second the next tracker run had to repeat about 2,340 predictions, which overran the
+       frame gap.
+     - serious
+     - At most 8 predictions are repeated. If more frames have elapsed, all tracks are dropped and the header says
+       so.
+     - bench run ``overrun``, which also prints the gap of that frame
+   * - S5
+     - With 8 snapshots programmed and 16 sent, the input rule made the frame bad while the map rule kept it valid
+       and made the next frame bad.
+     - serious
+     - The frame ends, still good, at its programmed count. Later samples set ``FRAME_ERR`` and only feed the
+       clutter stream, and the next ``rx_sof`` starts a clean frame.
+     - bench run ``framing`` (b)

@@ -1,0 +1,346 @@
+Jute-RSP plan
+=============
+
+Jute-RSP is the UWB radar range-angle imager and tracker of the in-cabin sensing SoC. It is hardened as one flat
+IHP SG13G2 macro, ``jute_rsp``, clocked at 115 MHz. It takes 12-bit I/Q samples from the receiver baseband at its
+west edge, removes the static background, forms 16 or 32 beams for each of 64 range bins, and accumulates a
+range-angle power map over a frame of 8 to 64 snapshots. In the receiver's idle gap after each frame it runs a 2D
+cell-averaging CFAR over the map, keeps the 16 strongest 3x3 local maxima and updates eight tracks. Clutter-removed
+samples leave east at a fixed latency of 6 cycles, and detection and track records leave east on a valid/ready
+stream. The host programs the block over AXI4-Lite from the north.
+
+This document is the specification. Ports, registers, records and the outcome of colliding requests are in the
+interface document (doc/interface.rst). The Python model in ``model/`` follows this document bit for bit.
+
+Notation
+--------
+
+All arithmetic is two's complement. ``x >>> n`` is an arithmetic right shift, which rounds towards minus infinity
+(truncation). ``rhu(a)`` is round-half-up of a Q.16 product back to Q.16, ``(a + 2^15) >>> 16``. A value written
+``wrap32`` is reduced to 32 bits two's complement. Qm.n names a fixed-point format with n fraction bits.
+
+Data path
+---------
+
+Clutter removal
+~~~~~~~~~~~~~~~
+
+The background of entry ``e = bin*8 + antenna`` is held in the clutter RAM as two signed Q12.4 words of 16 bits,
+I in bits [15:0] and Q in bits [31:16]. For a sample ``x`` (12 bits) with background ``b`` and shift
+``s = CLUTTER_SHIFT``:
+
+- output ``y = x - (b >>> 4)``, 13 bits;
+- new background ``b' = b + (((x << 4) - b) >>> s)``, which stays within 16 bits.
+
+I and Q are treated alike. While the background is being reseeded, ``y = 0`` and ``b' = x << 4``.
+
+Reseeding starts at a core reset. It ends once a sample with entry 511 has been processed, since entries are counted
+from 0 at each marker and so all 512 have then been written in order.
+
+The entry of a sample is 0 when it carries ``rx_sof`` or ``rx_sos``, else the previous sample's entry plus one,
+modulo 512. The background of the next entry is fetched from the RAM ahead of time, because the 6-cycle path has no
+room for a RAM read. An early marker would make that prefetch wrong, so a register copy of entry 0's background is
+kept, written together with the RAM, and used for every sample that carries a marker.
+
+Beamformer
+~~~~~~~~~~
+
+The beamformer takes the clutter-removed samples of one range bin (8 antennas) and forms ``B`` beams (``B`` is 32 with
+``BEAMS32`` set, else 16):
+
+``Y[b] = sum over a of C[b][a] * y[a]``, a complex product without conjugation, where ``C[b][a]`` is the Q1.7
+coefficient of beam ``b`` and antenna ``a`` (interface document, section Tables) and ``y[a]`` the 13-bit
+clutter-removed sample. The real part is ``sum(Ci*yi - Cq*yq)`` and the imaginary part ``sum(Ci*yq + Cq*yi)``, each
+exact in 25 bits.
+
+Power and map
+~~~~~~~~~~~~~
+
+Each beam sum is truncated to 13 bits, ``u = Yi >>> 12`` and ``v = Yq >>> 12``, and its power is
+``p = u*u + v*v``, which fits 26 bits (at most 2^25). The first snapshot of a frame writes ``p`` into map cell
+(bin, beam); later snapshots add it (``wrap32``). With at most 64 snapshots the sum fits 32 bits.
+
+CFAR
+~~~~
+
+The search visits beam columns ``a = 1`` to ``B - 2`` in order, and in each column the range rows ``r = 0`` to 63. A
+cell (a, r) is tested when ``5 <= r <= 58``, so its window of 3 beams by 11 ranges lies in the map. Its training
+sum ``T`` is the sum of the 33 cells ``a-1..a+1`` by ``r-5..r+5`` less the 9 guard cells ``a-1..a+1`` by
+``r-1..r+1``, 24 cells. The threshold is ``round-half-up(SCALE/16 * T / 24)``, and the cell passes when its power is
+strictly greater. For an integer power ``p`` this is exactly ``384*p > SCALE*T + 192``, which is what the hardware
+compares, so no divider is needed.
+
+A passing cell is a detection when it is also the largest of its 3x3 block. Ties go to the cell that comes first in
+search order: the cell must be strictly greater than each neighbour that comes before it (a smaller beam, or the same
+beam and a smaller range) and at least equal to each neighbour that comes after it.
+
+Detection list
+~~~~~~~~~~~~~~
+
+The list holds up to 16 detections, sorted by power, strongest first. A new detection goes after every entry of
+equal or greater power, so equal powers keep search order. When the list is full, the weakest entry falls off, and a
+new detection that is not stronger than the weakest is not entered. The list is cleared at the start of each search.
+
+Tracker
+~~~~~~~
+
+Each of the eight track slots holds a valid bit, a miss count (4 bits) and, for each axis (range and beam), position
+``x``, velocity ``v`` and covariance ``P00``, ``P01``, ``P11``, all Q15.16 in 32 bits. A detection at range bin
+``r`` and beam ``a`` measures ``z = r << 16`` on the range axis and ``z = a << 16`` on the beam axis. ``R``, ``Q``,
+``P0``, ``GATE`` and ``MAX_MISSES`` are the ``TRK_`` registers.
+
+A tracker run follows every search. It does, in order:
+
+1. Prediction. Let ``n`` be the number of frames accepted since the previous run, this one included. If ``n`` is 8
+   or less, every live track is predicted ``n`` times, each time on both axes with the old values on the right:
+   ``x = x + v``, ``P00 = P00 + 2*P01 + P11``, ``P01 = P01 + P11``, ``P11 = P11 + Q`` (all ``wrap32``). If ``n`` is
+   more than 8, every track is dropped instead.
+2. Association. For each live track in slot order, and each detection not yet taken, the distance is
+   ``dr = sat16((r << 4) - (x_range >>> 12))`` and ``da = sat16((a << 4) - (x_beam >>> 12))`` (Q.4, saturated to
+   16 bits signed), and ``d2 = dr*dr + da*da`` (Q.8). The track takes the detection with the smallest ``d2`` below
+   ``GATE``, the lowest list position on a tie.
+3. Update of each track that took a detection, on both axes, with the predicted values on the right:
+   ``S = wrap32(P00 + R)``, ``K0 = gain(P00, S)``, ``K1 = gain(P01, S)``, ``y = wrap32(z - x)``, then
+   ``x = x + rhu(K0*y)``, ``v = v + rhu(K1*y)``, ``P00 = P00 - rhu(K0*P00)``, ``P01 = P01 - rhu(K0*P01)``,
+   ``P11 = P11 - rhu(K1*P01)``, all ``wrap32``, and the miss count is cleared. ``gain(N, S)`` takes ``N`` and ``S``
+   as unsigned 32-bit numbers and is 0 when ``S`` is 0, else ``min(floor((2*N*2^16 + S) / (2*S)), 65536)``, which is
+   ``N/S`` in Q.16 with round-half-up. The products are signed, ``K`` being a positive 17-bit number.
+4. Misses. Each live track that took no detection adds one to its miss count (saturating at 15) and is dropped when
+   the count exceeds ``MAX_MISSES``.
+5. New tracks. Each detection not taken, in list order, starts a track in the lowest free slot while one is free:
+   ``x = z``, ``v = 0``, ``P00 = R``, ``P01 = 0``, ``P11 = P0`` on each axis, miss count 0.
+
+The gain is the only division, done by a serial radix-2 divider. Every multiplication (the distance squares and the
+five update products) goes through one shared multiply-add unit.
+
+Records
+~~~~~~~
+
+After the tracker run the block sends the header, the detections and the live tracks (interface document, section
+Record stream). ``FRAME_DONE`` is raised when the last of them is taken.
+
+Frame sequencing
+----------------
+
+The frame controller copies the configuration at each accepted ``rx_sof``. The input side checks the framing of the
+frame (interface document, section Where requests meet) and marks it bad on the first error. A bad frame is not
+imaged from that sample on and is not searched. A frame is complete when the last sample of its last snapshot has
+arrived. Once the beamformer, power unit and map have finished with it, the search would start. If the records of the
+previous searched frame have not all been taken by then, this frame is skipped instead and ``RESULT_OVERRUN`` is set.
+
+The gap work of a frame runs in this order: search (CFAR and detection list), tracker run, records. The map is free
+for the next frame once the search has read it. The next search waits for this frame's records.
+
+Frame timing
+~~~~~~~~~~~~
+
+With ``L`` lanes and 32 beams, each lane forms ``32/L`` beams of 8 antenna products for each bin, so a bin takes
+``256/L`` cycles and a snapshot of 64 bins ``16,384/L`` cycles (4,096 at four lanes). That matches the fastest input,
+one sample every ``32/L`` cycles. With 16 beams the lanes finish each bin in half the time and are clock gated for
+the rest.
+
+The gap work takes about 2,300 cycles for the search (30 columns of 64 rows plus the window fill), at most about
+3,000 for the tracker with eight tracks, sixteen detections and one prediction, and 25 records, against the receiver's
+idle time of 16,384 cycles after each frame. The testbench measures the worst case (``FIGURE gap_cycles``).
+
+Unit boundaries
+---------------
+
+The top module ``jute_rsp`` holds the seven SRAM wrappers, the two reset synchronizers and these units. Units are
+named by their module, ``u_`` followed by the name without ``rsp_``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - modules
+     - clock
+     - owns
+   * - input
+     - ``rsp_rx``
+     - ``clk``
+     - west input flops, sample interval, entry counter, framing checks
+   * - frame control
+     - ``rsp_frame_ctrl``
+     - ``clk``
+     - frame acceptance, configuration copy, frame states, gap start and overrun, prediction count, event pulses
+   * - clutter
+     - ``rsp_clutter``
+     - ``clk``
+     - prefetch, subtract, background update, relay and east output flops of ``cr_``; port of ``u_clutter_ram``
+   * - beamformer
+     - ``rsp_beamformer``, ``rsp_bf_lane``
+     - ``clk``
+     - bin buffer, coefficient sequencing, lanes; port of ``u_coef_ram`` with the host path
+   * - power
+     - ``rsp_power``
+     - ``clk``
+     - squared magnitude, shared by the lanes
+   * - map
+     - ``rsp_map``
+     - ``clk``
+     - read-modify-write, the search's read path with rotation, host read; ports of ``u_map_ram0`` to ``u_map_ram3``
+   * - CFAR
+     - ``rsp_cfar``
+     - ``clk``
+     - window, sums, threshold compare, local maximum
+   * - detections
+     - ``rsp_detlist``
+     - ``clk``
+     - sorted list of 16
+   * - tracker
+     - ``rsp_tracker``, ``rsp_divider``
+     - ``clk``
+     - prediction, association, update; port of ``u_track_ram``
+   * - records
+     - ``rsp_records``
+     - ``clk``
+     - record assembly and the east ``rec_`` flops
+   * - bus
+     - ``rsp_axi_slave``, ``rsp_regs``, ``rsp_table_port``
+     - ``aclk`` (table port both)
+     - AXI4-Lite, registers, interrupt, the four-phase table request into ``clk``
+
+The signals between the units that are written separately are fixed here. All are in the ``clk`` domain unless
+marked, and all are active high.
+
+Frame control to CFAR, tracker and records (``pass_`` group). The configuration values are stable from
+``pass_start`` until the next ``pass_start``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - width
+     - meaning
+   * - ``pass_start``
+     - 1
+     - one-cycle pulse: the map holds a complete good frame, start the search
+   * - ``pass_beams32``
+     - 1
+     - the frame's ``BEAMS32``
+   * - ``pass_scale``
+     - 8
+     - the frame's ``SCALE``
+   * - ``pass_frame_number``
+     - 16
+     - the frame's number
+   * - ``pass_predictions``
+     - 4
+     - frames accepted since the previous tracker run, this one included, saturating at 15
+   * - ``pass_gate``, ``pass_r``, ``pass_q``, ``pass_p0``, ``pass_max_misses``
+     - 16, 32, 32, 32, 4
+     - the frame's tracker registers
+   * - ``pass_map_done``
+     - 1
+     - from CFAR, one-cycle pulse: the search has read the last map word
+   * - ``results_pending``
+     - 1
+     - from records, level: high from ``pass_start`` until the last record of the frame is taken
+   * - ``results_done``
+     - 1
+     - from records, one-cycle pulse: the last record was taken
+
+Search read path, CFAR to map. A request in cycle ``t`` returns its words in cycle ``t + 3``. One request may be made
+every cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - width
+     - meaning
+   * - ``cfar_read``
+     - 1
+     - request
+   * - ``cfar_column``
+     - 5
+     - beam ``a``, 1 to ``B - 2``
+   * - ``cfar_row``
+     - 6
+     - range ``r``
+   * - ``cfar_words_valid``
+     - 1
+     - response
+   * - ``cfar_words``
+     - 96
+     - ``{p(a+1, r), p(a, r), p(a-1, r)}``, beam ``a-1`` in bits [31:0]
+
+Table requests, table port to beamformer and map. The table port's ``clk`` half decides whether the core can serve an
+access (core up, ``engine_busy`` low) and then makes exactly one RAM access. Read data return two cycles after the
+access.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - width
+     - meaning
+   * - ``engine_busy``
+     - 1
+     - from frame control, level: a frame is being received or its gap work before records is running
+   * - ``coef_host_enable``, ``coef_host_write``
+     - 1, 1
+     - one-cycle access to ``u_coef_ram``
+   * - ``coef_host_address``
+     - 6
+     - word
+   * - ``coef_host_wdata``, ``coef_host_wmask``
+     - 64, 64
+     - data and bit mask (the selected half and bytes)
+   * - ``coef_host_rdata``
+     - 64
+     - read word, two cycles after the access
+   * - ``map_host_enable``
+     - 1
+     - one-cycle read of a map bank
+   * - ``map_host_bank``, ``map_host_address``
+     - 2, 9
+     - bank and word
+   * - ``map_host_rdata``
+     - 32
+     - read word, two cycles after the access
+
+Configuration, registers to frame control (``aclk`` levels, read in ``clk``): ``cfg_enable``,
+``cfg_snapshots`` (7), ``cfg_beams32``, ``cfg_clutter_shift`` (4), ``cfg_scale`` (8), ``cfg_gate`` (16),
+``cfg_r``, ``cfg_q``, ``cfg_p0`` (32 each), ``cfg_max_misses`` (4).
+
+Status, frame control to registers (``clk`` levels, read in ``aclk``): ``core_up`` (the synchronized ``rst_n``),
+``status_frame_active``, ``engine_busy``, ``results_pending``, ``status_seeding``, ``frame_count`` (16).
+
+Events, frame control to registers: ``event_frame_done``, ``event_frame_error``, ``event_overrun``, each a pulse of
+exactly two ``clk`` cycles, so that exactly one ``aclk`` edge samples it.
+
+Clocks, resets and modes
+------------------------
+
+``clk`` runs at 8.695 ns and ``aclk`` at 17.39 ns. The SoC divides ``aclk`` from ``clk`` with their rising edges
+aligned at our pins, so the two are timed together as synchronous clocks, and every path between them gets one
+``clk`` period. Every signal between the domains is a level, never a toggle, so that a reset of one side alone
+leaves no false event behind. An event from ``clk`` to ``aclk`` is a pulse two ``clk`` cycles long, which exactly
+one ``aclk`` edge samples. A table access is a four-phase request and acknowledge: the bus side raises the request
+with address and data held, the core side answers with an acknowledge and held read data and error flag, the bus
+side drops the request, and the core side drops the acknowledge. The bus side answers SLVERR by itself while
+``core_up`` is low.
+
+``rst_n`` resets the ``clk`` domain and ``aresetn`` the ``aclk`` domain, each through ``rsp_reset_sync``. In test
+mode the synchronizers are bypassed so that the tester controls reset directly.
+
+Mode ``func`` has ``test_mode`` and ``scan_en`` at 0. Mode ``shift`` has both at 1 and both clock ports at 25 MHz.
+Capture is not timed at speed. Setup is signed off at the slow corner (1.08 V, 125 C) and hold at the slow and fast
+corners, with 5% OCV, 0.26 ns setup and 0.05 ns hold uncertainty.
+
+Clock gating
+~~~~~~~~~~~~
+
+Each register group sits behind an ``rsp_clock_gate`` whose test input is ``scan_en``. Gate enables come from flops,
+set one cycle ahead, because the gate's setup is checked against its early clock. With the clock running and no
+frame, only the input counters, the frame controller and the bus side are clocked, and every SRAM is disabled. The
+multiplier and CFAR window inputs are registers that keep their value when unused.
+
+Test
+~~~~
+
+Scan insertion after synthesis replaces the flops and stitches eight chains. Chains 0 to 6 hold the ``clk`` flops,
+stitched by location; chain 7 holds the ``aclk`` flops alone, so no chain changes clock and none needs a lockup
+latch. ``scan_out`` is gated by ``test_mode`` at the north edge.

@@ -1,0 +1,36 @@
+# Sign-off configuration of the flat level jute_rsp
+include = "signoff/jute_rsp.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/jute_rsp/base/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/jute_rsp/base/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/jute_rsp/base/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Scan flops, chains and the scan_out gating are added after synthesis.
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan replacement and stitching are done in the back end after synthesis"
+
+# AXI4-Lite protection bits are not used by this slave.
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awprot", "s_axi_arprot"]
+reason = "the slave serves every access alike, whatever its protection attributes"
