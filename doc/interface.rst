@@ -233,9 +233,9 @@ Track record (type 3):
    * - [52:48]
      - 0
    * - [47:32]
-     - range position, bits [25:10] of the state word (Q6.10 in bins)
+     - range position, bits [25:10] of the state word (Q10.6 in bins)
    * - [31:16]
-     - beam position, bits [25:10] of the state word (Q6.10 in beams)
+     - beam position, bits [25:10] of the state word (Q10.6 in beams)
    * - [15:8]
      - range velocity, bits [19:12] of the state word (Q4.4 in bins per frame)
    * - [7:0]
@@ -377,8 +377,8 @@ With ``rst_n`` alone asserted, the core drops every sample, holds ``cr_valid`` a
 counters, the detection list, pending results and the valid bit of every track. The contents of the four SRAM
 tables are kept. After release the clutter stream stays inactive until the next accepted ``rx_sof``, and the
 background is reseeded until one complete snapshot of 512 samples has been written (``STATUS.SEEDING``). The bus
-side stays up: registers keep their values, ``STATUS.CORE_UP`` reads 0, and every table access, including one in
-progress, answers SLVERR.
+side stays up: registers keep their values, ``STATUS.CORE_UP`` reads 0, and every table access answers SLVERR. An
+access in progress when ``rst_n`` is asserted answers SLVERR too, but may already have been carried out.
 
 With ``aresetn`` alone asserted, the AXI slave holds every ready and valid output low, the registers return to
 their reset values and ``irq`` falls. A table access in progress may or may not have been carried out in the core.
@@ -399,8 +399,11 @@ Where requests meet
      - host access while ``ENGINE_BUSY`` is 1
      - SLVERR, nothing changes
    * - any table
-     - host access while the core is in reset, or the core enters reset during the access
+     - host access while the core is in reset
      - SLVERR, nothing changes
+   * - any table
+     - the core enters reset during an access
+     - SLVERR; the access may or may not have been carried out
    * - any table
      - an accepted ``rx_sof`` arrives while a table access is being served
      - the access completes normally; the frame's first use of a table comes at least 64 cycles later

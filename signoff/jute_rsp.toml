@@ -34,3 +34,15 @@ reason = "scan replacement and stitching are done in the back end after synthesi
 what = "unread_input"
 names = ["s_axi_awprot", "s_axi_arprot"]
 reason = "the slave serves every access alike, whatever its protection attributes"
+
+# The slave answers only OKAY and SLVERR, so bit 0 of each response is always 0.
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "only OKAY (0) and SLVERR (2) are answered"
+
+# Registers are 32-bit words; the byte offset inside a word is not decoded.
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[1:0]", "s_axi_araddr[1:0]"]
+reason = "every access is a whole 32-bit word, selected by address bits 15 to 2"

@@ -1,0 +1,1411 @@
+// Top-level testbench of jute_rsp, checked against the case files of the model
+module jute_rsp_tb;
+
+  localparam int RX_DEPTH = 65536;
+  localparam int CR_DEPTH = 65536;
+  localparam int REC_DEPTH = 4096;
+  localparam int REGS_DEPTH = 64;
+  localparam int GROUP_DEPTH = 64;
+  localparam int SOF_DEPTH = 64;
+  localparam int AXI_TIMEOUT = 64;
+  localparam int RECORD_TIMEOUT = 40000;
+  localparam int CHECKPOINT_LEAD = 200;
+  localparam int TAIL_CYCLES = 2000;
+  localparam int POWER_ON_RELEASE = 20;
+
+  localparam logic [15:0] ADDR_ID = 16'h0000;
+  localparam logic [15:0] ADDR_CTRL = 16'h0004;
+  localparam logic [15:0] ADDR_STATUS = 16'h0008;
+  localparam logic [15:0] ADDR_IRQ_STATUS = 16'h000C;
+  localparam logic [15:0] ADDR_IRQ_ENABLE = 16'h0010;
+  localparam logic [15:0] ADDR_FRAME_CFG = 16'h0014;
+  localparam logic [15:0] ADDR_CFAR_CFG = 16'h0018;
+  localparam logic [15:0] ADDR_TRK_GATE = 16'h001C;
+  localparam logic [15:0] ADDR_TRK_R = 16'h0020;
+  localparam logic [15:0] ADDR_FRAME_COUNT = 16'h0030;
+  localparam logic [15:0] COEF_BASE = 16'h1000;
+  localparam logic [15:0] MAP_BASE = 16'h4000;
+
+  localparam logic [1:0] OKAY = 2'd0;
+  localparam logic [1:0] SLVERR = 2'd2;
+
+  localparam int IRQ_LOW = 0;
+  localparam int IRQ_HIGH = 1;
+  localparam int IRQ_ANY = 2;
+
+  // Clocks
+  logic clk = 1'b0;
+  logic aclk = 1'b0;
+  int cycle = 0;
+  real period_ns = 8.695;
+
+  // aclk toggles on every rising edge of clk, so its rising edges fall on odd cycles and the bus side is driven
+  // and sampled at the falling edges of clk in even cycles, half a clk period before the next aclk edge.
+  initial begin : clocks
+    int period_ps;
+    int high_ps;
+    int low_ps;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 8.695;
+    period_ps = int'(period_ns * 1000.0);
+    high_ps = period_ps / 2;
+    low_ps = period_ps - high_ps;
+    forever begin
+      #(low_ps * 1ps);
+      cycle = cycle + 1;
+      clk = 1'b1;
+      aclk = ~aclk;
+      #(high_ps * 1ps);
+      clk = 1'b0;
+    end
+  end
+
+  // Ports
+  logic        rst_n = 1'b0;
+  logic        aresetn = 1'b0;
+  logic        rx_valid = 1'b0;
+  logic [11:0] rx_i = '0;
+  logic [11:0] rx_q = '0;
+  logic        rx_sof = 1'b0;
+  logic        rx_sos = 1'b0;
+  logic        cr_valid;
+  logic [12:0] cr_i;
+  logic [12:0] cr_q;
+  logic        cr_sof;
+  logic        cr_sos;
+  logic        rec_valid;
+  logic [63:0] rec_data;
+  logic        rec_ready = 1'b0;
+  logic        s_axi_awvalid = 1'b0;
+  logic        s_axi_awready;
+  logic [15:0] s_axi_awaddr = '0;
+  logic [2:0]  s_axi_awprot = '0;
+  logic        s_axi_wvalid = 1'b0;
+  logic        s_axi_wready;
+  logic [31:0] s_axi_wdata = '0;
+  logic [3:0]  s_axi_wstrb = '0;
+  logic        s_axi_bvalid;
+  logic        s_axi_bready = 1'b0;
+  logic [1:0]  s_axi_bresp;
+  logic        s_axi_arvalid = 1'b0;
+  logic        s_axi_arready;
+  logic [15:0] s_axi_araddr = '0;
+  logic [2:0]  s_axi_arprot = '0;
+  logic        s_axi_rvalid;
+  logic        s_axi_rready = 1'b0;
+  logic [31:0] s_axi_rdata;
+  logic [1:0]  s_axi_rresp;
+  logic        irq;
+  logic        test_mode = 1'b0;
+  logic        scan_en = 1'b0;
+  logic [7:0]  scan_in = '0;
+  logic [7:0]  scan_out;
+
+  jute_rsp dut (
+    .clk           (clk),
+    .aclk          (aclk),
+    .rst_n         (rst_n),
+    .aresetn       (aresetn),
+    .rx_valid      (rx_valid),
+    .rx_i          (rx_i),
+    .rx_q          (rx_q),
+    .rx_sof        (rx_sof),
+    .rx_sos        (rx_sos),
+    .cr_valid      (cr_valid),
+    .cr_i          (cr_i),
+    .cr_q          (cr_q),
+    .cr_sof        (cr_sof),
+    .cr_sos        (cr_sos),
+    .rec_valid     (rec_valid),
+    .rec_data      (rec_data),
+    .rec_ready     (rec_ready),
+    .s_axi_awvalid (s_axi_awvalid),
+    .s_axi_awready (s_axi_awready),
+    .s_axi_awaddr  (s_axi_awaddr),
+    .s_axi_awprot  (s_axi_awprot),
+    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wready  (s_axi_wready),
+    .s_axi_wdata   (s_axi_wdata),
+    .s_axi_wstrb   (s_axi_wstrb),
+    .s_axi_bvalid  (s_axi_bvalid),
+    .s_axi_bready  (s_axi_bready),
+    .s_axi_bresp   (s_axi_bresp),
+    .s_axi_arvalid (s_axi_arvalid),
+    .s_axi_arready (s_axi_arready),
+    .s_axi_araddr  (s_axi_araddr),
+    .s_axi_arprot  (s_axi_arprot),
+    .s_axi_rvalid  (s_axi_rvalid),
+    .s_axi_rready  (s_axi_rready),
+    .s_axi_rdata   (s_axi_rdata),
+    .s_axi_rresp   (s_axi_rresp),
+    .irq           (irq),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // Case files
+  string test_name = "";
+  string case_dir = "";
+  logic [31:0] meta [0:15];
+  logic [63:0] rx_words [0:RX_DEPTH-1];
+  logic [27:0] cr_words [0:CR_DEPTH-1];
+  logic [63:0] rec_words [0:REC_DEPTH-1];
+  logic [63:0] coef_words [0:63];
+  logic [47:0] reg_words [0:REGS_DEPTH-1];
+  logic [31:0] map_words [0:2047];
+  int rx_time [0:RX_DEPTH-1];
+  int rx_total = 0;
+  int cr_total = 0;
+  int rec_total = 0;
+  int regs_total = 0;
+  int sof_index [0:SOF_DEPTH-1];
+  int sof_total = 0;
+  int group_first [0:GROUP_DEPTH-1];
+  int group_last [0:GROUP_DEPTH-1];
+  int group_offer_cycle [0:GROUP_DEPTH-1];
+  int group_last_rx [0:GROUP_DEPTH-1];
+  int group_done_cycle [0:GROUP_DEPTH-1];
+  int group_total = 0;
+  int lanes = 0;
+  int stream_start = 0;
+
+  // Core side state
+  bit judging = 1'b0;
+  bit rx_running = 1'b0;
+  bit rx_noise = 1'b0;
+  int rx_count = 0;
+  int last_rx_cycle = -1;
+  int last_snapshot_cycle = -1;
+  int snapshot_interval_max = 0;
+  int frames_accepted = 0;
+  int core_reset_from = -1;
+  int core_reset_to = -1;
+  int bus_reset_from = -1;
+  int bus_reset_to = -1;
+  int core_low = 0;
+  bit history_valid [0:7];
+  int history_cycle [0:7];
+  logic [1:0] history_markers [0:7];
+  int cr_count = 0;
+  logic [27:0] cr_hold = '0;
+  bit latency_paired = 1'b0;
+  int latency_max = 0;
+  int rec_index = 0;
+  int rec_group = 0;
+  logic [63:0] rec_hold = '0;
+  bit rec_waiting = 1'b0;
+  logic [63:0] rec_waiting_data = '0;
+  bit rec_offered = 1'b0;
+  int rec_hold_until = 0;
+  int rec_stop_index = -1;
+  int rec_release_cycle = 0;
+  bit rec_random = 1'b0;
+  logic [31:0] lfsr = 32'h1234_5679;
+
+  // Bus side state
+  int bus_low = 0;
+  bit write_outstanding = 1'b0;
+  bit read_outstanding = 1'b0;
+  logic previous_bvalid = 1'b0;
+  logic previous_bready = 1'b0;
+  logic [1:0] previous_bresp = '0;
+  logic previous_rvalid = 1'b0;
+  logic previous_rready = 1'b0;
+  logic [1:0] previous_rresp = '0;
+  logic [31:0] previous_rdata = '0;
+  logic irq_last = 1'b0;
+  int irq_rise_edge = -1;
+  int irq_fall_edge = -1;
+
+  // Expected irq level
+  int irq_mode_before = IRQ_ANY;
+  int irq_mode_next = IRQ_ANY;
+  int irq_mode_from = 0;
+  bit irq_follow = 1'b0;
+
+  // Register model
+  logic [31:0] shadow [0:12];
+
+  // Verdict
+  bit failed = 1'b0;
+
+  function automatic void fail(input string reason);
+    if (!failed) begin
+      failed = 1'b1;
+      $display("BENCH FAIL %s (cycle %0d)", reason, cycle);
+    end
+    $finish;
+  endfunction
+
+  function automatic void case_fail(input string reason);
+    fail({"case ", test_name, ": ", reason});
+  endfunction
+
+  initial begin : watchdog
+    #(20ms);
+    fail($sformatf("watchdog: %0d of %0d samples, %0d of %0d cr_ outputs, %0d of %0d records",
+                   rx_count, rx_total, cr_count, cr_total, rec_index, rec_total));
+  end
+
+  function automatic bit is_data_line(input string line);
+    for (int i = 0; i < line.len(); i++) begin
+      byte character;
+      character = line.getc(i);
+      if (character == " " || character == "\t" || character == "\n" || character == "\r") continue;
+      return character != "/";
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic int count_lines(input string path);
+    int file;
+    int count;
+    string line;
+    file = $fopen(path, "r");
+    if (file == 0) return -1;
+    count = 0;
+    while ($fgets(line, file) != 0) begin
+      if (is_data_line(line)) count++;
+    end
+    $fclose(file);
+    return count;
+  endfunction
+
+  function automatic void check_file(input string name, input int expected, input int depth);
+    int count;
+    count = count_lines({case_dir, "/", name});
+    if (count < 0) case_fail({"cannot open ", case_dir, "/", name});
+    else if (expected >= 0 && count != expected) case_fail($sformatf("%s has %0d lines, meta says %0d", name, count, expected));
+    else if (count > depth) case_fail($sformatf("%s has %0d lines, the bench holds %0d", name, count, depth));
+  endfunction
+
+  function automatic void load_case();
+    int position;
+    check_file("meta.hex", 16, 16);
+    if (failed) return;
+    $readmemh({case_dir, "/meta.hex"}, meta);
+    rx_total = int'(meta[0]);
+    cr_total = int'(meta[1]);
+    rec_total = int'(meta[2]);
+    regs_total = int'(meta[3]);
+    check_file("rx.hex", rx_total, RX_DEPTH);
+    check_file("cr.hex", cr_total, CR_DEPTH);
+    check_file("rec.hex", rec_total, REC_DEPTH);
+    check_file("regs.hex", regs_total, REGS_DEPTH);
+    check_file("coef.hex", 64, 64);
+    if (test_name == "tables") check_file("map.hex", 2048, 2048);
+    if (failed) return;
+    if (rx_total > 0) $readmemh({case_dir, "/rx.hex"}, rx_words, 0, rx_total - 1);
+    if (cr_total > 0) $readmemh({case_dir, "/cr.hex"}, cr_words, 0, cr_total - 1);
+    if (rec_total > 0) $readmemh({case_dir, "/rec.hex"}, rec_words, 0, rec_total - 1);
+    if (regs_total > 0) $readmemh({case_dir, "/regs.hex"}, reg_words, 0, regs_total - 1);
+    $readmemh({case_dir, "/coef.hex"}, coef_words);
+    if (test_name == "tables") $readmemh({case_dir, "/map.hex"}, map_words);
+
+    // frame starts
+    for (int k = 0; k < rx_total; k++) begin
+      if (rx_words[k][63:48] == 0) case_fail($sformatf("sample %0d has no interval", k));
+      if (rx_words[k][25]) begin
+        if (sof_total == SOF_DEPTH) case_fail("too many frames");
+        else sof_index[sof_total] = k;
+        sof_total++;
+      end
+    end
+
+    // record groups: header, detections in list order, tracks in slot order
+    position = 0;
+    while (position < rec_total && !failed) begin
+      logic [63:0] header;
+      int detections;
+      int tracks;
+      int slot;
+      header = rec_words[position];
+      if (header[63:60] != 4'd1) begin
+        case_fail($sformatf("record %0d should be a header", position));
+        break;
+      end
+      if (group_total == GROUP_DEPTH) begin
+        case_fail("too many record groups");
+        break;
+      end
+      detections = int'(header[43:39]);
+      tracks = int'(header[38:35]);
+      if (detections > 16 || tracks > 8 || position + detections + tracks >= rec_total) begin
+        case_fail($sformatf("header record %0d does not fit the records after it", position));
+        break;
+      end
+      for (int j = 0; j < detections; j++) begin
+        logic [63:0] record;
+        record = rec_words[position + 1 + j];
+        if (record[63:60] != 4'd2 || record[59:56] != j[3:0]) case_fail($sformatf("record %0d is not detection %0d", position + 1 + j, j));
+      end
+      slot = -1;
+      for (int j = 0; j < tracks; j++) begin
+        logic [63:0] record;
+        record = rec_words[position + 1 + detections + j];
+        if (record[63:60] != 4'd3 || int'(record[59:57]) <= slot) case_fail($sformatf("record %0d is not a track in slot order", position + 1 + detections + j));
+        slot = int'(record[59:57]);
+      end
+      group_first[group_total] = position;
+      group_last[group_total] = position + detections + tracks;
+      group_offer_cycle[group_total] = -1;
+      group_last_rx[group_total] = -1;
+      group_done_cycle[group_total] = -1;
+      group_total++;
+      position += 1 + detections + tracks;
+    end
+  endfunction
+
+  function automatic logic [63:0] group_header(input int group);
+    return rec_words[group_first[group]];
+  endfunction
+
+  function automatic logic [31:0] register_reset(input int slot);
+    case (slot)
+      5: return 32'h0004_0108;
+      6: return 32'h0000_0030;
+      7: return 32'h0000_0400;
+      8: return 32'h0001_0000;
+      9: return 32'h0000_1000;
+      10: return 32'h0001_0000;
+      11: return 32'h0000_0003;
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] register_mask(input int slot);
+    case (slot)
+      1: return 32'h0000_0001;
+      4: return 32'h0000_0007;
+      5: return 32'h000F_017F;
+      6: return 32'h0000_00FF;
+      7: return 32'h0000_FFFF;
+      8, 9, 10: return 32'hFFFF_FFFF;
+      11: return 32'h0000_000F;
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  function automatic int register_slot(input logic [15:0] address);
+    if (address < 16'h0034 && address[1:0] == 2'b00) return int'(address[15:2]);
+    return -1;
+  endfunction
+
+  function automatic void shadow_reset();
+    for (int slot = 0; slot <= 12; slot++) shadow[slot] = register_reset(slot);
+  endfunction
+
+  function automatic void shadow_write(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe);
+    int slot;
+    logic [31:0] bytes;
+    logic [31:0] merged;
+    slot = register_slot(address);
+    if (slot < 0 || register_mask(slot) == 0) return;
+    bytes = {{8{strobe[3]}}, {8{strobe[2]}}, {8{strobe[1]}}, {8{strobe[0]}}};
+    merged = ((shadow[slot] & ~bytes) | (data & bytes)) & register_mask(slot);
+    if (slot == 5 && strobe[0]) begin
+      if (data[6:0] < 7'd8) merged[6:0] = 7'd8;
+      else if (data[6:0] > 7'd64) merged[6:0] = 7'd64;
+    end
+    shadow[slot] = merged;
+  endfunction
+
+  function automatic bit table_address(input logic [15:0] address);
+    return (address >= COEF_BASE && address < 16'h1200) || (address >= MAP_BASE && address < 16'h6000);
+  endfunction
+
+  // irq level from a given cycle on
+  function automatic void irq_expect(input int now, input int later, input int from);
+    irq_mode_before = now;
+    irq_mode_next = later;
+    irq_mode_from = from;
+  endfunction
+
+  // Core side: resets, receiver stream, cr_ and rec_ checks
+  initial begin
+    for (int slot = 0; slot < 8; slot++) begin
+      history_valid[slot] = 1'b0;
+      history_cycle[slot] = -100;
+      history_markers[slot] = 2'b00;
+    end
+    shadow_reset();
+  end
+
+  always @(negedge clk) begin : core_side
+    logic [63:0] word;
+    logic [27:0] seen;
+    int slot;
+    int previous_slot;
+    bit ready;
+
+    lfsr = {lfsr[30:0], lfsr[31] ^ lfsr[21] ^ lfsr[1] ^ lfsr[0]};
+
+    rst_n <= !(cycle < POWER_ON_RELEASE || (cycle >= core_reset_from && cycle < core_reset_to));
+    aresetn <= !(cycle < POWER_ON_RELEASE || (cycle >= bus_reset_from && cycle < bus_reset_to));
+    if (!rst_n) core_low = core_low + 1;
+    else core_low = 0;
+
+    ready = 1'b0;
+    if (judging && core_low >= 1) begin
+      if ({cr_valid, cr_sof, cr_sos, cr_q, cr_i} !== '0) fail("cr_ outputs are not 0 while rst_n is asserted");
+      if ({rec_valid, rec_data} !== '0) fail("rec_valid or rec_data is not 0 while rst_n is asserted");
+      cr_hold = '0;
+      rec_hold = '0;
+      rec_waiting = 1'b0;
+      rec_offered = 1'b0;
+      frames_accepted = 0;
+    end else if (judging) begin
+      // clutter-removed stream
+      seen = {cr_sof, cr_sos, cr_q, cr_i};
+      if (cr_valid === 1'b1) begin
+        previous_slot = (cycle - 6) & 7;
+        if (cr_count >= cr_total) begin
+          fail($sformatf("cr_ output %0d is beyond the %0d expected (sof %0d sos %0d q %0d i %0d)", cr_count, cr_total,
+                         cr_sof, cr_sos, $signed(cr_q), $signed(cr_i)));
+        end else if (!history_valid[previous_slot] || history_cycle[previous_slot] != cycle - 6) begin
+          fail($sformatf("cr_ output %0d has no rx_ sample 6 cycles before it", cr_count));
+        end else if (history_markers[previous_slot] !== {cr_sof, cr_sos}) begin
+          fail($sformatf("cr_ output %0d carries markers %b, its sample had %b", cr_count, {cr_sof, cr_sos},
+                         history_markers[previous_slot]));
+        end else if (seen !== cr_words[cr_count]) begin
+          fail($sformatf("cr_ output %0d: expected sof %0d sos %0d q %0d i %0d, seen sof %0d sos %0d q %0d i %0d",
+                         cr_count, cr_words[cr_count][27], cr_words[cr_count][26], $signed(cr_words[cr_count][25:13]),
+                         $signed(cr_words[cr_count][12:0]), cr_sof, cr_sos, $signed(cr_q), $signed(cr_i)));
+        end
+        if (latency_paired && cr_count < rx_total && cycle - rx_time[cr_count] > latency_max) latency_max = cycle - rx_time[cr_count];
+        cr_hold = seen;
+        cr_count++;
+      end else if (cr_valid !== 1'b0) begin
+        fail("cr_valid is unknown");
+      end else if (seen !== cr_hold) begin
+        fail("cr_ data or markers changed while cr_valid was low");
+      end
+
+      // record stream
+      if (rec_waiting && (rec_valid !== 1'b1 || rec_data !== rec_waiting_data)) begin
+        fail($sformatf("record %0d was withdrawn or changed before it was taken", rec_index));
+      end
+      if (rec_valid !== 1'b1 && rec_data !== rec_hold) fail("rec_data changed while rec_valid was low");
+      ready = cycle >= rec_hold_until && !(rec_index == rec_stop_index && cycle < rec_release_cycle)
+              && (!rec_random || lfsr[3:2] != 2'b00);
+      rec_offered = rec_valid === 1'b1;
+      rec_waiting = 1'b0;
+      if (rec_valid === 1'b1) begin
+        if (rec_group < group_total && rec_index == group_first[rec_group] && group_offer_cycle[rec_group] < 0) begin
+          group_offer_cycle[rec_group] = cycle;
+          group_last_rx[rec_group] = last_rx_cycle;
+        end
+        if (ready) begin
+          if (rec_index >= rec_total) begin
+            fail($sformatf("record %h is beyond the %0d expected", rec_data, rec_total));
+          end else if (rec_data !== rec_words[rec_index]) begin
+            fail($sformatf("record %0d: expected %h, seen %h", rec_index, rec_words[rec_index], rec_data));
+          end
+          if (rec_group < group_total && rec_index == group_last[rec_group]) begin
+            group_done_cycle[rec_group] = cycle;
+            if (irq_follow && shadow[4][0]) irq_expect(IRQ_ANY, IRQ_HIGH, cycle + 16);
+            rec_group++;
+          end
+          rec_index++;
+        end else begin
+          rec_waiting = 1'b1;
+          rec_waiting_data = rec_data;
+        end
+        rec_hold = rec_data;
+      end else if (rec_valid !== 1'b0) begin
+        fail("rec_valid is unknown");
+      end
+    end
+    rec_ready <= ready;
+
+    // receiver stream; the history slot of this cycle is not the one read above
+    slot = cycle & 7;
+    history_valid[slot] = 1'b0;
+    history_cycle[slot] = cycle;
+    if (rx_running && rx_count < rx_total && cycle > rx_time[rx_count]) fail("the receiver stream slipped");
+    if (rx_running && rx_count < rx_total && cycle == rx_time[rx_count]) begin
+      word = rx_words[rx_count];
+      rx_valid <= 1'b1;
+      rx_sof <= word[25];
+      rx_sos <= word[24];
+      rx_q <= word[23:12];
+      rx_i <= word[11:0];
+      history_valid[slot] = 1'b1;
+      history_markers[slot] = word[25:24];
+      if (word[25] && shadow[1][0]) frames_accepted++;
+      if (word[24] && !word[25] && last_snapshot_cycle >= 0 && cycle - last_snapshot_cycle > snapshot_interval_max) begin
+        snapshot_interval_max = cycle - last_snapshot_cycle;
+      end
+      if (word[25] || word[24]) last_snapshot_cycle = cycle;
+      last_rx_cycle = cycle;
+      rx_count++;
+    end else begin
+      rx_valid <= 1'b0;
+      if (rx_noise) begin
+        rx_sof <= lfsr[0];
+        rx_sos <= lfsr[1];
+        rx_q <= lfsr[13:2];
+        rx_i <= lfsr[29:18];
+      end
+    end
+  end
+
+  // Bus side: AXI4-Lite protocol, outputs in reset, irq
+  always @(posedge aclk) begin : bus_side
+    int mode;
+    if (!aresetn) bus_low = bus_low + 1;
+    else bus_low = 0;
+    if (judging) begin
+      if (scan_out !== 8'h00) fail("scan_out is not 0 with test_mode low");
+
+      if (bus_low >= 2) begin
+        if ({s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_bresp, s_axi_arready, s_axi_rvalid, s_axi_rdata,
+             s_axi_rresp, irq} !== '0) begin
+          fail("AXI outputs or irq are not 0 while aresetn is asserted");
+        end
+      end
+      if (bus_low >= 1) begin
+        write_outstanding = 1'b0;
+        read_outstanding = 1'b0;
+        previous_bvalid = 1'b0;
+        previous_rvalid = 1'b0;
+      end else begin
+        if (s_axi_awready !== s_axi_wready) fail("awready and wready differ");
+        if (s_axi_awready === 1'b1 && !(s_axi_awvalid && s_axi_wvalid)) fail("awready raised without awvalid and wvalid");
+        if (s_axi_awready === 1'b1 && write_outstanding) fail("a write was accepted while another was in progress");
+        if (s_axi_arready === 1'b1 && !s_axi_arvalid) fail("arready raised without arvalid");
+        if (s_axi_arready === 1'b1 && read_outstanding) fail("a read was accepted while another was in progress");
+        if (s_axi_bvalid === 1'b1 && !write_outstanding) fail("bvalid without a write");
+        if (s_axi_rvalid === 1'b1 && !read_outstanding) fail("rvalid without a read");
+        if (previous_bvalid && !previous_bready && (s_axi_bvalid !== 1'b1 || s_axi_bresp !== previous_bresp)) begin
+          fail("write response dropped or changed before bready");
+        end
+        if (previous_rvalid && !previous_rready
+            && (s_axi_rvalid !== 1'b1 || s_axi_rresp !== previous_rresp || s_axi_rdata !== previous_rdata)) begin
+          fail("read response dropped or changed before rready");
+        end
+        if (s_axi_bvalid === 1'b1 && s_axi_bresp !== OKAY && s_axi_bresp !== SLVERR) fail($sformatf("bresp %0d", s_axi_bresp));
+        if (s_axi_rvalid === 1'b1 && s_axi_rresp !== OKAY && s_axi_rresp !== SLVERR) fail($sformatf("rresp %0d", s_axi_rresp));
+        if (s_axi_rvalid === 1'b1 && s_axi_rresp === SLVERR && s_axi_rdata !== '0) fail("rdata is not 0 with SLVERR");
+
+        if (s_axi_bvalid && s_axi_bready) write_outstanding = 1'b0;
+        if (s_axi_awvalid && s_axi_awready && s_axi_wvalid && s_axi_wready) write_outstanding = 1'b1;
+        if (s_axi_rvalid && s_axi_rready) read_outstanding = 1'b0;
+        if (s_axi_arvalid && s_axi_arready) read_outstanding = 1'b1;
+        previous_bvalid = s_axi_bvalid;
+        previous_bready = s_axi_bready;
+        previous_bresp = s_axi_bresp;
+        previous_rvalid = s_axi_rvalid;
+        previous_rready = s_axi_rready;
+        previous_rresp = s_axi_rresp;
+        previous_rdata = s_axi_rdata;
+      end
+
+      // irq as seen here was set at the previous aclk edge
+      if (irq !== 1'b0 && irq !== 1'b1) fail("irq is unknown");
+      if (irq !== irq_last) begin
+        if (irq) irq_rise_edge = cycle - 2;
+        else irq_fall_edge = cycle - 2;
+        irq_last = irq;
+      end
+      mode = cycle >= irq_mode_from ? irq_mode_next : irq_mode_before;
+      if (bus_low == 0 && mode == IRQ_LOW && irq) fail("irq is high although no enabled status bit is set");
+      if (bus_low == 0 && mode == IRQ_HIGH && !irq) fail("irq is low although an enabled status bit is set");
+    end
+  end
+
+  // Waiting
+  task automatic wait_cycle(input int target);
+    while (cycle < target) @(negedge clk);
+  endtask
+
+  // The bus side is driven and sampled at the falling edge of clk before each rising edge of aclk
+  task automatic axi_point();
+    do @(negedge clk); while (aclk !== 1'b0);
+  endtask
+
+  task automatic axi_point_at(input int target);
+    do @(negedge clk); while (cycle < target || aclk !== 1'b0);
+  endtask
+
+  // AXI4-Lite master: a write, a read or both, started together. Edges are the clk cycle numbers of the aclk edges
+  // that took the address, and latencies count aclk cycles from that edge to the response (0 is the next cycle).
+  task automatic axi_access(
+    input  bit          do_write,
+    input  logic [15:0] write_address,
+    input  logic [31:0] write_data,
+    input  logic [3:0]  write_strobe,
+    input  bit          do_read,
+    input  logic [15:0] read_address,
+    input  bit          start_now,
+    input  int          response_delay,
+    output logic [1:0]  write_response,
+    output logic [1:0]  read_response,
+    output logic [31:0] read_data,
+    output int          write_edge,
+    output int          read_edge,
+    output int          write_latency,
+    output int          read_latency
+  );
+    int write_state;
+    int read_state;
+    int write_held;
+    int read_held;
+    int points;
+    if (!start_now) axi_point();
+    write_state = do_write ? 1 : 0;
+    read_state = do_read ? 1 : 0;
+    write_response = 2'b11;
+    read_response = 2'b11;
+    read_data = '0;
+    write_edge = -1;
+    read_edge = -1;
+    write_latency = -1;
+    read_latency = -1;
+    write_held = 0;
+    read_held = 0;
+    points = 0;
+    if (do_write) begin
+      s_axi_awaddr <= write_address;
+      s_axi_awprot <= lfsr[2:0];
+      s_axi_wdata <= write_data;
+      s_axi_wstrb <= write_strobe;
+      s_axi_awvalid <= 1'b1;
+      s_axi_wvalid <= 1'b1;
+    end
+    if (do_read) begin
+      s_axi_araddr <= read_address;
+      s_axi_arprot <= lfsr[5:3];
+      s_axi_arvalid <= 1'b1;
+    end
+    while (write_state != 0 || read_state != 0) begin
+      // write channel
+      if (write_state == 2) begin
+        s_axi_awvalid <= 1'b0;
+        s_axi_wvalid <= 1'b0;
+        s_axi_awaddr <= lfsr[15:0];
+        s_axi_wdata <= lfsr;
+        s_axi_wstrb <= lfsr[7:4];
+        write_state = 3;
+      end else if (write_state == 1 && s_axi_awready === 1'b1 && s_axi_wready === 1'b1) begin
+        write_edge = cycle + 1;
+        write_state = 2;
+      end
+      if (write_state == 3 && s_axi_bvalid === 1'b1) begin
+        if (write_latency < 0) write_latency = (cycle - 1 - write_edge) / 2;
+        if (write_held >= response_delay) begin
+          s_axi_bready <= 1'b1;
+          write_response = s_axi_bresp;
+          write_state = 4;
+        end else begin
+          write_held++;
+        end
+      end else if (write_state == 4) begin
+        s_axi_bready <= 1'b0;
+        write_state = 0;
+      end
+
+      // read channel
+      if (read_state == 2) begin
+        s_axi_arvalid <= 1'b0;
+        s_axi_araddr <= lfsr[31:16];
+        read_state = 3;
+      end else if (read_state == 1 && s_axi_arready === 1'b1) begin
+        read_edge = cycle + 1;
+        read_state = 2;
+      end
+      if (read_state == 3 && s_axi_rvalid === 1'b1) begin
+        if (read_latency < 0) read_latency = (cycle - 1 - read_edge) / 2;
+        if (read_held >= response_delay) begin
+          s_axi_rready <= 1'b1;
+          read_response = s_axi_rresp;
+          read_data = s_axi_rdata;
+          read_state = 4;
+        end else begin
+          read_held++;
+        end
+      end else if (read_state == 4) begin
+        s_axi_rready <= 1'b0;
+        read_state = 0;
+      end
+
+      if (write_state != 0 || read_state != 0) begin
+        axi_point();
+        points++;
+        if (points > AXI_TIMEOUT) begin
+          fail($sformatf("AXI access timed out (write %h state %0d, read %h state %0d)", write_address, write_state,
+                         read_address, read_state));
+          break;
+        end
+      end
+    end
+  endtask
+
+  task automatic bus_write(
+    input  logic [15:0] address,
+    input  logic [31:0] data,
+    input  logic [3:0]  strobe,
+    input  logic [1:0]  expected,
+    input  bit          start_now = 1'b0,
+    input  int          response_delay = 0
+  );
+    logic [1:0] write_response;
+    logic [1:0] read_response;
+    logic [31:0] read_data;
+    int write_edge;
+    int read_edge;
+    int write_latency;
+    int read_latency;
+    axi_access(1'b1, address, data, strobe, 1'b0, 16'h0, start_now, response_delay, write_response, read_response,
+               read_data, write_edge, read_edge, write_latency, read_latency);
+    if (failed) return;
+    if (write_response !== expected) fail($sformatf("write of %h to %h answered %0d, expected %0d", data, address, write_response, expected));
+    if (!table_address(address) && write_latency != 0) fail($sformatf("write to %h answered %0d cycles late", address, write_latency));
+    if (table_address(address) && write_latency > 24) fail($sformatf("table write to %h answered after %0d cycles", address, write_latency));
+    if (write_response === OKAY) shadow_write(address, data, strobe);
+  endtask
+
+  task automatic bus_read(
+    input  logic [15:0] address,
+    input  logic [1:0]  expected,
+    output logic [31:0] data,
+    input  bit          start_now = 1'b0,
+    input  int          response_delay = 0
+  );
+    logic [1:0] write_response;
+    logic [1:0] read_response;
+    int write_edge;
+    int read_edge;
+    int write_latency;
+    int read_latency;
+    axi_access(1'b0, 16'h0, 32'h0, 4'h0, 1'b1, address, start_now, response_delay, write_response, read_response,
+               data, write_edge, read_edge, write_latency, read_latency);
+    if (failed) return;
+    if (read_response !== expected) fail($sformatf("read of %h answered %0d, expected %0d", address, read_response, expected));
+    if (!table_address(address) && read_latency != 0) fail($sformatf("read of %h answered %0d cycles late", address, read_latency));
+    if (table_address(address) && read_latency > 24) fail($sformatf("table read of %h answered after %0d cycles", address, read_latency));
+  endtask
+
+  task automatic reg_write(input logic [15:0] address, input logic [31:0] data, input bit start_now = 1'b0);
+    bus_write(address, data, 4'hF, OKAY, start_now);
+  endtask
+
+  task automatic reg_expect(input logic [15:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    bus_read(address, OKAY, data);
+    if (!failed && data !== expected) fail($sformatf("%s: %h reads %h, expected %h", what, address, data, expected));
+  endtask
+
+  task automatic registers_expect(input string what);
+    for (int slot = 1; slot <= 11; slot++) begin
+      if (register_mask(slot) != 0) reg_expect(16'(slot * 4), shadow[slot], what);
+    end
+  endtask
+
+  task automatic status_at(input int sample, input logic [31:0] expected, input string what);
+    if (sample >= rx_total) begin
+      case_fail($sformatf("no sample %0d for the status check (%s)", sample, what));
+      return;
+    end
+    wait_cycle(rx_time[sample]);
+    reg_expect(ADDR_STATUS, expected, what);
+  endtask
+
+  // A cleared bit drops irq one aclk cycle after the edge that takes the write
+  task automatic irq_clear(input logic [31:0] bits);
+    logic [1:0] write_response;
+    logic [1:0] read_response;
+    logic [31:0] read_data;
+    int write_edge;
+    int read_edge;
+    int write_latency;
+    int read_latency;
+    axi_access(1'b1, ADDR_IRQ_STATUS, bits, 4'hF, 1'b0, 16'h0, 1'b0, 0, write_response, read_response, read_data,
+               write_edge, read_edge, write_latency, read_latency);
+    if (failed) return;
+    if (write_response !== OKAY || write_latency != 0) fail("clearing IRQ_STATUS was not answered OKAY in the next cycle");
+    if (irq_follow) irq_expect(IRQ_ANY, IRQ_LOW, write_edge + 4);
+  endtask
+
+  // Status, counters and interrupts between frames; the bits found are cleared
+  task automatic checkpoint(input string what, input logic [2:0] irq_expected, input int status_expected,
+                            input int status_other);
+    logic [31:0] value;
+    logic irq_seen;
+    if (status_expected >= 0) begin
+      bus_read(ADDR_STATUS, OKAY, value);
+      if (!failed && value != 32'(status_expected) && value != 32'(status_other)) begin
+        fail($sformatf("%s: STATUS reads %h, expected %h", what, value, status_expected));
+      end
+    end
+    reg_expect(ADDR_FRAME_COUNT, 32'(frames_accepted), {what, ": FRAME_COUNT"});
+    axi_point();
+    irq_seen = irq;
+    bus_read(ADDR_IRQ_STATUS, OKAY, value, 1'b1);
+    if (failed) return;
+    if (value !== {29'h0, irq_expected}) fail($sformatf("%s: IRQ_STATUS reads %h, expected %h", what, value, irq_expected));
+    if (irq_seen !== |(irq_expected & shadow[4][2:0])) fail($sformatf("%s: irq is %0d with IRQ_STATUS %h", what, irq_seen, value));
+    if (value != 0) begin
+      irq_clear(value);
+      reg_expect(ADDR_IRQ_STATUS, 32'h0, {what, ": IRQ_STATUS after clearing"});
+    end
+  endtask
+
+  task automatic checkpoint_before(input int frame, input logic [2:0] irq_expected, input int status_expected,
+                                   input int status_other = -1);
+    int target;
+    string what;
+    what = $sformatf("before frame %0d", frame + 1);
+    if (frame >= sof_total) begin
+      case_fail($sformatf("no frame %0d", frame + 1));
+      return;
+    end
+    target = rx_time[sof_index[frame]] - CHECKPOINT_LEAD;
+    if (target < cycle + 2 || target < rx_time[sof_index[frame] - 1] + 50) begin
+      case_fail($sformatf("no idle time %s for the checkpoint", what));
+      return;
+    end
+    wait_cycle(target);
+    checkpoint(what, irq_expected, status_expected, status_other);
+    if (!failed && cycle >= rx_time[sof_index[frame]]) fail($sformatf("checkpoint %s overran the frame start", what));
+  endtask
+
+  // Sequences shared by the tests
+  task automatic power_on();
+    logic [31:0] value;
+    wait_cycle(8);
+    judging = 1'b1;
+    irq_expect(IRQ_LOW, IRQ_LOW, 0);
+    wait_cycle(POWER_ON_RELEASE + 12);
+
+    bus_read(ADDR_ID, OKAY, value);
+    if (failed) return;
+    if (value[31:16] != 16'h4A52 || value[15:8] != 8'h01 || value[7:4] != 4'h0) fail($sformatf("ID reads %h", value));
+    lanes = int'(value[3:0]);
+    if (lanes != 2 && lanes != 4) fail($sformatf("ID gives %0d lanes", lanes));
+    if (lanes != int'(meta[15])) fail($sformatf("the design has %0d lanes, the cases were made for %0d", lanes, meta[15]));
+
+    registers_expect("reset value");
+    reg_expect(ADDR_STATUS, 32'h11, "STATUS after reset");
+    reg_expect(ADDR_IRQ_STATUS, 32'h0, "IRQ_STATUS after reset");
+    reg_expect(ADDR_FRAME_COUNT, 32'h0, "FRAME_COUNT after reset");
+  endtask
+
+  task automatic load_coefficients();
+    for (int word = 0; word < 64 && !failed; word++) begin
+      bus_write(16'(COEF_BASE + 8 * word), coef_words[word][31:0], 4'hF, OKAY);
+      bus_write(16'(COEF_BASE + 8 * word + 4), coef_words[word][63:32], 4'hF, OKAY);
+    end
+    coefficients_expect("coefficient readback");
+  endtask
+
+  task automatic coefficients_expect(input string what);
+    logic [31:0] value;
+    for (int word = 0; word < 64 && !failed; word++) begin
+      for (int half = 0; half < 2; half++) begin
+        bus_read(16'(COEF_BASE + 8 * word + 4 * half), OKAY, value);
+        if (!failed && value !== coef_words[word][32 * half +: 32]) begin
+          fail($sformatf("%s: coefficient word %0d half %0d reads %h, expected %h", what, word, half, value,
+                         coef_words[word][32 * half +: 32]));
+        end
+      end
+    end
+  endtask
+
+  // The stream starts with the last register write; its first interval counts from the write response
+  task automatic start_stream();
+    int time_now;
+    for (int k = 0; k < regs_total && !failed; k++) begin
+      int slot;
+      slot = register_slot(reg_words[k][47:32]);
+      reg_write(reg_words[k][47:32], reg_words[k][31:0]);
+      if (k < regs_total - 1 && slot >= 0 && register_mask(slot) != 0) reg_expect(16'(4 * slot), shadow[slot], "register written from regs.hex");
+    end
+    stream_start = cycle;
+    time_now = cycle;
+    for (int k = 0; k < rx_total; k++) begin
+      time_now += int'(rx_words[k][63:48]);
+      rx_time[k] = time_now;
+    end
+    latency_paired = rx_total == cr_total;
+    rx_running = 1'b1;
+    registers_expect("register written from regs.hex");
+  endtask
+
+  task automatic finish_run(input logic [2:0] irq_expected, input int status_expected, input int status_other = -1);
+    int deadline;
+    int quiet_until;
+    if (rx_total > 0) wait_cycle(rx_time[rx_total - 1] + 1);
+    deadline = cycle + RECORD_TIMEOUT;
+    while (rec_index < rec_total && cycle < deadline && !failed) @(negedge clk);
+    if (rec_index < rec_total) fail($sformatf("only %0d of %0d records arrived", rec_index, rec_total));
+    quiet_until = cycle + TAIL_CYCLES;
+    if (rx_total > 0 && rx_time[rx_total - 1] + int'(meta[14]) > quiet_until) quiet_until = rx_time[rx_total - 1] + int'(meta[14]);
+    if (rx_total == 0 && stream_start + int'(meta[14]) > quiet_until) quiet_until = stream_start + int'(meta[14]);
+    wait_cycle(quiet_until);
+    if (failed) return;
+    if (rx_count != rx_total) fail($sformatf("%0d of %0d samples were presented", rx_count, rx_total));
+    if (cr_count != cr_total) fail($sformatf("%0d cr_ outputs, expected %0d", cr_count, cr_total));
+    if (rec_index != rec_total) fail($sformatf("%0d records, expected %0d", rec_index, rec_total));
+    if (rec_valid !== 1'b0) fail("a record is offered beyond those expected");
+    checkpoint("at the end", irq_expected, status_expected, status_other);
+    registers_expect("register at the end");
+  endtask
+
+  function automatic int group_gap(input int group);
+    return group_done_cycle[group] - group_last_rx[group];
+  endfunction
+
+  // Tests
+  task automatic run_workload(input int frames);
+    if (sof_total != frames || group_total != frames) case_fail($sformatf("%0d frames and %0d headers, expected %0d", sof_total, group_total, frames));
+    if (meta[4] != 32'(frames)) case_fail("meta[4] is not the frame count");
+    if (failed) return;
+    if (test_name == "workload") begin
+      bit full;
+      full = 1'b0;
+      for (int group = 0; group < group_total; group++) begin
+        if (group_header(group)[43:39] == 5'd16 && group_header(group)[38:35] == 4'd8) full = 1'b1;
+      end
+      if (!full) case_fail("no frame has 16 detections and 8 tracks");
+    end else begin
+      for (int k = 0; k < rec_total; k++) begin
+        if (rec_words[k][63:60] == 4'd2 && rec_words[k][49:45] > 5'd15) case_fail($sformatf("record %0d names beam %0d", k, rec_words[k][49:45]));
+      end
+    end
+    if (failed) return;
+    irq_follow = 1'b1;
+    status_at(sof_index[0] + 256, 32'h17, "STATUS while the first snapshot seeds the background");
+    status_at(sof_index[0] + 3 * 512 + 256, 32'h07, "STATUS in frame 1");
+    for (int frame = 1; frame < frames && !failed; frame++) begin
+      checkpoint_before(frame, 3'b001, 32'h01);
+      status_at(sof_index[frame] + 256, 32'h07, $sformatf("STATUS in frame %0d", frame + 1));
+    end
+    finish_run(3'b001, 32'h01);
+  endtask
+
+  task automatic run_idle();
+    irq_follow = 1'b1;
+    wait_cycle(stream_start + int'(meta[4]));
+    if (rx_total != 0 || cr_total != 0 || rec_total != 0) case_fail("idle has samples or outputs");
+    finish_run(3'b000, 32'h11);
+  endtask
+
+  task automatic run_reset_core();
+    logic [31:0] value;
+    int release_sample;
+    int release_cycle;
+    release_sample = int'(meta[4]);
+    if (sof_total != 3 || group_total != 2) case_fail($sformatf("%0d frames and %0d headers, expected 3 and 2", sof_total, group_total));
+    else if (release_sample <= sof_index[1] || release_sample >= sof_index[2]) case_fail("meta[4] is not in frame 2");
+    else if (rx_words[release_sample][25]) case_fail("the sample after the reset carries rx_sof");
+    else if (rx_time[release_sample - 1] + 6 >= rx_time[release_sample] - 20) case_fail("a sample is still on its way to cr_ when rst_n falls");
+    if (failed) return;
+    release_cycle = rx_time[release_sample];
+
+    // rst_n is low in the 20 cycles before sample meta[4], which comes in the first cycle after the release
+    core_reset_from = release_cycle - 20;
+    core_reset_to = release_cycle;
+    irq_follow = 1'b1;
+    checkpoint_before(1, 3'b001, 32'h01);
+    status_at(sof_index[1] + 256, 32'h07, "STATUS in frame 2");
+
+    axi_point_at(core_reset_from + 2);
+    fork
+      bus_read(16'(COEF_BASE + 8), SLVERR, value, 1'b1);
+      bus_write(16'(COEF_BASE + 24), 32'hA5A5_5A5A, 4'hF, SLVERR, 1'b1);
+    join
+    if (!failed && cycle >= release_cycle - 6) fail("the table accesses in reset were answered too late");
+    reg_expect(ADDR_STATUS, 32'h0, "STATUS while rst_n is asserted");
+
+    axi_point_at(release_cycle);
+    bus_read(ADDR_STATUS, OKAY, value, 1'b1);
+    if (!failed && value != 32'h00 && value != 32'h11) fail($sformatf("STATUS reads %h right after the core reset", value));
+    reg_expect(ADDR_FRAME_COUNT, 32'h0, "FRAME_COUNT after the core reset");
+    wait_cycle(release_cycle + 20);
+    reg_expect(ADDR_STATUS, 32'h11, "STATUS after the core reset");
+    registers_expect("register kept over the core reset");
+
+    checkpoint_before(2, 3'b000, 32'h11);
+    status_at(sof_index[2] + 256, 32'h17, "STATUS while frame 3 reseeds the background");
+    finish_run(3'b001, 32'h01);
+    bus_read(16'(COEF_BASE + 24), OKAY, value);
+    if (!failed && value !== coef_words[3][31:0]) fail("a coefficient write refused in reset changed the table");
+  endtask
+
+  task automatic run_reset_bus();
+    logic [31:0] value;
+    int reset_sample;
+    int points;
+    logic [15:0] lost_address;
+    logic [15:0] first_address;
+    reset_sample = int'(meta[4]);
+    lost_address = meta[6][15:0];
+    first_address = meta[8][15:0];
+    if (sof_total != 3 || group_total != 2) case_fail($sformatf("%0d frames and %0d headers, expected 3 and 2", sof_total, group_total));
+    else if (reset_sample <= sof_index[1] + 300 || reset_sample >= sof_index[2]) case_fail("meta[4] is not inside frame 2");
+    else if (register_slot(lost_address) < 5 || register_slot(first_address) < 5) case_fail("meta[6] and meta[8] must be configuration registers");
+    else if (int'(meta[5]) != sof_index[2] || cr_total != sof_index[2]) case_fail("frame 3 should leave nothing on cr_");
+    if (failed) return;
+
+    irq_follow = 1'b1;
+    checkpoint_before(1, 3'b001, 32'h01);
+    status_at(sof_index[1] + 256, 32'h07, "STATUS in frame 2");
+
+    // a write that has been answered but not taken when aresetn falls
+    wait_cycle(rx_time[reset_sample] - 120);
+    axi_point();
+    s_axi_awaddr <= lost_address;
+    s_axi_wdata <= meta[7];
+    s_axi_wstrb <= 4'hF;
+    s_axi_awvalid <= 1'b1;
+    s_axi_wvalid <= 1'b1;
+    points = 0;
+    while (!(s_axi_awready === 1'b1 && s_axi_wready === 1'b1) && points < AXI_TIMEOUT) begin
+      axi_point();
+      points++;
+    end
+    axi_point();
+    s_axi_awvalid <= 1'b0;
+    s_axi_wvalid <= 1'b0;
+    while (s_axi_bvalid !== 1'b1 && points < AXI_TIMEOUT) begin
+      axi_point();
+      points++;
+    end
+    if (points >= AXI_TIMEOUT) begin
+      fail("the write before the bus reset was not answered");
+      return;
+    end
+    irq_follow = 1'b0;
+    irq_expect(IRQ_ANY, IRQ_LOW, cycle + 2);
+    bus_reset_from = cycle + 2;
+    bus_reset_to = bus_reset_from + 20;
+
+    // a write in the first aclk cycle after the release
+    axi_point_at(bus_reset_to);
+    shadow_reset();
+    reg_write(first_address, meta[9], 1'b1);
+    if (!failed && cycle >= rx_time[reset_sample]) fail("the bus reset sequence ran past meta[4]");
+    registers_expect("register after the bus reset");
+    reg_expect(ADDR_IRQ_STATUS, 32'h0, "IRQ_STATUS after the bus reset");
+    reg_expect(ADDR_STATUS, 32'h07, "STATUS after the bus reset, frame 2 still arriving");
+
+    checkpoint_before(2, 3'b001, 32'h01);
+    finish_run(3'b000, 32'h01);
+  endtask
+
+  task automatic run_overrun();
+    logic [63:0] header;
+    int last;
+    last = sof_total - 1;
+    if (sof_total < 5 || group_total != 3) case_fail($sformatf("%0d frames and %0d headers", sof_total, group_total));
+    else if (int'(meta[4]) != sof_index[2] || int'(meta[6]) != sof_index[last]) case_fail("meta[4] and meta[6] are not frame starts");
+    else if (int'(meta[5]) != group_first[1] || int'(meta[7]) != group_first[2]) case_fail("meta[5] and meta[7] are not headers");
+    if (failed) return;
+    header = group_header(1);
+    if (header[34:31] != 4'd2 || header[30]) case_fail("frame 3 should predict twice");
+    header = group_header(2);
+    if (header[34:31] != 4'd15 || !header[30]) case_fail("the last frame should drop all tracks");
+    if (failed) return;
+
+    // rec_ready stays low until frame 3 starts, and then again from frame 3's header until the last frame starts
+    rec_hold_until = rx_time[sof_index[2]];
+    rec_stop_index = group_first[1];
+    rec_release_cycle = rx_time[sof_index[last]];
+    rx_noise = 1'b1;
+    irq_expect(IRQ_ANY, IRQ_ANY, 0);
+    checkpoint_before(1, 3'b000, 32'h09);
+    checkpoint_before(2, 3'b100, 32'h09);
+    checkpoint_before(3, 3'b001, 32'h09);
+    checkpoint_before(last, 3'b010, -1);
+    finish_run(3'b011, 32'h01);
+    if (!failed) $display("gap after drop %0d", group_gap(2));
+  endtask
+
+  task automatic run_framing();
+    if (sof_total != 6 || group_total != 3) case_fail($sformatf("%0d frames and %0d headers, expected 6 and 3", sof_total, group_total));
+    if (failed) return;
+    rx_noise = 1'b1;
+    rec_random = 1'b1;
+    irq_expect(IRQ_ANY, IRQ_ANY, 0);
+    checkpoint_before(1, 3'b010, -1);
+    checkpoint_before(2, 3'b011, 32'h01);
+    checkpoint_before(3, 3'b010, -1);
+    checkpoint_before(4, 3'b000, 32'h0D, 32'h05);
+    checkpoint_before(5, 3'b011, -1);
+    finish_run(3'b001, 32'h01);
+  endtask
+
+  task automatic tables_registers();
+    logic [1:0] write_response;
+    logic [1:0] read_response;
+    logic [31:0] value;
+    int write_edge;
+    int read_edge;
+    int write_latency;
+    int read_latency;
+    logic [15:0] unused [0:8];
+    logic [3:0] strobes [0:7];
+    logic [63:0] word;
+    logic [31:0] expected;
+
+    // coefficient bytes
+    strobes = '{4'b0001, 4'b0010, 4'b0100, 4'b1000, 4'b0101, 4'b1010, 4'b0000, 4'b1111};
+    for (int k = 0; k < 8 && !failed; k++) begin
+      int index;
+      int half;
+      logic [31:0] data;
+      index = 5 + 7 * k;
+      half = k & 1;
+      word = coef_words[index];
+      data = 32'hC3A5_5A3C ^ {8{k[3:0]}};
+      expected = word[32 * half +: 32];
+      for (int b = 0; b < 4; b++) if (strobes[k][b]) expected[8 * b +: 8] = data[8 * b +: 8];
+      bus_write(16'(COEF_BASE + 8 * index + 4 * half), data, strobes[k], OKAY, 1'b0, k);
+      bus_read(16'(COEF_BASE + 8 * index + 4 * half), OKAY, value, 1'b0, k);
+      if (!failed && value !== expected) fail($sformatf("coefficient word %0d half %0d with strobe %b reads %h, expected %h", index, half, strobes[k], value, expected));
+      bus_read(16'(COEF_BASE + 8 * index + 4 * (1 - half)), OKAY, value);
+      if (!failed && value !== word[32 * (1 - half) +: 32]) fail($sformatf("a strobed write changed the other half of coefficient word %0d", index));
+      bus_write(16'(COEF_BASE + 8 * index + 4 * half), word[32 * half +: 32], 4'hF, OKAY);
+    end
+
+    // table write and read taken together: the write comes first
+    axi_access(1'b1, 16'(COEF_BASE + 8 * 9 + 4), 32'h1357_9BDF, 4'hF, 1'b1, 16'(COEF_BASE + 8 * 9 + 4), 1'b0, 0,
+               write_response, read_response, value, write_edge, read_edge, write_latency, read_latency);
+    if (!failed && (write_edge != read_edge || write_response !== OKAY || read_response !== OKAY)) fail("a coefficient write and read were not taken together");
+    if (!failed && value !== 32'h1357_9BDF) fail($sformatf("coefficient read taken with a write returns %h", value));
+    bus_write(16'(COEF_BASE + 8 * 9 + 4), coef_words[9][63:32], 4'hF, OKAY);
+
+    // map window
+    bus_write(16'(MAP_BASE + 16'h0810), 32'hFFFF_FFFF, 4'hF, SLVERR);
+    bus_read(16'(MAP_BASE + 16'h0810), OKAY, value);
+
+    // addresses without a register
+    unused = '{16'h0034, 16'h0100, 16'h0FFC, 16'h1200, 16'h2468, 16'h3FFC, 16'h6000, 16'h8004, 16'hFFFC};
+    for (int k = 0; k < 9 && !failed; k++) begin
+      bus_write(unused[k], 32'hFFFF_FFFF, 4'hF, OKAY, 1'b0, k & 3);
+      bus_read(unused[k], OKAY, value, 1'b0, k & 3);
+      if (!failed && value !== 32'h0) fail($sformatf("unused address %h reads %h", unused[k], value));
+    end
+
+    // read-only registers
+    reg_write(ADDR_ID, 32'hFFFF_FFFF);
+    reg_write(ADDR_STATUS, 32'hFFFF_FFFF);
+    reg_write(ADDR_FRAME_COUNT, 32'hFFFF_FFFF);
+    reg_expect(ADDR_ID, {16'h4A52, 8'h01, 4'h0, 4'(lanes)}, "ID after a write");
+    reg_expect(ADDR_STATUS, 32'h11, "STATUS after a write");
+    reg_expect(ADDR_FRAME_COUNT, 32'h0, "FRAME_COUNT after a write");
+    reg_write(ADDR_IRQ_STATUS, 32'hFFFF_FFFF);
+    reg_expect(ADDR_IRQ_STATUS, 32'h0, "IRQ_STATUS after clearing nothing");
+
+    // snapshot count limits and byte strobes
+    reg_write(ADDR_FRAME_CFG, 32'h0004_0103);
+    reg_expect(ADDR_FRAME_CFG, 32'h0004_0108, "SNAPSHOTS written as 3");
+    reg_write(ADDR_FRAME_CFG, 32'h0004_0164);
+    reg_expect(ADDR_FRAME_CFG, 32'h0004_0140, "SNAPSHOTS written as 100");
+    reg_write(ADDR_FRAME_CFG, 32'h0004_0107);
+    reg_expect(ADDR_FRAME_CFG, 32'h0004_0108, "SNAPSHOTS written as 7");
+    reg_write(ADDR_FRAME_CFG, 32'h0004_0141);
+    reg_expect(ADDR_FRAME_CFG, 32'h0004_0140, "SNAPSHOTS written as 65");
+    reg_write(ADDR_FRAME_CFG, 32'h0004_0109);
+    reg_expect(ADDR_FRAME_CFG, 32'h0004_0109, "SNAPSHOTS written as 9");
+    reg_write(ADDR_FRAME_CFG, 32'hFFFF_FFFF);
+    reg_expect(ADDR_FRAME_CFG, 32'h000F_0140, "FRAME_CFG written with ones");
+    bus_write(ADDR_FRAME_CFG, 32'h0000_0000, 4'b0100, OKAY);
+    reg_expect(ADDR_FRAME_CFG, 32'h0000_0140, "FRAME_CFG with only byte 2 written");
+    bus_write(ADDR_FRAME_CFG, 32'h0000_0000, 4'b0001, OKAY);
+    reg_expect(ADDR_FRAME_CFG, 32'h0000_0108, "FRAME_CFG with only byte 0 written as 0");
+    bus_write(ADDR_TRK_R, 32'h1234_AB78, 4'b0010, OKAY);
+    reg_expect(ADDR_TRK_R, shadow[8], "TRK_R with only byte 1 written");
+    bus_write(ADDR_TRK_R, 32'hFEDC_BA98, 4'b1001, OKAY);
+    reg_expect(ADDR_TRK_R, shadow[8], "TRK_R with bytes 0 and 3 written");
+
+    // register write and read taken together: the read returns the written value
+    axi_access(1'b1, ADDR_TRK_GATE, 32'hCAFE_1234, 4'hF, 1'b1, ADDR_TRK_GATE, 1'b0, 0,
+               write_response, read_response, value, write_edge, read_edge, write_latency, read_latency);
+    if (!failed && (write_edge != read_edge || write_response !== OKAY || read_response !== OKAY)) fail("a register write and read were not taken together");
+    if (!failed && value !== 32'h0000_1234) fail($sformatf("TRK_GATE read taken with its write returns %h", value));
+    shadow_write(ADDR_TRK_GATE, 32'hCAFE_1234, 4'hF);
+    registers_expect("register after the byte tests");
+  endtask
+
+  task automatic run_tables();
+    logic [1:0] write_response;
+    logic [1:0] read_response;
+    logic [31:0] value;
+    int write_edge;
+    int read_edge;
+    int write_latency;
+    int read_latency;
+    int deadline;
+    int take_edge;
+    int event_delay;
+    int clear_delay;
+    int accept_lag;
+    int point;
+    int planned_point;
+    int planned_accept;
+    int planned_take;
+    logic [15:0] address;
+
+    if (sof_total != 2 || group_total != 2) case_fail($sformatf("%0d frames and %0d headers, expected 2 and 2", sof_total, group_total));
+    else if (int'(meta[4]) != sof_index[1] || int'(meta[5]) != group_last[1]) case_fail("meta[4] or meta[5] does not match the files");
+    else if (!shadow[4][0]) case_fail("FRAME_DONE is not enabled");
+    if (failed) return;
+    rx_noise = 1'b1;
+    irq_expect(IRQ_LOW, IRQ_LOW, 0);
+    rec_stop_index = group_last[0];
+    rec_release_cycle = 32'h7FFF_FFFF;
+
+    // tables refused while a frame arrives
+    wait_cycle(rx_time[sof_index[0] + 1000]);
+    reg_expect(ADDR_STATUS, 32'h07, "STATUS in frame 1");
+    bus_write(16'(COEF_BASE + 8 * 17), 32'h0BAD_F00D, 4'hF, SLVERR);
+    bus_read(16'(COEF_BASE + 8 * 17), SLVERR, value);
+    bus_read(16'(MAP_BASE + 16'h0004), SLVERR, value);
+
+    // irq delays seen from the last record of frame 1 and from clearing FRAME_DONE
+    deadline = rx_time[sof_index[1] - 1] + RECORD_TIMEOUT;
+    while (!(rec_index == group_last[0] && rec_offered) && cycle < deadline && !failed) @(negedge clk);
+    if (!failed && cycle >= deadline) fail("the last record of frame 1 was not offered");
+    if (failed) return;
+    reg_expect(ADDR_IRQ_STATUS, 32'h0, "IRQ_STATUS before the last record");
+    if (irq !== 1'b0) fail("irq is high before the last record");
+    irq_expect(IRQ_ANY, IRQ_ANY, 0);
+    @(negedge clk);
+    take_edge = cycle + 11;
+    rec_release_cycle = take_edge - 1;
+    wait_cycle(take_edge + 64);
+    if (rec_index <= group_last[0]) begin
+      fail("the last record of frame 1 was not taken when released");
+      return;
+    end
+    rec_stop_index = group_last[1];
+    rec_release_cycle = 32'h7FFF_FFFF;
+    if (irq_rise_edge <= take_edge) begin
+      fail("FRAME_DONE did not raise irq within 64 cycles of the last record");
+      return;
+    end
+    event_delay = irq_rise_edge - take_edge;
+
+    // irq follows IRQ_ENABLE one aclk cycle after the write
+    axi_point();
+    axi_access(1'b1, ADDR_IRQ_ENABLE, 32'h6, 4'hF, 1'b0, 16'h0, 1'b1, 0, write_response, read_response, value,
+               write_edge, read_edge, write_latency, read_latency);
+    shadow_write(ADDR_IRQ_ENABLE, 32'h6, 4'hF);
+    wait_cycle(write_edge + 8);
+    if (!failed && irq_fall_edge != write_edge + 2) fail("irq did not fall one aclk cycle after FRAME_DONE was disabled");
+    axi_point();
+    axi_access(1'b1, ADDR_IRQ_ENABLE, 32'h7, 4'hF, 1'b0, 16'h0, 1'b1, 0, write_response, read_response, value,
+               write_edge, read_edge, write_latency, read_latency);
+    shadow_write(ADDR_IRQ_ENABLE, 32'h7, 4'hF);
+    wait_cycle(write_edge + 8);
+    if (!failed && irq_rise_edge != write_edge + 2) fail("irq did not rise one aclk cycle after FRAME_DONE was enabled");
+    if (failed) return;
+
+    axi_point();
+    point = cycle;
+    axi_access(1'b1, ADDR_IRQ_STATUS, 32'h1, 4'hF, 1'b0, 16'h0, 1'b1, 0, write_response, read_response, value,
+               write_edge, read_edge, write_latency, read_latency);
+    wait_cycle(cycle + 32);
+    if (!failed && (write_response !== OKAY || irq_fall_edge <= write_edge)) fail("clearing FRAME_DONE did not lower irq");
+    if (failed) return;
+    clear_delay = irq_fall_edge - write_edge;
+    accept_lag = write_edge - point;
+    if (clear_delay != 2) fail($sformatf("irq fell %0d cycles after the clearing write was taken", clear_delay));
+    $display("irq follows the last record by %0d cycles and a clear by %0d cycles", event_delay, clear_delay);
+
+    // the whole map of frame 1
+    axi_point();
+    for (int bank = 0; bank < 4 && !failed; bank++) begin
+      for (int word = 0; word < 512 && !failed; word++) begin
+        address = 16'(MAP_BASE + 16'h0800 * bank + 4 * word);
+        bus_read(address, OKAY, value, 1'b1);
+        if (!failed && value !== map_words[512 * bank + word]) begin
+          fail($sformatf("map bank %0d word %0d reads %h, expected %h", bank, word, value, map_words[512 * bank + word]));
+        end
+      end
+    end
+    coefficients_expect("coefficients after frame 1");
+    if (!failed && cycle > rx_time[sof_index[1]] - 100) fail("the map was not read before frame 2");
+
+    // a table read that meets the accepted rx_sof of frame 2 is served or refused as a whole
+    axi_point_at(rx_time[sof_index[1]] - 4);
+    axi_access(1'b0, 16'h0, 32'h0, 4'h0, 1'b1, 16'(COEF_BASE + 8 * 21), 1'b1, 0, write_response, read_response, value,
+               write_edge, read_edge, write_latency, read_latency);
+    if (!failed && !((read_response === OKAY && value === coef_words[21][31:0]) || (read_response === SLVERR && value === 32'h0))) begin
+      fail($sformatf("a coefficient read that met rx_sof answered %0d with %h", read_response, value));
+    end
+    wait_cycle(rx_time[sof_index[1] + 1000]);
+    reg_expect(ADDR_STATUS, 32'h07, "STATUS in frame 2");
+
+    // clearing FRAME_DONE in the aclk cycle in which the last record of frame 2 sets it
+    deadline = rx_time[rx_total - 1] + RECORD_TIMEOUT;
+    while (!(rec_index == group_last[1] && rec_offered) && cycle < deadline && !failed) @(negedge clk);
+    if (!failed && cycle >= deadline) fail("the last record of frame 2 was not offered");
+    if (failed) return;
+    reg_expect(ADDR_IRQ_STATUS, 32'h0, "IRQ_STATUS before the last record of frame 2");
+    axi_point();
+    planned_point = cycle + 2 * (12 + event_delay);
+    planned_accept = planned_point + accept_lag;
+    planned_take = planned_accept + clear_delay - event_delay;
+    rec_release_cycle = planned_take - 1;
+    axi_point_at(planned_point);
+    axi_access(1'b1, ADDR_IRQ_STATUS, 32'h1, 4'hF, 1'b0, 16'h0, 1'b1, 0, write_response, read_response, value,
+               write_edge, read_edge, write_latency, read_latency);
+    if (failed) return;
+    if (write_edge != planned_accept) fail($sformatf("the clearing write was taken at cycle %0d, planned %0d", write_edge, planned_accept));
+    if (group_done_cycle[1] + 1 != planned_take) fail($sformatf("the last record was taken at cycle %0d, planned %0d", group_done_cycle[1] + 1, planned_take));
+    wait_cycle(cycle + 16);
+    reg_expect(ADDR_IRQ_STATUS, 32'h1, "FRAME_DONE cleared in the cycle of its event");
+    if (!failed && irq !== 1'b1) fail("irq is low after FRAME_DONE was set and cleared together");
+    reg_write(ADDR_IRQ_STATUS, 32'h1);
+    wait_cycle(cycle + 8);
+    irq_expect(IRQ_LOW, IRQ_LOW, 0);
+
+    finish_run(3'b000, 32'h01);
+    coefficients_expect("coefficients at the end");
+  endtask
+
+  // Main sequence
+  initial begin : main
+    if (!$value$plusargs("test=%s", test_name)) begin
+      fail("no +test= given");
+    end else begin
+      string root;
+      if (!$value$plusargs("cases=%s", root)) root = "tests/cases";
+      case_dir = {root, "/", test_name};
+      load_case();
+    end
+    if (!failed) power_on();
+    if (!failed) load_coefficients();
+    if (!failed && test_name == "tables") tables_registers();
+    if (!failed) start_stream();
+    if (!failed) begin
+      case (test_name)
+        "workload": run_workload(3);
+        "beams16": run_workload(2);
+        "idle": run_idle();
+        "reset_core": run_reset_core();
+        "reset_bus": run_reset_bus();
+        "overrun": run_overrun();
+        "framing": run_framing();
+        "tables": run_tables();
+        default: fail({"unknown test ", test_name});
+      endcase
+    end
+    if (!failed && test_name == "workload") begin
+      int gap;
+      gap = 0;
+      for (int group = 0; group < group_total; group++) if (group_gap(group) > gap) gap = group_gap(group);
+      $display("FIGURE snapshot_cycles %0d", snapshot_interval_max);
+      $display("FIGURE lanes %0d", lanes);
+      $display("FIGURE gap_cycles %0d", gap);
+      $display("FIGURE clutter_latency %0d", latency_max);
+    end
+    if (!failed) $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
