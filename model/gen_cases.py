@@ -553,7 +553,7 @@ def summary(case):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default=Path(__file__).resolve().parent.parent / "tests" / "cases", type=Path)
-    parser.add_argument("--lanes", default=4, type=int, choices=(2, 4))
+    parser.add_argument("--lanes", default=2, type=int, choices=(2, 4))
     arguments = parser.parse_args()
 
     coefficients = steering_coefficients()

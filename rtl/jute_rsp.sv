@@ -1,6 +1,6 @@
 // Jute-RSP radar range-angle imager and tracker
 module jute_rsp #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   input  logic        clk,
   input  logic        aclk,

@@ -4,7 +4,7 @@
 // matching sample. Lane l follows 2l cycles later through its own delay flops, so the shared power unit gets the
 // lanes' beam sums in turn. With two lanes each word is read twice, once for each beam of the lane's pair.
 module rsp_beamformer #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   input  logic                 clk,
   input  logic                 rst_n,

@@ -1,6 +1,6 @@
 // Squared magnitude of the beam sums, one unit shared by the staggered lanes
 module rsp_power #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   input  logic                 clk,
   input  logic                 rst_n,

@@ -2,7 +2,7 @@
 // accept cycle, byte by byte as the strobes say. Reads return the value that each register takes at that same edge,
 // so a read accepted together with a write sees the written value.
 module rsp_regs #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   input  logic        aclk,
   input  logic        rst_n,

@@ -4,7 +4,7 @@
 // snapshot), marks the frame bad on its first framing error and tags each imaged sample with antenna, bin and
 // first-snapshot flag. A bad frame closes at its error, and its remaining samples only feed the clutter stream.
 module rsp_rx #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   input  logic        clk,
   input  logic        rst_n,
