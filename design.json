@@ -20,6 +20,7 @@
     "rtl/rsp_axi_slave.sv",
     "rtl/rsp_regs.sv",
     "rtl/rsp_table_port.sv",
+    "rtl/rsp_level_sync.sv",
     "rtl/jute_rsp.sv"
   ],
   "inc": [],

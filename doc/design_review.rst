@@ -2,8 +2,9 @@ Design review
 =============
 
 The plan was reviewed before any design work by reviewers who had no part in it and worked concrete cases through
-it by hand. A second reading of the plan and the requirements added cases S1 to S5. Each finding below held for the
-plan as written. The table gives the failing case, its severity, the fix and the test or run that covers it.
+it by hand. A second reading of the plan and the requirements added cases S1 to S5, and work on the RTL found S6.
+Each finding below held for the plan as written. The table gives the failing case, its severity, the fix and the
+test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -96,3 +97,12 @@ plan as written. The table gives the failing case, its severity, the fix and the
      - The frame ends, still good, at its programmed count. Later samples set ``FRAME_ERR`` and only feed the
        clutter stream, and the next ``rx_sof`` starts a clean frame.
      - bench run ``framing`` (b)
+   * - S6
+     - Each reset clears its domain's flops between the other clock's edges. A core reset at an ``aclk`` edge let the
+       bus side's control flops see ``core_up`` and the acknowledge fall at different times, so a table access could
+       hang or be answered twice, and a bus reset at an ``rx_sof`` could let a frame copy half-reset configuration.
+     - serious
+     - ``core_up`` and the table request cross through two-flop level synchronizers, the table port's held access
+       and acknowledge take no reset, and the configuration registers take the bus reset synchronously.
+     - random-reset simulation of the table port against every access (not part of the bench); bench runs
+       ``reset_core`` and ``reset_bus``

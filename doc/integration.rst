@@ -9,10 +9,15 @@ Clocks
 ------
 
 ``aclk`` must be divided from ``clk`` by two, with its rising edges aligned to every other rising edge of ``clk``.
-The block times every path between the two clocks in one ``clk`` period and has no synchronizer between them, so the
-alignment is a hard requirement: the rising edges of ``clk`` and ``aclk`` must arrive at our pins within 0.3 ns of
-each other at every corner. Our constraints add that 0.3 ns to the setup and hold uncertainty of every path between
-the two clocks, and the SoC must check the skew of its own clock network against the same figure.
+The two clocks are timed together, and every path between them gets one ``clk`` period, so the alignment is a hard
+requirement: the rising edges of ``clk`` and ``aclk`` must arrive at our pins within 0.3 ns of each other at every
+corner. Our constraints add that 0.3 ns to the setup and hold uncertainty of every path between the two clocks, and
+the SoC must check the skew of its own clock network against the same figure.
+
+Only two levels pass between the clocks through two-flop synchronizers: ``core_up`` into ``aclk`` and the table
+request into ``clk``. These are the levels that a reset of one side changes between the clock edges of the other
+while the other side acts on them, so a reset of one side alone cannot upset the table handshake or the bus side's
+view of the core. The synchronizers add no requirement for the SoC.
 
 In test mode ``aclk`` must be driven from the same test clock as ``clk``, with the divider bypassed. Scan chain 7
 holds the ``aclk`` flops and chains 0 to 6 the ``clk`` flops, so a divided ``aclk`` during shift would lose bits.

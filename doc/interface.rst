@@ -248,7 +248,7 @@ The slave handles one write and one read at a time. It raises ``s_axi_awready`` 
 cycle in which both ``s_axi_awvalid`` and ``s_axi_wvalid`` are high and no write is in progress, so the address and
 data are always taken in the same cycle. ``s_axi_arready`` is raised in a cycle with ``s_axi_arvalid`` high and no
 read in progress. Register accesses answer in the next cycle. Table accesses answer after the core has served them,
-typically 4 to 8 ``aclk`` cycles later. ``s_axi_wstrb`` selects the bytes written, in registers and tables alike.
+typically 4 to 12 ``aclk`` cycles later. ``s_axi_wstrb`` selects the bytes written, in registers and tables alike.
 ``s_axi_awprot`` and ``s_axi_arprot`` are not used. ``bresp`` and ``rresp`` are OKAY (0) or SLVERR (2), and
 ``s_axi_rdata`` is 0 with SLVERR.
 
@@ -375,13 +375,13 @@ release is direct.
 
 With ``rst_n`` alone asserted, the core drops every sample, holds ``cr_valid`` and ``rec_valid`` low, and clears its
 counters, the detection list, pending results and the valid bit of every track. The contents of the four SRAM
-tables are kept. After release the clutter stream stays inactive until the next accepted ``rx_sof``, and the
+tables are kept, except that a word being written in the cycle in which ``rst_n`` falls may be lost. After release the clutter stream stays inactive until the next accepted ``rx_sof``, and the
 background is reseeded until one complete snapshot of 512 samples has been written (``STATUS.SEEDING``). The bus
 side stays up: registers keep their values, ``STATUS.CORE_UP`` reads 0, and every table access answers SLVERR. An
 access in progress when ``rst_n`` is asserted answers SLVERR too, but may already have been carried out.
 
 With ``aresetn`` alone asserted, the AXI slave holds every ready and valid output low, the registers return to
-their reset values and ``irq`` falls. A table access in progress may or may not have been carried out in the core.
+their reset values at the next ``aclk`` edge and ``irq`` falls. A table access in progress may or may not have been carried out in the core.
 The core finishes a frame in progress, including its search and records, with its own copy of the configuration. It
 then accepts no frame, because ``CTRL.ENABLE`` has reset to 0. Events that occur while ``aresetn`` is asserted are
 lost.
@@ -429,8 +429,8 @@ Where requests meet
    * - input
      - samples of an accepted frame closer than ``32/LANES`` cycles, an ``rx_sos`` at any sample but the first of a
        snapshot, or a sample after 512 that has no ``rx_sos``
-     - the frame is bad: it is not searched, ``FRAME_ERR`` is set, the clutter stream continues and the rest of the
-       frame is not imaged
+     - the frame is bad: it is not searched, ``FRAME_ERR`` is set once, ``FRAME_ACTIVE`` falls, the clutter stream
+       continues and the rest of the frame is neither imaged nor checked
    * - input
      - an ``rx_sof`` before the frame in progress has all its snapshots
      - the old frame is bad and ``FRAME_ERR`` is set, and the new frame starts

@@ -146,8 +146,9 @@ idle time of 16,384 cycles after each frame. The testbench measures the worst ca
 Unit boundaries
 ---------------
 
-The top module ``jute_rsp`` holds the seven SRAM wrappers, the two reset synchronizers and these units. Units are
-named by their module, ``u_`` followed by the name without ``rsp_``.
+The top module ``jute_rsp`` holds the seven SRAM wrappers, the two reset synchronizers, the two level synchronizers
+(``u_core_up_sync`` and ``u_table_request_sync``) and these units. Units are named by their module, ``u_`` followed
+by the name without ``rsp_``.
 
 .. list-table::
    :header-rows: 1
@@ -321,10 +322,16 @@ leaves no false event behind. An event from ``clk`` to ``aclk`` is a pulse two `
 one ``aclk`` edge samples. A table access is a four-phase request and acknowledge: the bus side raises the request
 with address and data held, the core side answers with an acknowledge and held read data and error flag, the bus
 side drops the request, and the core side drops the acknowledge. The bus side answers SLVERR by itself while
-``core_up`` is low.
+``core_up`` is low. A core reset clears ``core_up`` between clock edges, so the bus side takes it through a two-flop
+synchronizer (``rsp_level_sync``) and decides only on that copy, which may trail the reset by two ``aclk`` cycles.
+The core reset leaves the table port's acknowledge, error flag and read data alone, so they too change only on
+``clk`` edges, and instead turns the answer of an access in progress into an error. In the other direction the
+table request reaches the core through a second ``rsp_level_sync``, and the held address and data take no reset. The
+configuration registers take the bus reset synchronously, so the core never copies a mix of old and reset fields at
+an ``rx_sof``.
 
 ``rst_n`` resets the ``clk`` domain and ``aresetn`` the ``aclk`` domain, each through ``rsp_reset_sync``. In test
-mode the synchronizers are bypassed so that the tester controls reset directly.
+mode the reset synchronizers are bypassed so that the tester controls reset directly.
 
 Mode ``func`` has ``test_mode`` and ``scan_en`` at 0. Mode ``shift`` has both at 1 and both clock ports at 25 MHz.
 Capture is not timed at speed. Setup is signed off at the slow corner (1.08 V, 125 C) and hold at the slow and fast

@@ -85,6 +85,7 @@ module jute_rsp #(
   logic [3:0]  cfg_max_misses;
 
   logic        core_up;
+  logic        bus_core_up;
   logic        status_frame_active;
   logic        status_seeding;
   logic        engine_busy;
@@ -589,6 +590,24 @@ module jute_rsp #(
   logic        table_read_done;
   logic        table_error;
   logic [31:0] table_read_data;
+  logic        table_request;
+  logic        core_table_request;
+
+  // The bus reset leaves this copy alone, so that it is valid as soon as the bus side leaves reset and a table
+  // access right after a bus reset is not refused.
+  rsp_level_sync u_core_up_sync (
+    .clk       (aclk),
+    .rst_n     (1'b1),
+    .level_in  (core_up),
+    .level_out (bus_core_up)
+  );
+
+  rsp_level_sync u_table_request_sync (
+    .clk       (clk),
+    .rst_n     (core_rst_n),
+    .level_in  (table_request),
+    .level_out (core_table_request)
+  );
 
   rsp_axi_slave u_axi_slave (
     .aclk                   (aclk),
@@ -643,7 +662,7 @@ module jute_rsp #(
     .register_write_strobe  (register_write_strobe),
     .register_read_address  (register_read_address),
     .register_read_data     (register_read_data),
-    .core_up                (core_up),
+    .core_up                (bus_core_up),
     .status_frame_active    (status_frame_active),
     .engine_busy            (engine_busy),
     .results_pending        (results_pending),
@@ -671,7 +690,7 @@ module jute_rsp #(
     .clk                 (clk),
     .core_rst_n          (core_rst_n),
     .scan_en             (scan_en),
-    .core_up             (core_up),
+    .core_up             (bus_core_up),
     .table_write_start   (table_write_start),
     .table_write_map     (table_write_map),
     .table_write_address (table_write_address),
@@ -684,6 +703,8 @@ module jute_rsp #(
     .table_read_done     (table_read_done),
     .table_error         (table_error),
     .table_read_data     (table_read_data),
+    .table_request       (table_request),
+    .core_table_request  (core_table_request),
     .engine_busy         (engine_busy),
     .coef_host_enable    (coef_host_enable),
     .coef_host_write     (coef_host_write),

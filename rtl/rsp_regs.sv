@@ -128,6 +128,8 @@ module rsp_regs #(
 
   // Configuration registers, clocked only in a write's accept cycle. The gate is also open in reset, because a
   // simulation that starts with reset low sees no reset edge and would otherwise miss the reset values.
+  // The reset is synchronous here because the core reads these registers at its own edges: an asynchronous clear
+  // at an rx_sof could let a frame copy a mix of old and reset fields.
   logic config_clk;
 
   rsp_clock_gate u_config_gate (
@@ -137,7 +139,7 @@ module rsp_regs #(
     .gated_clk   (config_clk)
   );
 
-  always_ff @(posedge config_clk or negedge rst_n) begin
+  always_ff @(posedge config_clk) begin
     if (!rst_n) begin
       cfg_enable        <= 1'b0;
       irq_enable        <= 3'd0;

@@ -1,8 +1,8 @@
 // Host access to the coefficient RAM and the map banks. The aclk half queues one table write and one table read
-// from the slave, writes first, and serves them one at a time with a four-phase request into the clk half. The
-// clk half checks the access, makes at most one RAM access, waits two cycles for the read data and holds its
-// acknowledge with the data and error flag until the request falls. Every signal between the halves is a level, so
-// a reset of either domain alone leaves no access or answer behind.
+// from the slave, writes first, holds the chosen access in flops without reset and serves it with a four-phase
+// request into the clk half. The clk half sees the request only through a two-flop synchronizer at the top, makes at
+// most one RAM access, waits two cycles for the read data and holds its acknowledge with the data and error flag
+// until the request falls. Every signal between the halves is a level that changes only on its own clock edges.
 module rsp_table_port (
   input  logic        aclk,
   input  logic        rst_n,
@@ -24,6 +24,9 @@ module rsp_table_port (
   output logic        table_error,
   output logic [31:0] table_read_data,
 
+  output logic        table_request,
+  input  logic        core_table_request,
+
   input  logic        engine_busy,
 
   output logic        coef_host_enable,
@@ -39,13 +42,10 @@ module rsp_table_port (
   input  logic [31:0] map_host_rdata
 );
 
-  // Request and acknowledge between the halves
-  logic        request;
-  logic        request_write;
-  logic        request_map;
-  logic [12:2] request_address;
-  logic        acknowledge;
-  logic        acknowledge_error;
+  // Answer of the clk half
+  logic engaged;
+  logic acknowledge;
+  logic acknowledge_error;
 
   // Bus half: queue
   logic write_waiting;
@@ -56,135 +56,128 @@ module rsp_table_port (
   logic launch;
   logic refuse;
   logic finish;
+  logic access_write;
 
   assign write_wanted = write_waiting || table_write_start;
   assign read_wanted  = read_waiting || table_read_start;
-  assign access_ready = !request && (write_wanted || read_wanted);
+  assign access_ready = !table_request && (write_wanted || read_wanted);
 
-  // With the core in reset we answer at once, and a new request waits until the acknowledge of the previous one
-  // has fallen, which after a bus reset may still be high for a request that the reset withdrew.
-  assign launch = access_ready && core_up && !acknowledge;
+  // While core_up is low we answer at once. A new request waits until the clk half has let go of the previous one,
+  // which after a reset of either side may still be under way there with the acknowledge yet to come.
+  assign launch = access_ready && core_up && !engaged;
   assign refuse = access_ready && !core_up;
-  assign finish = request && (acknowledge || !core_up);
+  assign finish = table_request && (acknowledge || !core_up);
 
-  assign table_write_done = (finish && request_write) || (refuse && write_wanted);
-  assign table_read_done  = (finish && !request_write) || (refuse && !write_wanted);
+  assign table_write_done = (finish && access_write) || (refuse && write_wanted);
+  assign table_read_done  = (finish && !access_write) || (refuse && !write_wanted);
   assign table_error      = !core_up || acknowledge_error;
 
   always_ff @(posedge aclk or negedge rst_n) begin
     if (!rst_n) begin
       write_waiting <= 1'b0;
       read_waiting  <= 1'b0;
-      request       <= 1'b0;
-      request_write <= 1'b0;
+      table_request <= 1'b0;
     end else begin
       write_waiting <= write_wanted && !launch && !refuse;
       read_waiting  <= read_wanted && !((launch || refuse) && !write_wanted);
-      request       <= launch || (request && !finish);
-      if (launch) begin
-        request_write <= write_wanted;
-      end
+      table_request <= launch || (table_request && !finish);
     end
   end
 
-  assign request_map     = request_write ? table_write_map : table_read_map;
-  assign request_address = request_write ? table_write_address : table_read_address;
+  // Bus half: access held for the clk half. These flops take no reset and load only at a launch, so a bus reset
+  // leaves them as they are while the clk half may still be acting on the request that the reset withdrew.
+  logic        access_clk;
+  logic        access_map;
+  logic [12:2] access_address;
+  logic [31:0] access_data;
+  logic [3:0]  access_strobe;
 
-  // Core half: access sequence
-  logic start;
-  logic served;
-  logic stage0;
-  logic stage1;
-  logic stage2;
+  rsp_clock_gate u_access_gate (
+    .clk         (aclk),
+    .enable      (launch),
+    .test_enable (scan_en),
+    .gated_clk   (access_clk)
+  );
 
-  assign start  = request && !(stage0 || stage1 || stage2 || acknowledge);
-  assign served = !engine_busy && !(request_map && request_write);
+  always_ff @(posedge access_clk) begin
+    access_write   <= write_wanted;
+    access_map     <= write_wanted ? table_write_map : table_read_map;
+    access_address <= write_wanted ? table_write_address : table_read_address;
+    access_data    <= table_write_data;
+    access_strobe  <= table_write_strobe;
+  end
+
+  // Core half: access sequence. The request reaches this half two clk edges late, so for three cycles after the
+  // core reset we refuse a request that the bus half may still hold from before it.
+  logic       start;
+  logic       served;
+  logic [2:0] out_of_reset;
+  logic       stage0;
+  logic       stage1;
+  logic       stage2;
+
+  assign start  = core_table_request && !(stage0 || stage1 || stage2 || acknowledge);
+  assign served = out_of_reset[2] && !engine_busy && !(access_map && access_write);
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      stage0            <= 1'b0;
-      stage1            <= 1'b0;
-      stage2            <= 1'b0;
-      acknowledge       <= 1'b0;
-      acknowledge_error <= 1'b0;
-      coef_host_enable  <= 1'b0;
-      map_host_enable   <= 1'b0;
+      out_of_reset     <= '0;
+      stage0           <= 1'b0;
+      stage1           <= 1'b0;
+      stage2           <= 1'b0;
+      coef_host_enable <= 1'b0;
+      map_host_enable  <= 1'b0;
     end else begin
+      out_of_reset     <= {out_of_reset[1:0], 1'b1};
       stage0           <= start;
       stage1           <= stage0;
       stage2           <= stage1;
-      acknowledge      <= stage2 || (acknowledge && request);
-      coef_host_enable <= start && served && !request_map;
-      map_host_enable  <= start && served && request_map;
-      if (start) begin
-        acknowledge_error <= !served;
-      end
+      coef_host_enable <= start && served && !access_map;
+      map_host_enable  <= start && served && access_map;
     end
   end
 
-  // Core half: access copy. Both gates of this half are also open in reset, so that a simulation that starts with
-  // reset low still loads the reset values.
-  logic        copy_clk;
-  logic        copy_write;
-  logic        copy_map;
-  logic [12:2] copy_address;
-  logic [31:0] copy_data;
-  logic [3:0]  copy_strobe;
+  // RAM access, straight from the held access
+  logic [31:0] access_mask;
 
-  rsp_clock_gate u_copy_gate (
-    .clk         (clk),
-    .enable      (start || !core_rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (copy_clk)
-  );
+  assign access_mask = {{8{access_strobe[3]}}, {8{access_strobe[2]}}, {8{access_strobe[1]}}, {8{access_strobe[0]}}};
 
-  always_ff @(posedge copy_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      copy_write   <= 1'b0;
-      copy_map     <= 1'b0;
-      copy_address <= '0;
-      copy_data    <= '0;
-      copy_strobe  <= '0;
-    end else begin
-      copy_write   <= request_write;
-      copy_map     <= request_map;
-      copy_address <= request_address;
-      copy_data    <= table_write_data;
-      copy_strobe  <= table_write_strobe;
-    end
+  assign coef_host_write   = access_write;
+  assign coef_host_address = access_address[8:3];
+  assign coef_host_wdata   = {access_data, access_data};
+  assign coef_host_wmask   = access_address[2] ? {access_mask, 32'd0} : {32'd0, access_mask};
+  assign map_host_bank     = access_address[12:11];
+  assign map_host_address  = access_address[10:2];
+
+  // Core half: answer. The bus half samples these flops directly, so the core reset must not change them between
+  // clk edges. Instead it turns the answer into an error at the next edge, and the acknowledge keeps following the
+  // request. The read data stay out of the core reset as well, so an acknowledge never comes with half-loaded data.
+  logic read_load;
+
+  always_ff @(posedge clk) begin
+    engaged           <= core_table_request || stage0 || stage1 || stage2;
+    acknowledge       <= stage2 || (acknowledge && core_table_request);
+    acknowledge_error <= !out_of_reset[2] || (start ? !served : acknowledge_error);
+    read_load         <= stage1 && !access_write && !acknowledge_error;
   end
 
-  // RAM access
-  logic [31:0] copy_mask;
-
-  assign copy_mask = {{8{copy_strobe[3]}}, {8{copy_strobe[2]}}, {8{copy_strobe[1]}}, {8{copy_strobe[0]}}};
-
-  assign coef_host_write   = copy_write;
-  assign coef_host_address = copy_address[8:3];
-  assign coef_host_wdata   = {copy_data, copy_data};
-  assign coef_host_wmask   = copy_address[2] ? {copy_mask, 32'd0} : {32'd0, copy_mask};
-  assign map_host_bank     = copy_address[12:11];
-  assign map_host_address  = copy_address[10:2];
+  // The bus half launches on engaged alone, which covers the acknowledge
+  assert property (@(posedge clk) disable iff (!out_of_reset[2]) !acknowledge || engaged);
 
   // Read data, two cycles after a served read
   logic read_clk;
-  logic read_served;
-
-  assign read_served = stage2 && !copy_write && !acknowledge_error;
 
   rsp_clock_gate u_read_gate (
     .clk         (clk),
-    .enable      (read_served || !core_rst_n),
+    .enable      (read_load),
     .test_enable (scan_en),
     .gated_clk   (read_clk)
   );
 
-  always_ff @(posedge read_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      table_read_data <= '0;
-    end else if (copy_map) begin
+  always_ff @(posedge read_clk) begin
+    if (access_map) begin
       table_read_data <= map_host_rdata;
-    end else if (copy_address[2]) begin
+    end else if (access_address[2]) begin
       table_read_data <= coef_host_rdata[63:32];
     end else begin
       table_read_data <= coef_host_rdata[31:0];

@@ -1,0 +1,216 @@
+# Scan chains, stitched by location after global placement
+# Chains 0 to 6 take the clk flops and chain 7 the aclk flops, so no chain changes clock.
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set micron [$block getDbUnitsPerMicron]
+set core_chains 7
+set band [expr {30 * $micron}]
+
+# Port that drives the chains, through a buffer of its own
+# buffer_ports skips ports without loads and ports under case analysis, so scan_in, scan_en and test_mode get
+# their buffer here.
+proc buffered_port_net {name} {
+  set block [ord::get_db_block]
+  set port_net [[$block findBTerm $name] getNet]
+  set loads [$port_net getITerms]
+  if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    return [[[lindex $loads 0] getInst] findITerm X] getNet]
+  }
+  set net [odb::dbNet_create $block ${name}_buffered]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] ${name}_buffer]
+  foreach load $loads {
+    $load disconnect
+    $load connect $net
+  }
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm X] connect $net
+  set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  return $net
+}
+
+# Clock port behind a flop, through buffers and clock gates
+proc clock_port {net} {
+  while {[llength [$net getBTerms]] == 0} {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq {}} {
+      return {}
+    }
+    set input [expr {[[$driver getMaster] getName] eq "sg13g2_slgcp_1" ? "CLK" : "A"}]
+    set net [[$driver findITerm $input] getNet]
+  }
+  return [[lindex [$net getBTerms] 0] getName]
+}
+
+# Driver of a net, looking back through buffers
+proc upstream_driver {net} {
+  while {1} {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq {} || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      return $driver
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+# Scan flops by clock
+set flops [dict create clk {} aclk {}]
+set clock_of [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SCD] eq "NULL"} {
+    continue
+  }
+  set clock [clock_port [[$inst findITerm CLK] getNet]]
+  if {![dict exists $flops $clock]} {
+    utl::error FLW 911 "Scan flop [$inst getName] is clocked from '$clock', neither clk nor aclk."
+  }
+  dict lappend flops $clock $inst
+  dict set clock_of [$inst getName] $clock
+}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^sg13g2_(dfr|dll|dlh)} $master]} {
+    utl::error FLW 912 "[$inst getName] ($master) has no scan twin."
+  }
+}
+
+# Synchronizer pairs
+# A flop whose D comes straight from a tie-high cell (reset synchronizer) or from a flop on the other clock (level
+# synchronizer) is a first stage. If its output feeds one flop and nothing else, that flop follows it in its chain,
+# so that the first stage still drives only the second and no chain ends on a first stage.
+set follower [dict create]
+dict for {clock insts} $flops {
+  foreach first $insts {
+    set source [upstream_driver [[$first findITerm D] getNet]]
+    if {$source eq {}} {
+      continue
+    }
+    set source_name [$source getName]
+    if {[[$source getMaster] getName] ne "sg13g2_tiehi"
+        && (![dict exists $clock_of $source_name] || [dict get $clock_of $source_name] eq $clock)} {
+      continue
+    }
+    set loads [lsearch -all -inline -not [[[$first findITerm Q] getNet] getITerms] [$first findITerm Q]]
+    if {[llength $loads] == 1 && [[[lindex $loads 0] getMTerm] getName] eq "D"
+        && [dict exists $clock_of [[[lindex $loads 0] getInst] getName]]
+        && [dict get $clock_of [[[lindex $loads 0] getInst] getName]] eq $clock} {
+      dict set follower [$first getName] [[lindex $loads 0] getInst]
+    }
+  }
+}
+set seconds [lmap inst [dict values $follower] {$inst getName}]
+puts "Scan chains: [dict size $follower] synchronizer pairs kept together"
+
+# Order by location
+# Flops are visited in bands 30 um high, west to east and back again. A synchronizer pair counts as one place.
+proc serpentine {insts band seconds follower} {
+  set keyed {}
+  foreach inst $insts {
+    if {[$inst getName] in $seconds} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set row [expr {$y / $band}]
+    set unit [list $inst]
+    if {[dict exists $follower [$inst getName]]} {
+      lappend unit [dict get $follower [$inst getName]]
+    }
+    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $unit]
+  }
+  return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
+}
+
+# Chains 0 to 6 each take an equal run of the clk order, chain 7 all of aclk
+set core_units [serpentine [dict get $flops clk] $band $seconds $follower]
+set total [llength [dict get $flops clk]]
+set chains [lrepeat 8 {}]
+set count 0
+set chain 0
+foreach unit $core_units {
+  if {$count >= ($chain + 1) * $total / double($core_chains)} {
+    incr chain
+  }
+  lset chains $chain [concat [lindex $chains $chain] $unit]
+  incr count [llength $unit]
+}
+lset chains 7 [concat {*}[serpentine [dict get $flops aclk] $band $seconds $follower]]
+
+# Stitch
+set scan_enable [buffered_port_net scan_en]
+set test_mode [buffered_port_net test_mode]
+set and_master [$db findMaster sg13g2_and2_1]
+set buffer_master [$db findMaster sg13g2_buf_2]
+for {set k 0} {$k < 8} {incr k} {
+  set previous [buffered_port_net "scan_in\[$k\]"]
+  foreach inst [lindex $chains $k] {
+    [$inst findITerm SCE] connect $scan_enable
+    [$inst findITerm SCD] connect $previous
+    set q [$inst findITerm Q]
+    if {[$q getNet] eq "NULL"} {
+      $q connect [odb::dbNet_create $block [$inst getName]_q]
+    }
+    set previous [$q getNet]
+  }
+
+  # scan_out is tied low in the RTL: its tie gives way to an AND with test_mode and a port buffer.
+  set port [$block findBTerm "scan_out\[$k\]"]
+  set port_net [$port getNet]
+  set driver {}
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  set tie_net $port_net
+  if {$driver ne {} && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    set buffer [$driver getInst]
+    set tie_net [[$buffer findITerm A] getNet]
+    [$buffer findITerm A] disconnect
+    set driver {}
+    foreach iterm [$tie_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+  } else {
+    set buffer [odb::dbInst_create $block $buffer_master scan_out${k}_buffer]
+  }
+  if {$driver eq {} || [[[$driver getInst] getMaster] getName] ne "sg13g2_tielo"} {
+    utl::error FLW 914 "scan_out\[$k\] is not tied low."
+  }
+  set tie [$driver getInst]
+  $driver disconnect
+  if {$tie_net ne $port_net && [llength [$tie_net getITerms]] > 0} {
+    $driver connect $tie_net
+  } else {
+    odb::dbInst_destroy $tie
+    if {$tie_net ne $port_net} {
+      odb::dbNet_destroy $tie_net
+    }
+  }
+  [$buffer findITerm X] connect $port_net
+  set gate [odb::dbInst_create $block $and_master scan_out${k}_gate]
+  set gated [odb::dbNet_create $block scan_out${k}_gated]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $test_mode
+  [$gate findITerm X] connect $gated
+  [$buffer findITerm A] connect $gated
+  set box [[lindex [$port getBPins] 0] getBBox]
+  foreach inst [list $gate $buffer] {
+    $inst setLocation [$box xMin] [expr {[$box yMin] - 20 * $micron}]
+    $inst setPlacementStatus PLACED
+  }
+  puts "Scan chain $k: [llength [lindex $chains $k]] flops"
+}
