@@ -122,10 +122,12 @@ class Scenario:
 
     Sample indices refer to the receiver stream. ``map_busy`` and ``skipped`` name frames by the index of their
     ``rx_sof`` sample: a frame that arrives while the previous search still reads the map, and a frame whose search
-    would start while the previous searched frame's records are still pending.
+    would start while the previous searched frame's records are still pending. ``in_reset`` names samples that the
+    input flops take while the core is still held in reset after ``rst_n`` rises, which leave no trace at all.
     """
 
     reset_before: set = field(default_factory=set)
+    in_reset: set = field(default_factory=set)
     enable_off_from: int = None
     map_busy: set = field(default_factory=set)
     skipped: set = field(default_factory=set)
@@ -158,6 +160,8 @@ class JuteRsp:
                 "sat16",
                 "gain_capped",
                 "misses_dropped",
+                "divisor_zero",
+                "track_gaps",
             ),
             0,
         )
@@ -187,6 +191,8 @@ class JuteRsp:
             if index in scenario.reset_before:
                 self.core_reset()
                 self.events.append(("core_reset", index))
+            if index in scenario.in_reset:
+                continue
             enable = self.registers["ENABLE"] and (
                 scenario.enable_off_from is None or index < scenario.enable_off_from
             )
@@ -467,6 +473,8 @@ class JuteRsp:
                 x, v = track.x[axis], track.v[axis]
                 p00, p01, p11 = track.p00[axis], track.p01[axis], track.p11[axis]
                 innovation_variance = wrap32(p00 + config.r)
+                if innovation_variance == 0:
+                    self.stats["divisor_zero"] += 1
                 gain0 = gain(p00, innovation_variance)
                 gain1 = gain(p01, innovation_variance)
                 if 65536 in (gain0, gain1):
@@ -519,6 +527,8 @@ class JuteRsp:
 
     def _records(self, frame, predictions):
         live = [(slot, track) for slot, track in enumerate(self.tracks) if track.valid]
+        if live and live[-1][0] >= len(live):
+            self.stats["track_gaps"] += 1
         dropped = predictions > MAX_PREDICTIONS
         predicted = 15 if dropped else predictions
         header = (

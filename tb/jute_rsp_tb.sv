@@ -12,6 +12,7 @@ module jute_rsp_tb;
   localparam int CHECKPOINT_LEAD = 200;
   localparam int TAIL_CYCLES = 2000;
   localparam int POWER_ON_RELEASE = 20;
+  localparam int SYNC_EDGES = 2;
 
   localparam logic [15:0] ADDR_ID = 16'h0000;
   localparam logic [15:0] ADDR_CTRL = 16'h0004;
@@ -60,8 +61,8 @@ module jute_rsp_tb;
   end
 
   // Ports
-  logic        rst_n = 1'b0;
-  logic        aresetn = 1'b0;
+  logic        rst_n = 1'b1;
+  logic        aresetn = 1'b1;
   logic        rx_valid = 1'b0;
   logic [11:0] rx_i = '0;
   logic [11:0] rx_q = '0;
@@ -184,6 +185,8 @@ module jute_rsp_tb;
   int bus_reset_from = -1;
   int bus_reset_to = -1;
   int core_low = 0;
+  int core_settle = 0;
+  bit core_taking = 1'b0;
   bit history_valid [0:7];
   int history_cycle [0:7];
   logic [1:0] history_markers [0:7];
@@ -205,6 +208,7 @@ module jute_rsp_tb;
 
   // Bus side state
   int bus_low = 0;
+  int bus_settle = 0;
   bit write_outstanding = 1'b0;
   bit read_outstanding = 1'b0;
   logic previous_bvalid = 1'b0;
@@ -422,6 +426,14 @@ module jute_rsp_tb;
     irq_mode_from = from;
   endfunction
 
+  // Both resets fall before the first clock edge, so that flops with an asynchronous reset see an edge whatever
+  // value they start from
+  initial begin : power_on_reset
+    #(1ps);
+    rst_n = 1'b0;
+    aresetn = 1'b0;
+  end
+
   // Core side: resets, receiver stream, cr_ and rec_ checks
   initial begin
     for (int slot = 0; slot < 8; slot++) begin
@@ -438,13 +450,21 @@ module jute_rsp_tb;
     int slot;
     int previous_slot;
     bit ready;
+    bit core_pin;
 
     lfsr = {lfsr[30:0], lfsr[31] ^ lfsr[21] ^ lfsr[1] ^ lfsr[0]};
 
-    rst_n <= !(cycle < POWER_ON_RELEASE || (cycle >= core_reset_from && cycle < core_reset_to));
+    core_pin = !(cycle < POWER_ON_RELEASE || (cycle >= core_reset_from && cycle < core_reset_to));
+    rst_n <= core_pin;
     aresetn <= !(cycle < POWER_ON_RELEASE || (cycle >= bus_reset_from && cycle < bus_reset_to));
     if (!rst_n) core_low = core_low + 1;
     else core_low = 0;
+
+    // A sample driven now is taken at the rising edge numbered core_settle after rst_n rose. The core leaves reset
+    // on edge SYNC_EDGES, or as the pin rises in test mode, so only later edges take samples.
+    if (!core_pin) core_settle = 0;
+    else if (core_settle <= SYNC_EDGES) core_settle++;
+    core_taking = test_mode ? core_settle >= 1 : core_settle > SYNC_EDGES;
 
     ready = 1'b0;
     if (judging && core_low >= 1) begin
@@ -533,7 +553,7 @@ module jute_rsp_tb;
       rx_i <= word[11:0];
       history_valid[slot] = 1'b1;
       history_markers[slot] = word[25:24];
-      if (word[25] && shadow[1][0]) frames_accepted++;
+      if (word[25] && shadow[1][0] && core_taking) frames_accepted++;
       if (word[24] && !word[25] && last_snapshot_cycle >= 0 && cycle - last_snapshot_cycle > snapshot_interval_max) begin
         snapshot_interval_max = cycle - last_snapshot_cycle;
       end
@@ -554,10 +574,22 @@ module jute_rsp_tb;
   // Bus side: AXI4-Lite protocol, outputs in reset, irq
   always @(posedge aclk) begin : bus_side
     int mode;
-    if (!aresetn) bus_low = bus_low + 1;
-    else bus_low = 0;
+    if (!aresetn) begin
+      bus_low = bus_low + 1;
+      bus_settle = 0;
+    end else begin
+      bus_low = 0;
+      if (bus_settle <= SYNC_EDGES + 1) bus_settle++;
+    end
     if (judging) begin
-      if (scan_out !== 8'h00) fail("scan_out is not 0 with test_mode low");
+      if (!test_mode && scan_out !== 8'h00) fail("scan_out is not 0 with test_mode low");
+
+      // The slave leaves reset on edge SYNC_EDGES after aresetn rose, so up to the edge after it we still see the
+      // values set in reset
+      if (!test_mode && bus_settle >= 1 && bus_settle <= SYNC_EDGES + 1
+          && {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid, irq} !== '0) begin
+        fail($sformatf("AXI ready or valid outputs or irq rose before edge %0d after aresetn rose", SYNC_EDGES + 2));
+      end
 
       if (bus_low >= 2) begin
         if ({s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_bresp, s_axi_arready, s_axi_rvalid, s_axi_rdata,
@@ -933,13 +965,18 @@ module jute_rsp_tb;
     registers_expect("register written from regs.hex");
   endtask
 
-  task automatic finish_run(input logic [2:0] irq_expected, input int status_expected, input int status_other = -1);
+  // All records expected, taken after the given sample
+  task automatic wait_records(input int sample);
     int deadline;
-    int quiet_until;
-    if (rx_total > 0) wait_cycle(rx_time[rx_total - 1] + 1);
+    if (sample >= 0) wait_cycle(rx_time[sample] + 1);
     deadline = cycle + RECORD_TIMEOUT;
     while (rec_index < rec_total && cycle < deadline && !failed) @(negedge clk);
     if (rec_index < rec_total) fail($sformatf("only %0d of %0d records arrived", rec_index, rec_total));
+  endtask
+
+  task automatic finish_run(input logic [2:0] irq_expected, input int status_expected, input int status_other = -1);
+    int quiet_until;
+    wait_records(rx_total - 1);
     quiet_until = cycle + TAIL_CYCLES;
     if (rx_total > 0 && rx_time[rx_total - 1] + int'(meta[14]) > quiet_until) quiet_until = rx_time[rx_total - 1] + int'(meta[14]);
     if (rx_total == 0 && stream_start + int'(meta[14]) > quiet_until) quiet_until = stream_start + int'(meta[14]);
@@ -994,13 +1031,28 @@ module jute_rsp_tb;
 
   task automatic run_reset_core();
     logic [31:0] value;
+    logic [1:0] write_response;
+    logic [1:0] read_response;
+    int write_edge;
+    int read_edge;
+    int write_latency;
+    int read_latency;
     int release_sample;
     int release_cycle;
+    int dropped_sample;
+    int third_sample;
+    int direct_sample;
     release_sample = int'(meta[4]);
-    if (sof_total != 3 || group_total != 2) case_fail($sformatf("%0d frames and %0d headers, expected 3 and 2", sof_total, group_total));
+    third_sample = int'(meta[7]);
+    dropped_sample = int'(meta[9]);
+    direct_sample = int'(meta[10]);
+    if (sof_total != 5 || group_total != 2) case_fail($sformatf("%0d frames and %0d headers, expected 5 and 2", sof_total, group_total));
     else if (release_sample <= sof_index[1] || release_sample >= sof_index[2]) case_fail("meta[4] is not in frame 2");
     else if (rx_words[release_sample][25]) case_fail("the sample after the reset carries rx_sof");
     else if (rx_time[release_sample - 1] + 6 >= rx_time[release_sample] - 20) case_fail("a sample is still on its way to cr_ when rst_n falls");
+    else if (sof_index[2] != dropped_sample || sof_index[3] != third_sample || sof_index[4] != direct_sample) case_fail("meta[7], meta[9] and meta[10] are not frame starts");
+    else if (rx_time[third_sample] != rx_time[dropped_sample] + 1) case_fail("frame 3 does not start in the cycle after the dropped rx_sof");
+    else if (direct_sample != rx_total - 1) case_fail("the rx_sof taken in test mode is not the last sample");
     if (failed) return;
     release_cycle = rx_time[release_sample];
 
@@ -1027,11 +1079,50 @@ module jute_rsp_tb;
     reg_expect(ADDR_STATUS, 32'h11, "STATUS after the core reset");
     registers_expect("register kept over the core reset");
 
+    // The second pulse ends one cycle before an rx_sof, which meets the second rising edge after the release and is
+    // dropped. Frame 3's rx_sof meets the third edge and is accepted.
+    core_reset_to = rx_time[dropped_sample] - 1;
+    core_reset_from = core_reset_to - 20;
     checkpoint_before(2, 3'b000, 32'h11);
-    status_at(sof_index[2] + 256, 32'h17, "STATUS while frame 3 reseeds the background");
-    finish_run(3'b001, 32'h01);
+    if (!failed && cycle >= core_reset_from) fail("the checkpoint before frame 3 ran into the second core reset");
+    status_at(third_sample + 256, 32'h17, "STATUS while frame 3 reseeds the background");
+    reg_expect(ADDR_FRAME_COUNT, 32'h1, "FRAME_COUNT in frame 3, whose rx_sof met the third edge after the release");
+
+    wait_records(direct_sample - 1);
+    checkpoint("after frame 3", 3'b001, 32'h01, -1);
     bus_read(16'(COEF_BASE + 24), OKAY, value);
     if (!failed && value !== coef_words[3][31:0]) fail("a coefficient write refused in reset changed the table");
+    if (failed) return;
+
+    // In test mode both synchronizers are bypassed, so each domain leaves reset as its pin rises
+    axi_point();
+    test_mode <= 1'b1;
+    irq_follow = 1'b0;
+    irq_expect(IRQ_LOW, IRQ_LOW, 0);
+    bus_reset_from = cycle + 4;
+    bus_reset_to = bus_reset_from + 10;
+    axi_point_at(bus_reset_to);
+    shadow_reset();
+    axi_access(1'b1, ADDR_CTRL, 32'h1, 4'hF, 1'b0, 16'h0, 1'b1, 0, write_response, read_response, value, write_edge,
+               read_edge, write_latency, read_latency);
+    if (failed) return;
+    if (write_response !== OKAY) fail("the write after the bus reset in test mode was not answered OKAY");
+    if (write_edge > bus_reset_to + 2 * (SYNC_EDGES + 1)) fail($sformatf("in test mode the write after the bus reset was taken %0d cycles after aresetn rose", write_edge - bus_reset_to));
+    shadow_write(ADDR_CTRL, 32'h1, 4'hF);
+    registers_expect("register after the bus reset in test mode");
+
+    core_reset_to = rx_time[direct_sample];
+    core_reset_from = core_reset_to - 20;
+    if (cycle >= core_reset_from - 4) begin
+      case_fail("no time left for the core reset in test mode");
+      return;
+    end
+    axi_point_at(core_reset_from + 10);
+    reg_expect(ADDR_STATUS, 32'h0, "STATUS while rst_n is asserted in test mode");
+    wait_cycle(core_reset_to + 2 * SYNC_EDGES + 4);
+    test_mode <= 1'b0;
+    reg_expect(ADDR_FRAME_COUNT, 32'h1, "FRAME_COUNT after an rx_sof at the first edge after rst_n rose in test mode");
+    finish_run(3'b000, 32'h17);
   endtask
 
   task automatic run_reset_bus();
@@ -1123,17 +1214,57 @@ module jute_rsp_tb;
     if (!failed) $display("gap after drop %0d", group_gap(2));
   endtask
 
+  // A bad frame sets FRAME_ERR once, so the bit stays clear after we clear it, and FRAME_ACTIVE has fallen
+  task automatic error_once(input int sample, input bit closed, input string what);
+    logic [31:0] value;
+    wait_cycle(rx_time[sample + 64]);
+    bus_read(ADDR_IRQ_STATUS, OKAY, value);
+    if (!failed && !value[1]) fail($sformatf("FRAME_ERR is not set after %s", what));
+    if (closed) begin
+      bus_read(ADDR_STATUS, OKAY, value);
+      if (!failed && value[1:0] != 2'b01) fail($sformatf("STATUS reads %h after %s", value, what));
+    end
+    reg_write(ADDR_IRQ_STATUS, 32'h2);
+    bus_read(ADDR_IRQ_STATUS, OKAY, value);
+    if (!failed && value[1]) fail($sformatf("FRAME_ERR was set again by the bad frame after %s", what));
+  endtask
+
   task automatic run_framing();
+    logic [31:0] value;
+    int early_sample;
+    int tail_sample;
+    int close_sample;
+    int busy_sample;
+    early_sample = int'(meta[4]);
+    tail_sample = int'(meta[5]);
+    close_sample = int'(meta[6]);
+    busy_sample = int'(meta[7]);
     if (sof_total != 6 || group_total != 3) case_fail($sformatf("%0d frames and %0d headers, expected 6 and 3", sof_total, group_total));
+    else if (early_sample <= sof_index[0] || early_sample + 64 >= sof_index[1]) case_fail("meta[4] is not inside frame 1");
+    else if (tail_sample != sof_index[1] + 8 * 512 || tail_sample + 128 >= sof_index[2]) case_fail("meta[5] is not the first sample after frame 2");
+    else if (close_sample <= sof_index[2] || close_sample + 64 >= sof_index[3]) case_fail("meta[6] is not inside frame 3");
+    else if (busy_sample != sof_index[4]) case_fail("meta[7] is not the start of frame 5");
     if (failed) return;
     rx_noise = 1'b1;
     rec_random = 1'b1;
     irq_expect(IRQ_ANY, IRQ_ANY, 0);
-    checkpoint_before(1, 3'b010, -1);
+
+    error_once(early_sample, 1'b1, "the early rx_sos of frame 1");
+    checkpoint_before(1, 3'b000, -1);
+
+    // Each sample after frame 2's last snapshot sets FRAME_ERR again
+    wait_cycle(rx_time[tail_sample + 64]);
+    reg_write(ADDR_IRQ_STATUS, 32'h2);
+    wait_cycle(rx_time[tail_sample + 128]);
+    bus_read(ADDR_IRQ_STATUS, OKAY, value);
+    if (!failed && !value[1]) fail("FRAME_ERR stayed clear although samples still follow frame 2's last snapshot");
     checkpoint_before(2, 3'b011, 32'h01);
-    checkpoint_before(3, 3'b010, -1);
+
+    error_once(close_sample, 1'b1, "two close samples in frame 3");
+    checkpoint_before(3, 3'b000, -1);
     checkpoint_before(4, 3'b000, 32'h0D, 32'h05);
-    checkpoint_before(5, 3'b011, -1);
+    error_once(busy_sample, 1'b0, "frame 5 met frame 4's search");
+    checkpoint_before(5, 3'b001, -1);
     finish_run(3'b001, 32'h01);
   endtask
 
@@ -1216,6 +1347,10 @@ module jute_rsp_tb;
     reg_expect(ADDR_FRAME_CFG, 32'h0000_0140, "FRAME_CFG with only byte 2 written");
     bus_write(ADDR_FRAME_CFG, 32'h0000_0000, 4'b0001, OKAY);
     reg_expect(ADDR_FRAME_CFG, 32'h0000_0108, "FRAME_CFG with only byte 0 written as 0");
+    bus_write(ADDR_CFAR_CFG, 32'h3C69_D2B5, 4'b0001, OKAY);
+    reg_expect(ADDR_CFAR_CFG, 32'h0000_00B5, "CFAR_CFG with byte 0 written as B5");
+    bus_write(ADDR_CFAR_CFG, 32'hC396_2D4A, 4'b1110, OKAY);
+    reg_expect(ADDR_CFAR_CFG, 32'h0000_00B5, "CFAR_CFG written without byte 0");
     bus_write(ADDR_TRK_R, 32'h1234_AB78, 4'b0010, OKAY);
     reg_expect(ADDR_TRK_R, shadow[8], "TRK_R with only byte 1 written");
     bus_write(ADDR_TRK_R, 32'hFEDC_BA98, 4'b1001, OKAY);
