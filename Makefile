@@ -6,7 +6,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
   WORK_HOME=$(BUILD)
 OPENROAD = openroad -exit -no_init -threads 8
 
-.PHONY: synth floorplan place cts route final check_floorplan check_floorplan_case clean
+.PHONY: synth floorplan place cts route final check_floorplan check_floorplan_case picture model ci clean
 
 synth:
 	$(ORFS) synth
@@ -34,6 +34,25 @@ check_floorplan_case:
 	CHECK_ODB=$(RESULTS)/3_place.odb BAD_ODB=$(BUILD)/moved_pin.odb $(OPENROAD) tests/cases/moved_pin.tcl
 	! CHECK_ODB=$(BUILD)/moved_pin.odb $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/moved_pin.log 2>&1
 	grep "FAIL.*rx_valid (east, not west)" $(BUILD)/moved_pin.log
+
+# Checks of every landing: front-end sign-off, the flow through placement, the floorplan check with its bad case,
+# and early sign-off of the constraints on the placed database
+ci:
+	signoff run signoff/jute_rsp.toml --only lock,design,bench,mutants,coverage
+	$(MAKE) place
+	$(MAKE) check_floorplan
+	$(MAKE) check_floorplan_case
+	signoff run signoff/jute_rsp.toml --early $(RESULTS)/3_place.odb
+
+# Bench cases from the reference model
+model:
+	python3 model/gen_cases.py --out tests/cases
+
+# Placement picture, cells coloured by unit
+picture:
+	mkdir -p $(BUILD)/picture
+	BOX_ODB=$(RESULTS)/3_place.odb BOX_OUT=$(BUILD)/picture/place.boxes $(OPENROAD) scripts/dump_boxes.tcl
+	klayout -zz -r scripts/layout_picture.py -rd boxes=$(BUILD)/picture/place.boxes -rd output=runs/place.png
 
 clean:
 	rm -rf $(BUILD)

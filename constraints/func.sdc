@@ -7,6 +7,12 @@ create_clock -name clk -period 8.695 [get_ports clk]
 create_clock -name aclk -period 17.39 [get_ports aclk]
 set_clock_uncertainty -setup 0.26 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
+# The two clocks enter at separate pins, and the SoC only promises their edges within 0.3 ns of each other, so
+# paths between them carry that skew on top of the common uncertainty.
+set_clock_uncertainty -setup 0.56 -from [get_clocks clk] -to [get_clocks aclk]
+set_clock_uncertainty -setup 0.56 -from [get_clocks aclk] -to [get_clocks clk]
+set_clock_uncertainty -hold 0.35 -from [get_clocks clk] -to [get_clocks aclk]
+set_clock_uncertainty -hold 0.35 -from [get_clocks aclk] -to [get_clocks clk]
 
 # Test inputs
 # The SoC holds test_mode and scan_en low outside scan test. This puts the reset synchronizers in the path and

@@ -6,6 +6,11 @@ create_clock -name clk -period 40.0 [get_ports clk]
 create_clock -name aclk -period 40.0 [get_ports aclk]
 set_clock_uncertainty -setup 0.26 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
+# The clock pins are fed apart, with edges promised within 0.3 ns of each other.
+set_clock_uncertainty -setup 0.56 -from [get_clocks clk] -to [get_clocks aclk]
+set_clock_uncertainty -setup 0.56 -from [get_clocks aclk] -to [get_clocks clk]
+set_clock_uncertainty -hold 0.35 -from [get_clocks clk] -to [get_clocks aclk]
+set_clock_uncertainty -hold 0.35 -from [get_clocks aclk] -to [get_clocks clk]
 
 # Test inputs
 # Shift holds test_mode and scan_en high. This bypasses the reset synchronizers, opens every clock gate and selects

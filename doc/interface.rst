@@ -412,7 +412,8 @@ Where requests meet
      - the frame keeps its copy taken at ``rx_sof``, and the new value applies from the next accepted frame
    * - configuration
      - register write in the same cycle as an accepted ``rx_sof``
-     - the frame copies the value from before the write
+     - the frame copies the written value when the write takes effect at the edge that registers the ``rx_sof``,
+       because the copy is taken one edge later. Acceptance still uses ``CTRL.ENABLE`` as it was before that edge
    * - registers
      - read and write accepted in the same cycle
      - the write is done first, so the read returns the written value

@@ -122,11 +122,13 @@ Record stream). ``FRAME_DONE`` is raised when the last of them is taken.
 Frame sequencing
 ----------------
 
-The frame controller copies the configuration at each accepted ``rx_sof``. The input side checks the framing of the
-frame (interface document, section Where requests meet) and marks it bad on the first error. A bad frame is not
-imaged from that sample on and is not searched. A frame is complete when the last sample of its last snapshot has
-arrived. Once the beamformer, power unit and map have finished with it, the search would start. If the records of the
-previous searched frame have not all been taken by then, this frame is skipped instead and ``RESULT_OVERRUN`` is set.
+The input flops take every ``rx_`` pin and ``CTRL.ENABLE`` before any logic sees them. The frame controller copies
+the configuration for each accepted ``rx_sof`` one edge after the input flops have taken it. The input side checks
+the framing of the frame (interface document, section Where requests meet) and marks it bad on the first error. A
+bad frame is not imaged from that sample on and is not searched. A frame is complete when the last sample of its
+last snapshot has arrived. Once the beamformer, power unit and map have finished with it, the search would start. If
+the records of the previous searched frame have not all been taken by then, this frame is skipped instead and
+``RESULT_OVERRUN`` is set.
 
 The gap work of a frame runs in this order: search (CFAR and detection list), tracker run, records. The map is free
 for the next frame once the search has read it. The next search waits for this frame's records.

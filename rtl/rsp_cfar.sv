@@ -1,9 +1,9 @@
 // CFAR search over the range-angle map
 //
 // We read the map one row of three beams per cycle, column after column with no gap, so the pipeline below never
-// stalls. Each row sum enters a four-row running total, and the total from seven rows back completes the 24
-// training cells. The 3x3 local maximum is taken as soon as the row after the cell arrives and travels with the
-// cell's power until the threshold is known. The compare 384*p > SCALE*T + 192 is the sign of one carry-save sum.
+// stalls. Each row sum grows into a four-row total one row per stage, and the total from seven rows back completes
+// the 24 training cells. The 3x3 local maximum is taken as soon as the row after the cell arrives and travels with
+// the cell's power until the threshold is known. The compare 384*p > SCALE*T + 192 is the sign of one carry-save sum.
 module rsp_cfar (
   input  logic        clk,
   input  logic        rst_n,
@@ -28,7 +28,7 @@ module rsp_cfar (
 );
 
   // A result leaves the pipeline this many steps after its request.
-  localparam int LATENCY = 14;
+  localparam int LATENCY = 15;
 
   logic        searching;
   logic        gated_clk;
@@ -37,17 +37,34 @@ module rsp_cfar (
   logic        last_step;
 
   logic [95:0] window [3];
-  logic [33:0] row_sum [4];
-  logic [35:0] quad_sum [8];
+  logic [17:0] row_save_sum_low;
+  logic [16:0] row_save_carry_low;
+  logic [13:0] row_save_sum_high;
+  logic [14:0] row_save_carry_high;
+  logic [17:0] row_low [2];
+  logic [15:0] row_high [2];
+  logic        row_carry;
+  logic [17:0] pair_low;
+  logic [16:0] pair_high;
+  logic        pair_carry;
+  logic [17:0] triple_low;
+  logic [17:0] triple_high;
+  logic        triple_carry;
+  logic [17:0] quad_low [8];
+  logic [17:0] quad_high [8];
+  logic        quad_carry;
+  logic [17:0] training_low [2];
+  logic [18:0] training_high;
+  logic        training_carry;
   logic [36:0] training;
-  logic [31:0] power [9];
-  logic [7:0]  local_max;
+  logic [31:0] power [10];
+  logic [8:0]  local_max;
   logic [46:0] threshold_sum;
   logic [46:0] threshold_carry;
 
   // search control
   assign column_count = pass_beams32 ? 5'd30 : 5'd14;
-  assign last_step = (step == {column_count, 6'd14});
+  assign last_step = (step == {column_count, 6'(LATENCY)});
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -92,18 +109,50 @@ module rsp_cfar (
     window[2] <= window[1];
   end
 
-  // row sums and training sum
+  // Row and training sums are split at bit 18, and each high half is added a cycle after its low half, with the
+  // carry registered between them. Synthesis maps wide adds to nearly rippling chains, so a whole add of 34 bits or
+  // more in one stage fails timing after placement.
+
+  // rows in carry-save form
   always_ff @(posedge gated_clk) begin
-    row_sum[0] <= {2'b00, window[0][31:0]} + {2'b00, window[0][63:32]} + {2'b00, window[0][95:64]};
-    row_sum[1] <= row_sum[0];
-    row_sum[2] <= row_sum[1];
-    row_sum[3] <= row_sum[2];
-    quad_sum[0] <= {2'b00, row_sum[0]} + {2'b00, row_sum[1]} + {2'b00, row_sum[2]} + {2'b00, row_sum[3]};
-    for (int i = 1; i < 8; i++) begin
-      quad_sum[i] <= quad_sum[i-1];
+    if (cfar_words_valid) begin
+      row_save_sum_low <= cfar_words[17:0] ^ cfar_words[49:32] ^ cfar_words[81:64];
+      row_save_carry_low <= (cfar_words[16:0] & cfar_words[48:32]) | (cfar_words[16:0] & cfar_words[80:64])
+                          | (cfar_words[48:32] & cfar_words[80:64]);
     end
-    training <= {1'b0, quad_sum[0]} + {1'b0, quad_sum[7]};
+    row_save_sum_high <= window[0][31:18] ^ window[0][63:50] ^ window[0][95:82];
+    row_save_carry_high <= (window[0][31:17] & window[0][63:49]) | (window[0][31:17] & window[0][95:81])
+                         | (window[0][63:49] & window[0][95:81]);
   end
+
+  // low halves
+  always_ff @(posedge gated_clk) begin
+    {row_carry, row_low[0]} <= {1'b0, row_save_sum_low} + {1'b0, row_save_carry_low, 1'b0};
+    row_low[1] <= row_low[0];
+    {pair_carry, pair_low} <= {1'b0, row_low[0]} + {1'b0, row_low[1]};
+    {triple_carry, triple_low} <= {1'b0, row_low[0]} + {1'b0, pair_low};
+    {quad_carry, quad_low[0]} <= {1'b0, row_low[0]} + {1'b0, triple_low};
+    for (int i = 1; i < 8; i++) begin
+      quad_low[i] <= quad_low[i-1];
+    end
+    {training_carry, training_low[0]} <= {1'b0, quad_low[0]} + {1'b0, quad_low[7]};
+    training_low[1] <= training_low[0];
+  end
+
+  // high halves, a cycle later
+  always_ff @(posedge gated_clk) begin
+    row_high[0] <= {2'b00, row_save_sum_high} + {1'b0, row_save_carry_high} + {15'd0, row_carry};
+    row_high[1] <= row_high[0];
+    pair_high <= {1'b0, row_high[0]} + {1'b0, row_high[1]} + {16'd0, pair_carry};
+    triple_high <= {2'b00, row_high[0]} + {1'b0, pair_high} + {17'd0, triple_carry};
+    quad_high[0] <= {2'b00, row_high[0]} + triple_high + {17'd0, quad_carry};
+    for (int i = 1; i < 8; i++) begin
+      quad_high[i] <= quad_high[i-1];
+    end
+    training_high <= {1'b0, quad_high[0]} + {1'b0, quad_high[7]} + {18'd0, training_carry};
+  end
+
+  assign training = {training_high, training_low[1]};
 
   // local maximum with the search-order tie rule
   logic [31:0] center;
@@ -117,9 +166,9 @@ module rsp_cfar (
                           & (center >= window[1][95:64]) & (center >= window[0][95:64]);
 
   always_ff @(posedge gated_clk) begin
-    local_max <= {local_max[6:0], before_smaller & after_not_larger};
+    local_max <= {local_max[7:0], before_smaller & after_not_larger};
     power[0] <= center;
-    for (int i = 1; i < 9; i++) begin
+    for (int i = 1; i < 10; i++) begin
       power[i] <= power[i-1];
     end
   end
@@ -139,8 +188,8 @@ module rsp_cfar (
     for (int i = 0; i < 8; i++) begin
       operand[i] = pass_scale[i] ? ({10'd0, training} << i) : '0;
     end
-    operand[8] = ~{7'd0, power[6], 8'd0};
-    operand[9] = ~{8'd0, power[6], 7'd0};
+    operand[8] = ~{7'd0, power[7], 8'd0};
+    operand[9] = ~{8'd0, power[7], 7'd0};
     operand[10] = 47'd194;
   end
 
@@ -185,8 +234,9 @@ module rsp_cfar (
   assign threshold_carry_in = (threshold_sum[45:0] > ~threshold_carry[45:0]);
   assign result_row = step[5:0] - 6'(LATENCY);
   assign result_column = step[10:6] + 5'd1 - {4'd0, (step[5:0] < 6'(LATENCY))};
-  assign tested = (result_row >= 6'd5) & (result_row <= 6'd58);
-  assign found = (threshold_sum[46] ^ threshold_carry[46] ^ threshold_carry_in) & local_max[7] & tested;
+  // Column 0 stands for the pipeline's first steps of a search, which hold no cell of this search yet.
+  assign tested = (result_row >= 6'd5) & (result_row <= 6'd58) & (result_column != 5'd0);
+  assign found = (threshold_sum[46] ^ threshold_carry[46] ^ threshold_carry_in) & local_max[8] & tested;
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -203,6 +253,6 @@ module rsp_cfar (
     end
   end
 
-  assign detection_power = power[8];
+  assign detection_power = power[9];
 
 endmodule

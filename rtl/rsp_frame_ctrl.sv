@@ -1,9 +1,9 @@
 // Frame control: configuration copies, gap start, status and events.
-// The frame copy is taken at the edge that registers an accepted rx_sof, so a register write in that cycle does
-// not reach it; a frame that finds the map still reserved only takes the clutter shift. A complete good frame
-// drains through the imaging pipeline and then either starts its search, with the pass copy taken at pass_start,
-// or is skipped when the previous frame's records are still pending. The map stays reserved from completion
-// until the search has read it.
+// The frame copy is taken one edge after the input flops register an accepted rx_sof, so it includes a register
+// write that takes effect at the edge that registers the rx_sof. A frame that finds the map still reserved only
+// takes the clutter shift. A complete good frame drains through the imaging pipeline and then either starts its
+// search, with the pass copy taken at pass_start, or is skipped when the previous frame's records are still
+// pending. The map stays reserved from completion until the search has read it.
 module rsp_frame_ctrl (
   input  logic        clk,
   input  logic        rst_n,
@@ -60,8 +60,11 @@ module rsp_frame_ctrl (
   output logic        event_overrun
 );
 
-  // Frame copy and frame counters, clocked only while frames can be accepted
+  // Frame copy and frame counters, clocked only while frames can be accepted.
+  // The gate follows ENABLE as the input flops took it with the rx_sof, since the copy is taken one edge later.
+  logic accept_enable;
   logic accept_clk;
+  logic [3:0]  clutter_shift;
   logic [7:0]  frame_scale;
   logic [15:0] frame_number;
   logic [15:0] frame_gate;
@@ -70,20 +73,32 @@ module rsp_frame_ctrl (
   logic [31:0] frame_p0;
   logic [3:0]  frame_max_misses;
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      accept_enable <= 1'b0;
+    end else begin
+      accept_enable <= cfg_enable;
+    end
+  end
+
   rsp_clock_gate u_accept_gate (
     .clk         (clk),
-    .enable      (cfg_enable),
+    .enable      (accept_enable),
     .test_enable (scan_en),
     .gated_clk   (accept_clk)
   );
 
   always_ff @(posedge accept_clk or negedge rst_n) begin
     if (!rst_n) begin
-      frame_clutter_shift <= 4'd0;
+      clutter_shift <= 4'd0;
     end else if (frame_accept) begin
-      frame_clutter_shift <= cfg_clutter_shift;
+      clutter_shift <= cfg_clutter_shift;
     end
   end
+
+  // The sample with the accepted rx_sof reaches the background update at the edge that loads the copy, so it
+  // takes the shift straight from the register.
+  assign frame_clutter_shift = frame_accept ? cfg_clutter_shift : clutter_shift;
 
   always_ff @(posedge accept_clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -1,8 +1,9 @@
 // Receiver input: west-edge flops, sample counters and framing checks.
-// The first stage registers the pins together with the stream state, the entry counter and the sample interval,
-// and it is also the first of the six clutter stages. The second stage keeps the frame state (open, tail,
-// snapshot), marks the frame bad on its first framing error and tags each imaged sample with antenna, bin and
-// first-snapshot flag. A bad frame closes at its error, and its remaining samples only feed the clutter stream.
+// The west flops take the rx_ pins and the ENABLE bit with no logic in front, and they are the first of the six
+// clutter stages. From them we work out the stream state, the entry and the acceptance of an rx_sof. The second
+// stage keeps the frame state (open, tail, snapshot), marks the frame bad on its first framing error and tags each
+// imaged sample with antenna, bin and first-snapshot flag. A bad frame's remaining samples only feed the clutter
+// stream.
 module rsp_rx #(
   parameter int LANES = 2
 ) (
@@ -45,74 +46,69 @@ module rsp_rx #(
   localparam int INTERVAL_BITS = $clog2(INTERVAL + 1);
   localparam logic [INTERVAL_BITS-1:0] INTERVAL_FULL = INTERVAL_BITS'(INTERVAL);
 
+  // West input flops.
+  // Only pin_valid is reset, because the other three are read only together with it.
+  logic pin_valid;
+  logic pin_sof;
+  logic pin_sos;
+  logic pin_enable;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pin_valid <= 1'b0;
+    end else begin
+      pin_valid <= rx_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pin_sof <= rx_sof;
+    pin_sos <= rx_sos;
+    pin_enable <= cfg_enable;
+  end
+
   // Sample interval
   logic [INTERVAL_BITS-1:0] since;
+  logic in_close;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       since <= INTERVAL_FULL;
-    end else if (rx_valid) begin
+    end else if (pin_valid) begin
       since <= INTERVAL_BITS'(1);
     end else if (since != INTERVAL_FULL) begin
       since <= since + INTERVAL_BITS'(1);
     end
   end
 
-  // Map still owned by the previous frame, including a completion now in the second stage
-  logic frame_state_open;
-  logic frame_tail;
-  logic [5:0] snapshot;
-  logic in_close;
-  logic in_wrap;
-  logic last_sample;
-  logic completing;
-  logic map_busy;
+  assign in_close = (since != INTERVAL_FULL);
 
-  assign last_sample = (in_entry == 9'd511) && (snapshot == 6'(frame_snapshots - 7'd1));
-  assign completing = in_valid && !in_sof && frame_state_open && !in_close && !(in_sos ^ in_wrap) && last_sample;
-  assign map_busy = map_reserved || frame_complete || completing;
-
-  assign frame_accept = rx_valid && rx_sof && cfg_enable;
-  assign frame_accept_good = frame_accept && !map_busy;
-
-  // First stage: stream state and markers
+  // Stream state and markers of the sample in the input flops.
+  // The stream state flop lags the pins by one sample, so an rx_sof still in the input flops overrides it.
   logic stream_active;
+  logic stream_now;
   logic in_seen;
-  logic in_map_busy;
+
+  assign stream_now = (pin_valid && pin_sof) ? pin_enable : stream_active;
+  assign in_valid = pin_valid && stream_now;
+  assign in_sof = pin_valid && pin_sof;
+  assign in_sos = pin_valid && pin_sos;
+  assign in_seen = in_sof || in_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stream_active <= 1'b0;
-      in_valid <= 1'b0;
-      in_seen <= 1'b0;
-      in_sof <= 1'b0;
-      in_sos <= 1'b0;
-      in_accept <= 1'b0;
-      in_close <= 1'b0;
-      in_map_busy <= 1'b0;
     end else begin
-      if (rx_valid && rx_sof) begin
-        stream_active <= cfg_enable;
-      end
-      in_valid <= rx_valid && (rx_sof ? cfg_enable : stream_active);
-      in_seen <= rx_valid && (rx_sof || stream_active);
-      in_sof <= rx_valid && rx_sof;
-      in_sos <= rx_valid && rx_sos;
-      in_accept <= frame_accept;
-      in_close <= rx_valid && !rx_sof && (since != INTERVAL_FULL);
-      in_map_busy <= map_busy;
+      stream_active <= stream_now;
     end
   end
 
-  // First stage: sample and entry, clocked while a sample can be taken
-  logic capture_enable;
+  // Sample flops, clocked while the sample on the pins can be taken
   logic capture_clk;
-
-  assign capture_enable = stream_active || cfg_enable;
 
   rsp_clock_gate u_capture_gate (
     .clk         (clk),
-    .enable      (capture_enable),
+    .enable      (stream_now || cfg_enable),
     .test_enable (scan_en),
     .gated_clk   (capture_clk)
   );
@@ -122,29 +118,67 @@ module rsp_rx #(
     in_q <= rx_q;
   end
 
-  always_ff @(posedge capture_clk or negedge rst_n) begin
+  // Entry, counted for every sample taken
+  logic tag_clk;
+  logic [8:0] entry_next;
+  logic in_wrap;
+
+  rsp_clock_gate u_tag_gate (
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (scan_en),
+    .gated_clk   (tag_clk)
+  );
+
+  assign in_entry = (in_sof || in_sos) ? 9'd0 : entry_next;
+  assign in_wrap = (entry_next == 9'd0);
+
+  always_ff @(posedge tag_clk or negedge rst_n) begin
     if (!rst_n) begin
-      in_entry <= 9'd0;
-      in_wrap <= 1'b0;
-    end else if (rx_valid) begin
-      in_entry <= (rx_sof || rx_sos) ? 9'd0 : in_entry + 9'd1;
-      in_wrap <= (in_entry == 9'd511);
+      entry_next <= 9'd0;
+    end else begin
+      entry_next <= in_entry + 9'd1;
     end
   end
+
+  // Map still owned by the previous frame, including a completion by the sample in the input flops
+  logic frame_state_open;
+  logic frame_tail;
+  logic [5:0] snapshot;
+  logic last_sample;
+  logic completing;
+  logic map_busy;
+
+  assign last_sample = (in_entry == 9'd511) && (snapshot == 6'(frame_snapshots - 7'd1));
+  assign completing = in_valid && !in_sof && frame_state_open && !in_close && !(in_sos ^ in_wrap) && last_sample;
+  assign map_busy = map_reserved || frame_complete || completing;
+
+  // Acceptance, judged on ENABLE and the map as they were while the rx_sof was on the pins
+  logic in_map_busy;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_map_busy <= 1'b0;
+    end else begin
+      in_map_busy <= map_busy;
+    end
+  end
+
+  assign frame_accept = in_sof && pin_enable;
+  assign frame_accept_good = frame_accept && !in_map_busy;
+  assign in_accept = frame_accept;
 
   // Second stage: framing checks
   logic open_error;
   logic open_sample;
-  logic new_frame_good;
   logic tail_sample;
   logic sample_imaged;
   logic first_snapshot;
 
   assign open_sample = in_valid && !in_sof && frame_state_open;
   assign open_error = open_sample && (in_close || (in_sos ^ in_wrap));
-  assign new_frame_good = in_accept && !in_map_busy;
   assign tail_sample = in_valid && !in_sof && !frame_state_open && frame_tail;
-  assign sample_imaged = new_frame_good || (open_sample && !open_error);
+  assign sample_imaged = frame_accept_good || (open_sample && !open_error);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -152,7 +186,7 @@ module rsp_rx #(
       frame_complete <= 1'b0;
       image_valid <= 1'b0;
     end else begin
-      frame_error <= (in_sof && frame_state_open) || (in_accept && in_map_busy) || open_error || tail_sample;
+      frame_error <= (in_sof && frame_state_open) || (frame_accept && in_map_busy) || open_error || tail_sample;
       frame_complete <= completing;
       image_valid <= sample_imaged;
     end
@@ -175,7 +209,7 @@ module rsp_rx #(
       snapshot <= 6'd0;
       first_snapshot <= 1'b0;
     end else if (in_sof) begin
-      frame_state_open <= new_frame_good;
+      frame_state_open <= frame_accept_good;
       frame_tail <= 1'b0;
       snapshot <= 6'd0;
       first_snapshot <= 1'b1;
@@ -191,15 +225,6 @@ module rsp_rx #(
   assign frame_active = frame_state_open;
 
   // Second stage: sample tags
-  logic tag_clk;
-
-  rsp_clock_gate u_tag_gate (
-    .clk         (clk),
-    .enable      (in_valid),
-    .test_enable (scan_en),
-    .gated_clk   (tag_clk)
-  );
-
   always_ff @(posedge tag_clk) begin
     image_antenna <= in_entry[2:0];
     image_bin <= in_entry[8:3];

@@ -93,7 +93,8 @@ module rsp_tracker (
   logic [63:0] work [5];
   logic [16:0] gain0;
   logic [16:0] gain1;
-  logic [31:0] square;
+  logic [15:0] square;
+  logic [15:0] margin;
 
   logic        read_issued;
   logic        read_valid;
@@ -402,17 +403,21 @@ module rsp_tracker (
   end
 
   // results of the multiply-add
+  //
+  // The range square leaves the margin max(best - dr*dr, 0), and the beam square in the next cycle is compared with
+  // the margin alone, which keeps the add out of the compare's stage. A closer total is below the gate, so its low
+  // 16 bits are all of it.
   logic [2:0]  result_dest;
   logic        result_lane;
   logic [3:0]  result_index;
-  logic [31:0] total_distance;
   logic        closer;
 
   assign result_dest = mac_tag[3][7:5];
   assign result_lane = mac_tag[3][4];
   assign result_index = mac_tag[3][3:0];
-  assign total_distance = square + mac_result;
-  assign closer = (result_dest == DEST_DISTANCE) && (total_distance < {16'd0, best_distance});
+  assign closer = (result_dest == DEST_DISTANCE) && (mac_result < {16'd0, margin});
+
+  assert property (@(posedge gated_clk) (mac_tag[2][7:5] != DEST_DISTANCE) || (result_dest == DEST_SQUARE));
 
   logic mac_idle;
 
@@ -469,7 +474,8 @@ module rsp_tracker (
       gain1 <= divide_gain;
     end
     if (result_dest == DEST_SQUARE) begin
-      square <= mac_result;
+      square <= mac_result[15:0];
+      margin <= (mac_result < {16'd0, best_distance}) ? best_distance - mac_result[15:0] : 16'd0;
     end
     entry_range <= assoc_range;
     entry_beam <= assoc_beam;
@@ -531,7 +537,7 @@ module rsp_tracker (
       end
     end else begin
       if (closer) begin
-        best_distance <= total_distance[15:0];
+        best_distance <= square + mac_result[15:0];
         best_index <= result_index;
         found <= 1'b1;
       end

@@ -46,3 +46,17 @@ reason = "only OKAY (0) and SLVERR (2) are answered"
 what = "unread_input"
 names = ["s_axi_awaddr[1:0]", "s_axi_araddr[1:0]"]
 reason = "every access is a whole 32-bit word, selected by address bits 15 to 2"
+
+# Resets are asynchronous pins released through rsp_reset_sync in functional mode.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "aresetn"]
+modes = ["func"]
+reason = "asynchronous resets, released through the two-flop rsp_reset_sync of their own clock"
+
+# In scan test, test_mode bypasses the synchronizers and the tester drives reset directly.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "aresetn"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so the tester controls reset directly"

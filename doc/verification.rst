@@ -1,0 +1,76 @@
+Verification
+============
+
+The block is verified by one self-checking testbench, ``tb/jute_rsp_tb.sv``, against the bit-exact Python model in
+``model/``. The model was written from the specification alone, and the bench was written from the specification by
+someone other than the RTL's authors. ``model/gen_cases.py`` builds a scene for each run (static clutter, moving
+point targets with Doppler, noise, and a quantized steering set for eight antennas), runs the model over it and
+writes the stimulus and every expected output to ``tests/cases/NAME/``. ``make model`` rebuilds them. The bench
+drives the stream with exact cycle spacing, and checks every ``cr_`` output with its latency, every record, the
+registers, the interrupt and each response.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it shows
+   * - ``workload``
+     - three frames of 32 beams at the full input rate. Prints ``FIGURE snapshot_cycles``, ``lanes``,
+       ``gap_cycles`` and ``clutter_latency``, and gives the activity for power at full load
+   * - ``beams16``
+     - two frames of 16 beams, the partial-load activity
+   * - ``idle``
+     - 20,000 cycles with the clock running and no frame; nothing may leave and ``irq`` stays low
+   * - ``reset_core``
+     - ``rst_n`` alone in mid-frame, a table read during the reset, the exact release edge, reseeding, and the
+       test-mode bypass of both synchronizers
+   * - ``reset_bus``
+     - ``aresetn`` alone with a write in flight; the core finishes its frame and accepts no more; access in the
+       first cycle after release. Also drops tracks on a miss and divides by zero in the gain
+   * - ``overrun``
+     - ``rec_ready`` held low across the next frame's search (review finding R2), then across nine more frames so
+       that every track is dropped (S4)
+   * - ``framing``
+     - an early ``rx_sos`` (S1), one snapshot too many (S5), samples too close, and a frame that arrives during
+       the search (R4)
+   * - ``tables``
+     - coefficient writes with byte strobes, the whole map read back, refusals while busy, read and write in one
+       cycle, write-one-to-clear against an event in the same cycle, unmapped addresses, register limits
+
+All eight runs take about 13 seconds of simulation together.
+
+Coverage and mutants
+--------------------
+
+The sign-off command measures line and branch coverage over the eight runs and draws mutants from the RTL. At
+commit 6eb9938 coverage was 100% of lines and 99.1% of branches, and the bench caught 93% of all mutants and 90% of
+the control mutants drawn. Four branches are not reached: the prediction count saturating at 15 on an overrun, a miss
+count reaching 15, the negative saturation of a track distance, and one arm of the beamformer's sequencer.
+
+Four mutants survive. Three of them change nothing at any port, and we keep them listed rather than change the
+design:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why no test sees it
+   * - ``A_REN`` stuck at 1 on the coefficient RAM
+     - a host write then also updates the RAM's read output, but every later use of that output follows a new read
+   * - a constant bit of the tracker state ``MAC_ISSUE``
+     - the multiply-add operands then reload in idle tracker states and the results are discarded; only power changes
+   * - ``list_count`` of the detection list never reset
+     - the count is read only after the start of a search, which clears it
+   * - stage 2 of the table request synchronizer never reset
+     - not yet settled; a request held through a core reset is refused by the core half in any case
+
+Checks of our own
+-----------------
+
+``scripts/check_floorplan.tcl`` holds the placed database and the flow settings to the floorplan and scan targets
+(outline, utilization, keep-outs, pin edges, macro placement and orientation, layers, chains and their clocks). Its
+own bad case, ``tests/cases/moved_pin.tcl``, moves ``rx_valid`` to the east edge, and ``make check_floorplan_case``
+requires the check to fail on it.
