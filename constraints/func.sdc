@@ -17,8 +17,14 @@ set_clock_uncertainty -hold 0.35 -from [get_clocks aclk] -to [get_clocks clk]
 # Test inputs
 # The SoC holds test_mode and scan_en low outside scan test. This puts the reset synchronizers in the path and
 # selects the functional data pin of every flop.
-set_case_analysis 0 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
+# The back end reads this file with SDC_TEST_PINS set to free, so that the resizer buffers the scan-enable and
+# reset-bypass nets and repairs shift hold as well; sign-off and every report of ours apply the case analysis.
+if {![info exists ::env(SDC_TEST_PINS)] || $::env(SDC_TEST_PINS) ne "free"} {
+  # Functional mode: reset synchronizers in the path
+  set_case_analysis 0 [get_ports test_mode]
+  # Functional mode: functional data pins, clock gates under their enables
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # Drivers, loads and derates
 set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {clk aclk}]

@@ -353,3 +353,81 @@ Test
 Scan insertion after synthesis replaces the flops and stitches eight chains. Chains 0 to 6 hold the ``clk`` flops,
 stitched by location; chain 7 holds the ``aclk`` flops alone, so no chain changes clock and none needs a lockup
 latch. ``scan_out`` is gated by ``test_mode`` at the north edge.
+
+Floorplan
+---------
+
+The outline follows from the first synthesis of the full design. Run 03 gives 633,601 um2 of standard cells (flops
+counted at the size of their scan twins, buffers left out) and 499,578 um2 of SRAMs, 1,133,179 um2 in all. At the
+starting utilization of 53% the core needs 2,138,073 um2. With the core placed on whole rows (3.78 um) and sites
+(0.48 um), 10.08 um and 11.34 um inside the die, the die is 1878.24 by 1175.58 um (aspect 1.598) and the core
+2,142,180 um2, 52.9% full at the start.
+
+.. code-block:: text
+
+    north: coefficient RAM | bus pin window (AXI, irq, scan, clocks, resets) | track RAM
+   +-------------------------------------------------------------------------------+
+   | u_coef_ram (R0, pins south)     |  bus side   | u_track_ram (R0, pins south)   |
+   | beamformer lanes                |             | tracker, divider                |
+   | power unit       frame control  | detection list, records                      | east: rec_
+   |               u_map_ram2 (R0)  u_map_ram3 (R0)                                  | east: cr_
+   | clutter        map channel, 140 um: read flops, rotate, read-modify-write  CFAR |
+   | (west: rx_)   u_map_ram0 (MX)  u_map_ram1 (MX)                                  |
+   | u_clutter_ram (MX)                                                              |
+   +-------------------------------------------------------------------------------+
+
+The SRAMs have all their pins on one long edge, which faces the logic that uses them. The coefficient and track
+strips (784.48 by 64.36 um) sit in the north-west and north-east corners with their pins south, over the lanes and
+the tracker, and leave a window of about 209 um between their keep-outs for the 143 north pins. The four map banks
+form a 2x2 block whose rows face each other across a 140 um channel, so the read flops of all four banks, the
+search's rotate and the read-modify-write sit between them. The clutter RAM takes the south-west corner next to the
+``rx_`` pins, with its pins north towards the clutter unit. The south row is flush with the core edge and the strips
+with the north edge. Every SRAM has a 40 um keep-out. The ``cr_`` pins sit on the east edge at the height of the map
+block's top, and the ``rec_`` pins above them, south of the track RAM.
+
+Power grid
+~~~~~~~~~~
+
+Metal1 rails carry the rows. TopMetal1 straps, 4 um wide, run north to south in pairs, two per net in every 151.2 um
+(a pitch of 75.6 um per net), so that each assumed SoC TopMetal2 strap crosses one strap of each net. They are the
+block's supply pins, and nothing of the block is on TopMetal2. The rails join the straps through via stacks. The
+SRAMs' supply pins run north to south on Metal4, so a macro grid lays Metal5 straps every 15 um per net across them
+and joins those to TopMetal1. The plan also called for Metal5 straps over the standard cells. With them the grid
+generator could not connect the rails in the channels between macros (``PDN-0179``), so the standard cells are fed
+from TopMetal1 alone and Metal5 stays free for signals outside the SRAMs.
+
+Clock tree
+~~~~~~~~~~
+
+Both clocks enter at the north window. The kit's fanout limit of 8 binds the tree as well, so leaves take at most
+8 sinks and the root is buffered every 100 um. After the tree is built
+the SDC is read again, so that the port budgets count from the mean arrival at the port registers, and the timing is
+repaired at the slow and fast corners.
+
+Margins
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget
+   * - SRAM read data to the flop at its pins
+     - 8.695 - 0.26 - 6.4 x 1.05 = 1.7 ns for wire, setup and skew (512x32); 2.97 ns for the 64x64
+   * - ``rx_`` port to the west input flops
+     - 8.695 - 3.9 - 0.26 = 4.5 ns, with no logic in front of the flops
+   * - last flop to a ``cr_`` port
+     - 8.695 - 4.3 - 0.26 = 4.1 ns, from the east output flops
+   * - ``rec_`` ports
+     - 8.695 - 3.5 - 0.26 = 4.9 ns each way, flops at the east edge
+   * - AXI ports
+     - 17.39 - 8.7 - 0.26 = 8.4 ns, flops of the bus side near the north window
+   * - paths between ``clk`` and ``aclk``
+     - one ``clk`` period less 0.56 ns setup and 0.35 ns hold uncertainty (0.3 ns of pin skew included)
+
+Scan
+~~~~
+
+Run 03 has 5,539 flops and 62 clock gates. Chains 0 to 6 hold the ``clk`` flops, 730 to 760 each, stitched by
+location after global placement, and chain 7 holds the 304 ``aclk`` flops. The two flops of each synchronizer stay
+next to each other in their chain, and no chain ends on a synchronizer's first stage.

@@ -25,6 +25,8 @@ export CORNERS = slow fast
 export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/,$(shell python3 -c \
   'import json; print(" ".join(json.load(open("$(PROJECT_DIR)/design.json"))["files"]))'))
 export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+# Test pins stay free in the back end, so that scan enable and the reset bypass get buffered and shift hold repaired.
+export SDC_TEST_PINS = free
 export SYNTH_HDL_FRONTEND = slang
 export LIB_FILES = $(SLOW_LIB_FILES)
 export ABC_CLOCK_PERIOD_IN_PS = 8695

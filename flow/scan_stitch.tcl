@@ -15,7 +15,7 @@ proc buffered_port_net {name} {
   set port_net [[$block findBTerm $name] getNet]
   set loads [$port_net getITerms]
   if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-    return [[[lindex $loads 0] getInst] findITerm X] getNet]
+    return [[[[lindex $loads 0] getInst] findITerm X] getNet]
   }
   set net [odb::dbNet_create $block ${name}_buffered]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] ${name}_buffer]

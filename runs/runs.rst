@@ -1,0 +1,50 @@
+Runs
+====
+
+One row for each run that decided something. WNS and TNS are setup at the slow corner in mode ``func``, hold the
+worst hold slack, both from the flow's own report at the stage reached (placement: ideal clocks, placement
+parasitics). Area is the standard-cell area placed, SRAMs excluded. Records of each run are beside this file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - 01
+     - b90eb3f
+     - synthesis, ``LANES`` 4 and 2
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 1,029,718 and 624,581
+     - 01_trial_synthesis.rst
+   * - 02
+     - 6eb9938
+     - detailed placement
+     - -0.77
+     - -7.40
+     - 
+     - 
+     - 
+     - 
+     - 02_placement_timing.rst
+   * - 03
+     - d9c1e4f
+     - detailed placement
+     - +0.09
+     - 0
+     - -0.86
+     - 
+     - 
+     - 704,787
+     - 02_placement_timing.rst
