@@ -428,6 +428,6 @@ Margins
 Scan
 ~~~~
 
-Run 03 has 5,539 flops and 62 clock gates. Chains 0 to 6 hold the ``clk`` flops, 730 to 760 each, stitched by
+Run 04 has 5,539 flops and 62 clock gates. Chains 0 to 6 hold the ``clk`` flops, 747 or 748 each, stitched by
 location after global placement, and chain 7 holds the 304 ``aclk`` flops. The two flops of each synchronizer stay
 next to each other in their chain, and no chain ends on a synchronizer's first stage.

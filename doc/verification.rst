@@ -40,18 +40,21 @@ Runs
      - coefficient writes with byte strobes, the whole map read back, refusals while busy, read and write in one
        cycle, write-one-to-clear against an event in the same cycle, unmapped addresses, register limits
 
-All eight runs take about 13 seconds of simulation together.
+All eight runs take about 13 seconds of simulation together. The sign-off command's gate-level check ran every run
+on the synthesized netlist of commit f78d518 from three random starts and from all ones, and all passed. An early
+version of the search tested cells in the pipeline's first steps, whose window flops have no reset, and so reported
+a false detection from a random start; the search now skips them.
 
 Coverage and mutants
 --------------------
 
 The sign-off command measures line and branch coverage over the eight runs and draws mutants from the RTL. At
-commit 6eb9938 coverage was 100% of lines and 99.1% of branches, and the bench caught 93% of all mutants and 90% of
-the control mutants drawn. Four branches are not reached: the prediction count saturating at 15 on an overrun, a miss
-count reaching 15, the negative saturation of a track distance, and one arm of the beamformer's sequencer.
+commit d9c1e4f coverage was 100% of lines (1,185) and 99.1% of branches (438 of 442), and the bench caught 27 of 30
+mutants drawn over all modules and 18 of 20 in control logic (90% each, against bars of 85% and 70%). Four branches
+are not reached: the prediction count saturating at 15 on an overrun, a miss count reaching 15, the negative
+saturation of a track distance, and one arm of the beamformer's sequencer.
 
-Four mutants survive. Three of them change nothing at any port, and we keep them listed rather than change the
-design:
+Five mutants survive. We keep them listed rather than change the design:
 
 .. list-table::
    :header-rows: 1
@@ -65,7 +68,12 @@ design:
    * - ``list_count`` of the detection list never reset
      - the count is read only after the start of a search, which clears it
    * - stage 2 of the table request synchronizer never reset
-     - not yet settled; a request held through a core reset is refused by the core half in any case
+     - a request held through a core reset is refused by the core half, which counts three cycles from its reset
+       before it serves; not shown by a test
+   * - ``bin_ready`` of the beamformer never reset
+     - a core reset in the one cycle in which a bin waits for the lanes would let the lanes form it after the reset
+       and write stale powers into the map, which the next frame's first snapshot overwrites. A test needs a reset
+       on that exact cycle followed by a map read; the bench has none yet
 
 Checks of our own
 -----------------

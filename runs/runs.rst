@@ -48,3 +48,13 @@ parasitics). Area is the standard-cell area placed, SRAMs excluded. Records of e
      - 
      - 704,787
      - 02_placement_timing.rst
+   * - 04
+     - f78d518
+     - detailed placement
+     - +0.34
+     - 0
+     - -0.88
+     - 
+     - 
+     - 711,056
+     - 03_test_pins.rst

@@ -20,12 +20,12 @@ in [runs/](runs/runs.rst).
 
 | target | specification | measured | from |
 |---|---|---|---|
-| clock `clk`, slow corner, 5% OCV, 0.26 ns uncertainty | 8.695 ns (115 MHz) | WNS +0.09 ns, TNS 0 after placement (ideal clocks) | run 03, d9c1e4f |
-| hold, slow and fast corners | met | -0.86 ns at placement (SRAM input hold), repaired after the tree | run 03, d9c1e4f |
-| size | about 33,000 cells, ceiling 66,000 | 36,747 logic cells, 5,539 flops, 62 clock gates | run 03, d9c1e4f |
+| clock `clk`, slow corner, 5% OCV, 0.26 ns uncertainty | 8.695 ns (115 MHz) | WNS +0.34 ns, TNS 0 after placement (ideal clocks) | run 04, f78d518 |
+| hold, slow and fast corners | met | -0.88 ns at placement (SRAM input hold), repaired after the tree | run 04, f78d518 |
+| size | about 33,000 cells, ceiling 66,000 | 36,747 logic cells, 5,539 flops, 62 clock gates | run 04, f78d518 |
 | lanes | 2 to 4, nearest 33,000 cells | 2 (36,379 logic cells against 43,023 at four) | run 01, b90eb3f |
-| outline | rectangle 1.6:1, 53% starting utilization | 1878.24 x 1175.58 um, 52.9% at the start, 56.2% placed | run 03, d9c1e4f |
-| layers | Metal1 to Metal5 and TopMetal1, nothing on TopMetal2 | flow and grid set so, checked on the placed database | `make check_floorplan`, run 03 |
+| outline | rectangle 1.6:1, 53% starting utilization | 1878.24 x 1175.58 um, 52.9% at the start, 56.5% placed | run 04, f78d518 |
+| layers | Metal1 to Metal5 and TopMetal1, nothing on TopMetal2 | flow and grid set so, checked on the placed database | `make check_floorplan`, run 04 |
 | snapshot throughput | 16,384 lane-cycles a snapshot | 8,192 cycles x 2 lanes = 16,384 | bench `workload`, d9c1e4f |
 | frame gap work | within 16,384 cycles | 3,424 cycles | bench `workload`, d9c1e4f |
 | clutter latency | at most 6 cycles, fixed | 6 cycles, pin to pin | bench, every run, d9c1e4f |
@@ -33,7 +33,7 @@ in [runs/](runs/runs.rst).
 | idle power | at most 15% of full load | not measured yet | |
 | partial load (16 beams) | at most 60% of full load | not measured yet | |
 | flops behind clock gates | at least 85% | not measured yet | |
-| scan | 8 chains, chain 7 `aclk` only | 7 chains of `clk` flops and one of 304 `aclk` flops, by location | `make check_floorplan`, run 03 |
+| scan | 8 chains, chain 7 `aclk` only | chains 0 to 6 of 747 or 748 `clk` flops, chain 7 of 304 `aclk` flops, by location | `make check_floorplan`, run 04 |
 | sign-off | SIGNOFF PASS | front end only: lock, design, bench, mutants and coverage pass; early sign-off of the constraints passes | `make ci`, d9c1e4f |
 
 The level is flat, so flat timing across a hierarchy does not arise.
