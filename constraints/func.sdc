@@ -62,19 +62,26 @@ set_output_delay {*}$bus_edge -max 8.7 $host_outputs
 set_output_delay {*}$bus_edge -min 0.0 $host_outputs
 
 # North: scan
-# Each chain shifts on the clock of its flops: clk for chains 0 to 6, aclk for chain 7. In this mode scan_in only
-# reaches deselected scan pins and scan_out is held at 0. The back end, which sees the test pins free, times the
-# shift paths at the core clock, so the ports get 1.9 ns, the share of the period that shift's 8.7 ns is of 40 ns.
+# Each chain shifts on the clock of its flops: clk for chains 0 to 6, aclk for chain 7. The ports carry the shift
+# budget of 8.7 ns. The back end, which sees the test pins free, times the shift paths at the core clock instead,
+# so there they get 1.9 ns, the share of the period that 8.7 ns is of shift's 40 ns.
+set scan_budget 8.7
+if {[info exists ::env(SDC_TEST_PINS)] && $::env(SDC_TEST_PINS) eq "free"} {
+  set scan_budget 1.9
+}
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay {*}$core_edge -max 1.9 $core_scan_in
+set_input_delay {*}$core_edge -max $scan_budget $core_scan_in
 set_input_delay {*}$core_edge -min 0.0 $core_scan_in
-set_output_delay {*}$core_edge -max 1.9 $core_scan_out
+set_output_delay {*}$core_edge -max $scan_budget $core_scan_out
 set_output_delay {*}$core_edge -min 0.0 $core_scan_out
-set_input_delay {*}$bus_edge -max 1.9 [get_ports scan_in[7]]
+set_input_delay {*}$bus_edge -max $scan_budget [get_ports scan_in[7]]
 set_input_delay {*}$bus_edge -min 0.0 [get_ports scan_in[7]]
-set_output_delay {*}$bus_edge -max 1.9 [get_ports scan_out[7]]
+set_output_delay {*}$bus_edge -max $scan_budget [get_ports scan_out[7]]
 set_output_delay {*}$bus_edge -min 0.0 [get_ports scan_out[7]]
+# scan_in reaches only the scan data pins of the chain heads, which scan_en deselects in this mode. We drop their
+# setup check, which mode shift times against the 40 ns clock; hold stays, so the flow repairs it.
+set_false_path -setup -from [get_ports scan_in[*]]
 
 # Resets
 # rst_n and aresetn are asserted asynchronously and released through the two-flop synchronizer in rsp_reset_sync.

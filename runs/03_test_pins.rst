@@ -20,8 +20,12 @@ period::
    Endpoint: scan_out[1] (output port clocked by clk)
                                  -2.74   slack (VIOLATED)
 
-In ``func`` the scan ports are quiet, so they now get 1.9 ns there, the share of the period that shift's 8.7 ns is
-of its 40 ns. Mode ``shift`` keeps the locked 8.7 ns.
+The back end now gives the scan ports 1.9 ns, the share of the period that shift's 8.7 ns is of its 40 ns, while
+sign-off keeps 8.7 ns in both modes. A first try with 1.9 ns for sign-off too failed the early check, since no
+locked budget gives that figure::
+
+   fail input_delay/func: scan_in[0], scan_in[1], scan_in[2] and 5 more: no [[timing.port]] gives input_ns
+   (the SDC has [0, 1.9] ns as written at slow_1p08V_125C)
 
 .. list-table::
    :header-rows: 1
