@@ -6,7 +6,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
   WORK_HOME=$(BUILD)
 OPENROAD = openroad -exit -no_init -threads 8
 
-.PHONY: synth floorplan place cts route final check_floorplan check_floorplan_case picture model ci clean
+.PHONY: synth floorplan place cts route final check_floorplan check_floorplan_case picture model ci power power_case clean
 
 synth:
 	$(ORFS) synth
@@ -43,6 +43,21 @@ ci:
 	$(MAKE) check_floorplan
 	$(MAKE) check_floorplan_case
 	signoff run signoff/jute_rsp.toml --early $(RESULTS)/3_place.odb
+
+# Standard-cell power for the three bench activities, idle and partial-load ratios and the gated-flop share.
+# POWER_DB picks the database (default the placed one); a routed one also needs POWER_SPEF.
+POWER_DB ?= $(RESULTS)/3_place.odb
+POWER_OUT = $(BUILD)/power/$(basename $(notdir $(POWER_DB)))
+power:
+	sh scripts/power_sim.sh $(POWER_DB) $(POWER_OUT)
+	POWER_ODB=$(POWER_DB) POWER_SPEF=$(POWER_SPEF) POWER_WORKLOAD=$(POWER_OUT)/workload.vcd \
+	  POWER_BEAMS16=$(POWER_OUT)/beams16.vcd POWER_IDLE=$(POWER_OUT)/idle.vcd $(OPENROAD) scripts/power.tcl
+
+# The power check must fail on an activity file in which only the clock toggles.
+power_case:
+	! POWER_ODB=$(POWER_DB) POWER_WORKLOAD=tests/cases/power_clock_only.vcd POWER_BEAMS16=$(POWER_OUT)/beams16.vcd \
+	  POWER_IDLE=$(POWER_OUT)/idle.vcd $(OPENROAD) scripts/power.tcl > $(POWER_OUT)/clock_only.log 2>&1
+	grep "FAIL  run workload activity on 1 pins" $(POWER_OUT)/clock_only.log
 
 # Bench cases from the reference model
 model:

@@ -30,9 +30,9 @@ in [runs/](runs/runs.rst).
 | frame gap work | within 16,384 cycles | 3,424 cycles | bench `workload`, d9c1e4f |
 | clutter latency | at most 6 cycles, fixed | 6 cycles, pin to pin | bench, every run, d9c1e4f |
 | static IR drop | 3% per rail | not measured yet | |
-| idle power | at most 15% of full load | not measured yet | |
-| partial load (16 beams) | at most 60% of full load | not measured yet | |
-| flops behind clock gates | at least 85% | not measured yet | |
+| idle power | at most 15% of full load | 18.6% (missed; 39.7% once the clock tree is in), estimate from placement parasitics | `make power`, run 04 |
+| partial load (16 beams) | at most 60% of full load | 61.3% (missed; 71.3% with the tree), estimate from placement parasitics | `make power`, run 04 |
+| flops behind clock gates | at least 85% | 97.6% (5,406 of 5,539) | `make power`, run 04 |
 | scan | 8 chains, chain 7 `aclk` only | chains 0 to 6 of 747 or 748 `clk` flops, chain 7 of 304 `aclk` flops, by location | `make check_floorplan`, run 04 |
 | sign-off | SIGNOFF PASS | front end only: lock, design, bench, mutants and coverage pass; early sign-off of the constraints passes | `make ci`, d9c1e4f |
 
@@ -47,8 +47,10 @@ and scan chains that the floorplan check holds to the plan.
 
 Open:
 - clock tree, routing, GDS, and the full `signoff run` in both modes at every corner;
-- the project's own scripts for power (idle and partial-load ratios, gated-flop share), the scan shift simulation,
-  the four-state simulation and the latency check on the final netlist;
+- the idle and partial-load power ratios, listed in `signoff/pending`: the frame controller's configuration copy
+  is clocked whenever ENABLE is 1 (about half of the idle power at placement), and the clock tree is built of
+  `sg13g2_buf_16` (two thirds of the idle power once it is in);
+- the scan shift simulation, the four-state simulation and the latency check on the final netlist;
 - four surviving mutants, listed with their reasons in [doc/verification.rst](doc/verification.rst);
 - Metal5 straps over the standard cells, which the plan asked for and the grid generator could not connect
   (the cells are fed from TopMetal1 alone; see the plan's Power grid section);
@@ -76,5 +78,6 @@ model. The flow runs with 8 threads.
 | `make model` | regenerates the bench cases in `tests/cases` from the model |
 | `make picture` | the placement picture in `runs/` |
 | `make check_floorplan` | holds the placed database to the floorplan and scan targets |
+| `make power` | gate-level runs of workload, beams16 and idle on a database (`POWER_DB`, `POWER_SPEF`), the power ratios and the gated-flop share |
 
 `build/` may be a link to a cache folder; everything in it is rebuilt from committed files.
