@@ -175,7 +175,6 @@ module jute_rsp #(
     .clk                 (clk),
     .rst_n               (core_rst_n),
     .scan_en             (scan_en),
-    .cfg_enable          (cfg_enable),
     .cfg_snapshots       (cfg_snapshots),
     .cfg_beams32         (cfg_beams32),
     .cfg_clutter_shift   (cfg_clutter_shift),

@@ -9,7 +9,6 @@ module rsp_frame_ctrl (
   input  logic        rst_n,
   input  logic        scan_en,
 
-  input  logic        cfg_enable,
   input  logic [6:0]  cfg_snapshots,
   input  logic        cfg_beams32,
   input  logic [3:0]  cfg_clutter_shift,
@@ -60,9 +59,8 @@ module rsp_frame_ctrl (
   output logic        event_overrun
 );
 
-  // Frame copy and frame counters, clocked only while frames can be accepted.
-  // The gate follows ENABLE as the input flops took it with the rx_sof, since the copy is taken one edge later.
-  logic accept_enable;
+  // Frame copy and frame counters, clocked only at an accepted rx_sof. The gate's enable is an AND of three west
+  // input flops, so it settles early in the cycle before the edge that loads the copy.
   logic accept_clk;
   logic [3:0]  clutter_shift;
   logic [7:0]  frame_scale;
@@ -73,17 +71,9 @@ module rsp_frame_ctrl (
   logic [31:0] frame_p0;
   logic [3:0]  frame_max_misses;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      accept_enable <= 1'b0;
-    end else begin
-      accept_enable <= cfg_enable;
-    end
-  end
-
   rsp_clock_gate u_accept_gate (
     .clk         (clk),
-    .enable      (accept_enable),
+    .enable      (frame_accept),
     .test_enable (scan_en),
     .gated_clk   (accept_clk)
   );
