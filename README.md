@@ -47,9 +47,10 @@ and scan chains that the floorplan check holds to the plan.
 
 Open:
 - clock tree, routing, GDS, and the full `signoff run` in both modes at every corner;
-- the idle and partial-load power ratios, listed in `signoff/pending`: the frame controller's configuration copy
-  is clocked whenever ENABLE is 1 (about half of the idle power at placement), and the clock tree is built of
-  `sg13g2_buf_16` (two thirds of the idle power once it is in);
+- the idle and partial-load power ratios, listed in `signoff/pending`. At placement (run 04) about half of the idle
+  power came from the frame controller's configuration copy, which was clocked whenever ENABLE was 1; commit
+  42d49f4 clocks it only at an accepted `rx_sof`, and the ratios have not been measured again since. Once the tree
+  is in, two thirds of the idle power is the clock tree, which is built of `sg13g2_buf_16`;
 - the scan shift simulation, the four-state simulation and the latency check on the final netlist;
 - four surviving mutants, listed with their reasons in [doc/verification.rst](doc/verification.rst);
 - Metal5 straps over the standard cells, which the plan asked for and the grid generator could not connect
