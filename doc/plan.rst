@@ -141,9 +141,11 @@ With ``L`` lanes and 32 beams, each lane forms ``32/L`` beams of 8 antenna produ
 one sample every ``32/L`` cycles. With 16 beams the lanes finish each bin in half the time and are clock gated for
 the rest.
 
-The gap work takes about 2,300 cycles for the search (30 columns of 64 rows plus the window fill), at most about
-3,000 for the tracker with eight tracks, sixteen detections and one prediction, and 25 records, against the receiver's
-idle time of 16,384 cycles after each frame. The testbench measures the worst case (``FIGURE gap_cycles``).
+The search streams its 30 columns back to back, 64 rows each, and with the 15-step pipeline takes 1,937 cycles at
+32 beams (913 at 16). The tracker takes about 1,300 cycles with eight tracks, sixteen detections and one prediction,
+and each further prediction adds 6 cycles a track. The 25 records leave in about 75 cycles with ``rec_ready`` high.
+The workload run measures 3,424 cycles from a frame's last sample to its last record, against the receiver's idle
+time of 16,384 cycles (``FIGURE gap_cycles``).
 
 Unit boundaries
 ---------------

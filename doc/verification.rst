@@ -82,3 +82,9 @@ Checks of our own
 (outline, utilization, keep-outs, pin edges, macro placement and orientation, layers, chains and their clocks). Its
 own bad case, ``tests/cases/moved_pin.tcl``, moves ``rx_valid`` to the east edge, and ``make check_floorplan_case``
 requires the check to fail on it.
+
+``scripts/power.tcl`` measures standard-cell power for the three activities the targets name, from gate-level runs
+of ``workload``, ``beams16`` and ``idle`` on a database (``make power``). Each run dumps one window: a whole
+snapshot of frame 1 for the two loads and 4,000 cycles for idle. The check fails if more than 2% of the pins carry no
+activity, and ``make power_case`` shows it failing on an activity file in which only the clock toggles. The figures
+are zero-delay, so glitches are not counted, and the gap work after each frame is outside the windows.
