@@ -6,7 +6,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
   WORK_HOME=$(BUILD)
 OPENROAD = openroad -exit -no_init -threads 8
 
-.PHONY: synth floorplan place cts route final check_floorplan check_floorplan_case picture model ci power power_case clean
+.PHONY: synth floorplan place cts route final check_floorplan check_floorplan_case picture model ci power power_case netsim netsim_cases signoff clean
 
 synth:
 	$(ORFS) synth
@@ -58,6 +58,35 @@ power_case:
 	! POWER_ODB=$(POWER_DB) POWER_WORKLOAD=tests/cases/power_clock_only.vcd POWER_BEAMS16=$(POWER_OUT)/beams16.vcd \
 	  POWER_IDLE=$(POWER_OUT)/idle.vcd $(OPENROAD) scripts/power.tcl > $(POWER_OUT)/clock_only.log 2>&1
 	grep "FAIL  run workload activity on 1 pins" $(POWER_OUT)/clock_only.log
+
+# Netlist simulations of our own: scan shift through all eight chains, no unknown control output after reset,
+# and clutter latency at the pins. NETLIST picks the netlist, by default the final one.
+NETLIST ?= $(RESULTS)/6_final.v
+netsim:
+	bash scripts/scan_shift.sh $(NETLIST)
+	bash scripts/reset_xcheck.sh $(NETLIST)
+	bash scripts/latency.sh $(NETLIST)
+
+# Each netlist simulation must fail on its own broken netlist.
+NETSIM_BAD = $(BUILD)/netsim_bad
+netsim_cases:
+	mkdir -p $(NETSIM_BAD)
+	python3 tests/cases/netlist_edit.py scan_cut $(NETLIST) $(NETSIM_BAD)/scan_cut.v
+	! NETSIM_WORK=$(NETSIM_BAD)/scan_cut bash scripts/scan_shift.sh $(NETSIM_BAD)/scan_cut.v > $(NETSIM_BAD)/scan_cut.log
+	grep 'FAIL: chain [0-7]: no 1 reached' $(NETSIM_BAD)/scan_cut.log
+	python3 tests/cases/netlist_edit.py reset_cut $(NETLIST) $(NETSIM_BAD)/reset_cut.v s_axi_bvalid
+	! NETSIM_WORK=$(NETSIM_BAD)/reset_cut bash scripts/reset_xcheck.sh $(NETSIM_BAD)/reset_cut.v > $(NETSIM_BAD)/reset_cut.log
+	grep 'FAIL: s_axi_bvalid unknown' $(NETSIM_BAD)/reset_cut.log
+	python3 tests/cases/netlist_edit.py output_delay $(NETLIST) $(NETSIM_BAD)/output_delay.v 'cr_q[5]'
+	! NETSIM_WORK=$(NETSIM_BAD)/output_delay bash scripts/latency.sh $(NETSIM_BAD)/output_delay.v > $(NETSIM_BAD)/output_delay.log
+	grep 'FAIL: cr_q bit 5 has latency 7' $(NETSIM_BAD)/output_delay.log
+
+# Full sign-off of the routed design, then our own scripts on the final netlist and database
+signoff: final
+	signoff run signoff/jute_rsp.toml
+	$(MAKE) check_floorplan
+	$(MAKE) netsim netsim_cases
+	$(MAKE) power power_case POWER_DB=$(RESULTS)/6_final.odb POWER_SPEF=$(RESULTS)/6_final.spef
 
 # Bench cases from the reference model
 model:
