@@ -17,8 +17,10 @@ proc buffered_port_net {name} {
   if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
     return [[[[lindex $loads 0] getInst] findITerm X] getNet]
   }
-  set net [odb::dbNet_create $block ${name}_buffered]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] ${name}_buffer]
+  # Brackets in a plain instance or net name don't survive the parasitics round trip, so scan_in[6] gives scan_in6.
+  regsub -all {[][]} $name {} base
+  set net [odb::dbNet_create $block ${base}_buffered]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] ${base}_buffer]
   foreach load $loads {
     $load disconnect
     $load connect $net

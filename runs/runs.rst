@@ -58,3 +58,13 @@ parasitics). Area is the standard-cell area placed, SRAMs excluded. Records of e
      - 
      - 711,056
      - 03_test_pins.rst
+   * - 05
+     - f78d518
+     - routed, GDS; sign-off timing and layout
+     - -0.65
+     - -40.34
+     - -0.11
+     - 0
+     - 0 (router)
+     - 807,909
+     - 05_first_route.rst
