@@ -88,3 +88,12 @@ of ``workload``, ``beams16`` and ``idle`` on a database (``make power``). Each r
 snapshot of frame 1 for the two loads and 4,000 cycles for idle. The check fails if more than 2% of the pins carry no
 activity, and ``make power_case`` shows it failing on an activity file in which only the clock toggles. The figures
 are zero-delay, so glitches are not counted, and the gap work after each frame is outside the windows.
+
+Three netlist simulations in Icarus run on any netlist of the flow (``make netsim``), with cell models made at run
+time from the kit's Verilog, flop outputs given 0.1 ns so that no bit is lost behind the clock tree:
+``scripts/scan_shift.sh`` flushes a random stream through all eight chains in shift mode and checks that the chain
+lengths add up to the netlist's scan flops, ``scripts/reset_xcheck.sh`` checks that no control output is unknown
+after both resets, and ``scripts/latency.sh`` finds every ``cr_`` bit exactly 6 cycles after its ``rx_`` sample.
+``make netsim_cases`` shows each failing on a broken copy of the netlist (a cut chain link, a flop left without
+reset, an extra flop on ``cr_q[5]``). All three passed on the final netlist of run 05. Chain 7's clock is checked by
+the floorplan check rather than by simulation, since the shift simulation drives both clock ports from one clock.
