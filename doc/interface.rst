@@ -3,7 +3,7 @@ Jute-RSP interface
 
 This document gives everything that can be seen at the ports of ``jute_rsp``: the signals, the register map, the
 table windows, the record formats, what each reset does and what happens when two requests meet. A testbench can be
-written from it together with the arithmetic in the plan (doc/plan.rst).
+written from it together with the arithmetic in the plan.
 
 Ports
 -----

@@ -10,7 +10,7 @@ samples leave east at a fixed latency of 6 cycles, and detection and track recor
 stream. The host programs the block over AXI4-Lite from the north.
 
 This document is the specification. Ports, registers, records and the outcome of colliding requests are in the
-interface document (doc/interface.rst). The Python model in ``model/`` follows this document bit for bit.
+interface document. The Python model in ``model/`` follows this document bit for bit.
 
 Notation
 --------
