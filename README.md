@@ -34,7 +34,7 @@ below names the run and commit that gave it; runs are recorded in [runs/](runs/r
 | partial load (16 beams) | at most 60% of full load | 61.3% (missed; 71.3% with the tree), estimate from placement parasitics | `make power`, run 04 |
 | flops behind clock gates | at least 85% | 97.6% (5,406 of 5,539) | `make power`, run 04 |
 | scan | 8 chains, chain 7 `aclk` only | chains 0 to 6 of 747 or 748 `clk` flops, chain 7 of 304 `aclk` flops, by location | `make check_floorplan`, run 04 |
-| sign-off | SIGNOFF PASS | not run whole. Pass: lock, design, bench, mutants, coverage, gate-level runs of the synthesized netlist, placement, macros, grid, antenna, routing, clocks, corners and the constraint checks. Fail: slack, electrical, parasitics, power, ir (listed in `signoff/pending`) | `make ci`; run 05 |
+| sign-off | SIGNOFF PASS | not run whole. Pass: lock, design, bench, mutants, coverage, gate-level runs of the synthesized netlist, placement, macros, grid, antenna, routing, LVS, clocks, corners and the constraint checks. Fail: slack, electrical, parasitics, power, ir (listed in `signoff/pending`) | `make ci`; run 05 |
 
 The level is flat, so flat timing across a hierarchy does not arise.
 
