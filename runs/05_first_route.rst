@@ -44,4 +44,6 @@ Diagnosis, for the next run:
 
 The flow's own final report, which reads the same SDC with the test pins free, gave setup -0.17 ns and hold -0.10 ns;
 the sign-off figures above are the ones that count. LVS passed on the same GDS (11 of 11 items, the kit's SRAMs as
-black boxes, 13 minutes).
+black boxes, 13 minutes). DRC had not finished when the session ended: the marker databases of the kit's main
+rules (front end, back end, wells) and of three of the six parts of the extra rules held no marker, and the other
+three parts were still running. DRC is therefore not passed.
