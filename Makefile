@@ -82,11 +82,14 @@ netsim_cases:
 	grep 'FAIL: cr_q bit 5 has latency 7' $(NETSIM_BAD)/output_delay.log
 
 # Full sign-off of the routed design, then our own scripts on the final netlist and database
+# Every part runs even when an earlier one fails, and the target fails if any did.
 signoff: final
-	signoff run signoff/jute_rsp.toml
-	$(MAKE) check_floorplan
-	$(MAKE) netsim netsim_cases
-	$(MAKE) power power_case POWER_DB=$(RESULTS)/6_final.odb POWER_SPEF=$(RESULTS)/6_final.spef
+	status=0; \
+	signoff run signoff/jute_rsp.toml || status=1; \
+	$(MAKE) check_floorplan || status=1; \
+	$(MAKE) netsim netsim_cases || status=1; \
+	$(MAKE) power power_case POWER_DB=$(RESULTS)/6_final.odb POWER_SPEF=$(RESULTS)/6_final.spef || status=1; \
+	exit $$status
 
 # Bench cases from the reference model
 model:

@@ -80,6 +80,8 @@ Detection list
 The list holds up to 16 detections, sorted by power, strongest first. A new detection goes after every entry of
 equal or greater power, so equal powers keep search order. When the list is full, the weakest entry falls off, and a
 new detection that is not stronger than the weakest is not entered. The list is cleared at the start of each search.
+A detection is registered beside the list and entered one cycle after the search gives it. The search flags its end
+six cycles after its last possible detection, so the list is complete when the tracker starts.
 
 Tracker
 ~~~~~~~

@@ -52,11 +52,18 @@ export MAX_ROUTING_LAYER = TopMetal1
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/supplies.tcl
-export HOLD_SLACK_MARGIN = 0.05
+# Run 05 left hold misses of up to 0.045 ns at SRAM inputs and inside chains after extraction with a margin of 0.05.
+export HOLD_SLACK_MARGIN = 0.1
+# Run 05 left an SRAM address pin 10% over its slew limit and an SRAM output 7% over its load limit after routing.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # Clock tree
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+# Left to itself the tree builder takes sg13g2_buf_16 throughout, and the tree then drew three quarters of the idle
+# power. On the same placement, buf_8 at the root and sinks cut the tree's power by 46% and gained setup slack.
+export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts.tcl
 export FUNC_SDC = $(PROJECT_DIR)/constraints/func.sdc

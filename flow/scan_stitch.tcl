@@ -154,8 +154,19 @@ set scan_enable [buffered_port_net scan_en]
 set test_mode [buffered_port_net test_mode]
 set and_master [$db findMaster sg13g2_and2_1]
 set buffer_master [$db findMaster sg13g2_buf_2]
+set delay_master [$db findMaster sg13g2_dlygate4sd3_1]
 for {set k 0} {$k < 8} {incr k} {
-  set previous [buffered_port_net "scan_in\[$k\]"]
+  # The tester launches scan_in at the mean clock arrival, while a chain head can sit 0.4 ns later on a gated
+  # branch. A delay cell beside the head holds it, and dont_touch keeps the resizer from taking it out.
+  set head [lindex $chains $k 0]
+  set delay [odb::dbInst_create $block $delay_master scan_in${k}_delay]
+  set delayed [odb::dbNet_create $block scan_in${k}_delayed]
+  [$delay findITerm A] connect [buffered_port_net "scan_in\[$k\]"]
+  [$delay findITerm X] connect $delayed
+  $delay setLocation {*}[$head getLocation]
+  $delay setPlacementStatus PLACED
+  $delay setDoNotTouch 1
+  set previous $delayed
   foreach inst [lindex $chains $k] {
     [$inst findITerm SCE] connect $scan_enable
     [$inst findITerm SCD] connect $previous
@@ -215,4 +226,33 @@ for {set k 0} {$k < 8} {incr k} {
     $inst setPlacementStatus PLACED
   }
   puts "Scan chain $k: [llength [lindex $chains $k]] flops"
+}
+
+# Reset pins of the synchronizers
+# In shift the tester drives rst_n and aresetn at the mean clock arrival, and the synchronizer flops, whose reset
+# pins take the port directly, are clocked later (removal missed by 0.11 ns in run 05). A delay cell ahead of those
+# pins alone holds them. The bypass path to the rest of the design is left as it is.
+foreach port {rst_n aresetn} {
+  set port_net [[$block findBTerm $port] getNet]
+  set pins {}
+  foreach iterm [$port_net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "RESET_B"} {
+      lappend pins $iterm
+    }
+  }
+  if {[llength $pins] != 2} {
+    utl::error FLW 915 "$port drives [llength $pins] reset pins directly, not the two of its synchronizer."
+  }
+  set delay [odb::dbInst_create $block $delay_master ${port}_delay]
+  set delayed [odb::dbNet_create $block ${port}_delayed]
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $delayed
+  }
+  [$delay findITerm A] connect $port_net
+  [$delay findITerm X] connect $delayed
+  $delay setLocation {*}[[[lindex $pins 0] getInst] getLocation]
+  $delay setPlacementStatus PLACED
+  $delay setDoNotTouch 1
+  puts "Reset $port: delay cell ahead of [join [lmap pin $pins {[$pin getInst] getName}] {, }]"
 }

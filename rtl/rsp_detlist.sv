@@ -1,8 +1,9 @@
 // Detection list, the 16 strongest local maxima sorted by power
 //
-// An insertion takes one cycle: every entry compares its power with the new one, the entries that are weaker move
-// down one place and the new detection takes the first freed place. Entries at or beyond the count are stale and
-// never compared, so a clear only resets the count.
+// A detection is first registered here, beside the list and on the list's own gated clock, and is inserted in the
+// next cycle. An insertion takes one cycle: every entry compares its power with the new one, the entries that are
+// weaker move down one place and the new detection takes the first freed place. Entries at or beyond the count are
+// stale and never compared, so a clear only resets the count.
 module rsp_detlist (
   input  logic        clk,
   input  logic        rst_n,
@@ -32,19 +33,40 @@ module rsp_detlist (
   logic [5:0]  range [16];
   logic [4:0]  beam [16];
   logic [15:0] keep;
+  logic        insert_valid;
+  logic [31:0] insert_power;
+  logic [5:0]  insert_range;
+  logic [4:0]  insert_beam;
 
-  // The enable is the OR of two flops, both launched one cycle ahead.
+  // The enable is the OR of three flops, all launched one cycle ahead.
   rsp_clock_gate u_gate (
     .clk         (clk),
-    .enable      (pass_start | detection_valid),
+    .enable      (pass_start | detection_valid | insert_valid),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
 
+  // input register
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      insert_valid <= 1'b0;
+    end else begin
+      insert_valid <= detection_valid;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (detection_valid) begin
+      insert_power <= detection_power;
+      insert_range <= detection_range;
+      insert_beam <= detection_beam;
+    end
+  end
+
   // entries that stay in place
   always_comb begin
     for (int i = 0; i < 16; i++) begin
-      keep[i] = (5'(i) < list_count) & (power[i] >= detection_power);
+      keep[i] = (5'(i) < list_count) & (power[i] >= insert_power);
     end
   end
 
@@ -53,24 +75,24 @@ module rsp_detlist (
       list_count <= '0;
     end else if (pass_start) begin
       list_count <= '0;
-    end else if (detection_valid && list_count != 5'd16) begin
+    end else if (insert_valid && list_count != 5'd16) begin
       list_count <= list_count + 5'd1;
     end
   end
 
   // insertion
   always_ff @(posedge gated_clk) begin
-    if (detection_valid) begin
+    if (insert_valid) begin
       if (!keep[0]) begin
-        power[0] <= detection_power;
-        range[0] <= detection_range;
-        beam[0] <= detection_beam;
+        power[0] <= insert_power;
+        range[0] <= insert_range;
+        beam[0] <= insert_beam;
       end
       for (int i = 1; i < 16; i++) begin
         if (!keep[i]) begin
-          power[i] <= keep[i-1] ? detection_power : power[i-1];
-          range[i] <= keep[i-1] ? detection_range : range[i-1];
-          beam[i] <= keep[i-1] ? detection_beam : beam[i-1];
+          power[i] <= keep[i-1] ? insert_power : power[i-1];
+          range[i] <= keep[i-1] ? insert_range : range[i-1];
+          beam[i] <= keep[i-1] ? insert_beam : beam[i-1];
         end
       end
     end
