@@ -232,24 +232,37 @@ for {set k 0} {$k < 8} {incr k} {
 # In shift the tester drives rst_n and aresetn at the mean clock arrival, and the synchronizer flops, whose reset
 # pins take the port directly, are clocked later (removal missed by 0.11 ns in run 05). A delay cell ahead of those
 # pins alone holds them. The bypass path to the rest of the design is left as it is.
-foreach port {rst_n aresetn} {
-  set port_net [[$block findBTerm $port] getNet]
+# Timing-driven placement may have buffered the port already, so the pins are found through buffers.
+proc reset_pins {net} {
   set pins {}
-  foreach iterm [$port_net getITerms] {
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
     if {[[$iterm getMTerm] getName] eq "RESET_B"} {
       lappend pins $iterm
+    } elseif {[$iterm isInputSignal] && [string match sg13g2_buf_* $master]} {
+      lappend pins {*}[reset_pins [[[$iterm getInst] findITerm X] getNet]]
     }
   }
+  return $pins
+}
+
+foreach port {rst_n aresetn} {
+  set pins [reset_pins [[$block findBTerm $port] getNet]]
   if {[llength $pins] != 2} {
-    utl::error FLW 915 "$port drives [llength $pins] reset pins directly, not the two of its synchronizer."
+    set loads [lmap iterm [[[$block findBTerm $port] getNet] getITerms] {
+      list [[$iterm getInst] getName] [[[$iterm getInst] getMaster] getName] [[$iterm getMTerm] getName]
+    }]
+    utl::error FLW 915 "$port drives [llength $pins] reset pins through buffers, not the two of its synchronizer\
+      (loads: $loads).
   }
+  set source_net [[lindex $pins 0] getNet]
   set delay [odb::dbInst_create $block $delay_master ${port}_delay]
   set delayed [odb::dbNet_create $block ${port}_delayed]
   foreach pin $pins {
     $pin disconnect
     $pin connect $delayed
   }
-  [$delay findITerm A] connect $port_net
+  [$delay findITerm A] connect $source_net
   [$delay findITerm X] connect $delayed
   $delay setLocation {*}[[[lindex $pins 0] getInst] getLocation]
   $delay setPlacementStatus PLACED
