@@ -5,6 +5,89 @@ set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Delay chains of the tree
+# The tree builder balances shallow gated branches against deep ones with chains of sg13g2_buf_8 ahead of the
+# clock gates, where they toggle even while every gate is shut (1.5 mW of run 05's idle power). Every stage but
+# the last, which drives the branch, becomes sg13g2_buf_1, and each chain is then shortened to the delay it had.
+set block [ord::get_db_block]
+
+proc chain_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return {}
+}
+
+proc is_delay_buffer {inst} {
+  expr {$inst ne {} && [string match delaybuf_* [$inst getName]]}
+}
+
+proc chain_delay {chain} {
+  set input [get_property [get_pins [[lindex $chain 0] getName]/A] arrival_max_rise]
+  set output [get_property [get_pins [[lindex $chain end] getName]/X] arrival_max_rise]
+  expr {$output - $input}
+}
+
+set chains {}
+foreach inst [$block getInsts] {
+  if {![is_delay_buffer $inst]} {
+    continue
+  }
+  set input_net [[$inst findITerm A] getNet]
+  if {[is_delay_buffer [chain_driver $input_net]] && [llength [$input_net getITerms]] == 2} {
+    continue
+  }
+  set chain [list $inst]
+  while {1} {
+    set output [[lindex $chain end] findITerm X]
+    set loads [lsearch -all -inline -not [[$output getNet] getITerms] $output]
+    if {[llength $loads] != 1 || ![is_delay_buffer [[lindex $loads 0] getInst]]} {
+      break
+    }
+    lappend chain [[lindex $loads 0] getInst]
+  }
+  if {[llength $chain] > 1} {
+    lappend chains $chain
+  }
+}
+set targets [lmap chain $chains {chain_delay $chain}]
+
+foreach chain $chains {
+  foreach inst [lrange $chain 0 end-1] {
+    replace_cell [$inst getName] sg13g2_buf_1
+  }
+}
+estimate_parasitics -placement
+
+set removed {}
+set kept {}
+foreach chain $chains target $targets {
+  set stage [expr {([get_property [get_pins [[lindex $chain end] getName]/A] arrival_max_rise]
+    - [get_property [get_pins [[lindex $chain 0] getName]/A] arrival_max_rise]) / ([llength $chain] - 1)}]
+  set extra [expr {int(floor(([chain_delay $chain] - $target) / $stage + 0.5))}]
+  set extra [expr {max(0, min($extra, [llength $chain] - 1))}]
+  lappend removed {*}[lmap inst [lrange $chain 0 [expr {$extra - 1}]] {$inst getName}]
+  lappend kept [lrange $chain $extra end]
+}
+# remove_buffers with no names would strip every buffer, the tree's too.
+if {[llength $removed] > 0} {
+  remove_buffers {*}$removed
+}
+estimate_parasitics -placement
+
+set worst 0.0
+foreach chain $kept target $targets {
+  set error [expr {[chain_delay $chain] - $target}]
+  if {abs($error) > abs($worst)} {
+    set worst $error
+  }
+}
+puts [format "Delay chains: %d rebuilt, %d stages removed, worst change %.3f ns" \
+  [llength $chains] [llength $removed] $worst]
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose
