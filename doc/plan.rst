@@ -358,6 +358,11 @@ Scan insertion after synthesis replaces the flops and stitches eight chains. Cha
 stitched by location; chain 7 holds the ``aclk`` flops alone, so no chain changes clock and none needs a lockup
 latch. ``scan_out`` is gated by ``test_mode`` at the north edge.
 
+The tester launches ``scan_in`` at the mean clock arrival, while a chain's first flop can sit 0.4 ns later on a
+gated branch, so each ``scan_in`` reaches its chain through a delay cell placed beside the first flop. In shift the
+tester also drives ``rst_n`` and ``aresetn`` at the mean arrival. The synchronizer flops, which take the reset port
+on their own reset pins, are clocked later than that, so their reset pins are fed through a delay cell as well.
+
 Floorplan
 ---------
 
@@ -404,9 +409,17 @@ Clock tree
 ~~~~~~~~~~
 
 Both clocks enter at the north window. The kit's fanout limit of 8 binds the tree as well, so leaves take at most
-8 sinks and the root is buffered every 100 um. After the tree is built
-the SDC is read again, so that the port budgets count from the mean arrival at the port registers, and the timing is
-repaired at the slow and fast corners.
+8 sinks and the root is buffered every 100 um. The tree is built of ``sg13g2_buf_8`` and ``sg13g2_buf_4``. Left to
+itself the builder takes ``sg13g2_buf_16`` throughout, and that tree drew three quarters of the idle power.
+
+The builder balances each shallow gated branch against the deepest ones (the CFAR's and the tracker's, seven
+levels below their gates) with a chain of buffers ahead of the branch's gate. Those chains toggle even while every
+gate is shut, so once the tree is built every stage of a chain but the last is made an ``sg13g2_buf_1``, and the
+chain is shortened to its former delay. A branch's arrival moves by at most about 0.1 ns, which the repair that
+follows absorbs.
+
+After the tree is built the SDC is read again, so that the port budgets count from the mean arrival at the port
+registers, and the timing is repaired at the slow and fast corners.
 
 Margins
 ~~~~~~~
