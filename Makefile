@@ -2,11 +2,12 @@
 export FLOW_HOME ?= /opt/orfs/flow
 BUILD := $(CURDIR)/build/flow
 RESULTS := $(BUILD)/results/ihp-sg13g2/jute_rsp/base
+ECO_RESULTS := $(BUILD)/results/ihp-sg13g2/jute_rsp/eco
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(BUILD)
 OPENROAD = openroad -exit -no_init -threads 8
 
-.PHONY: synth floorplan place cts route final check_floorplan check_floorplan_case picture model ci power power_case netsim netsim_cases signoff clean
+.PHONY: synth floorplan place cts route final eco check_floorplan check_floorplan_case picture model ci power power_case clock_report clock_report_case netsim netsim_cases signoff clean
 
 synth:
 	$(ORFS) synth
@@ -25,6 +26,15 @@ route:
 
 final:
 	$(ORFS) finish
+
+# Timing ECO on the routed database, finished as flow variant eco
+eco:
+	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_base.odb
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_ODB=$(ECO_RESULTS)/6_0_base.odb
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 check_floorplan:
 	CHECK_ODB=$(RESULTS)/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl
@@ -59,6 +69,30 @@ power_case:
 	  POWER_IDLE=$(POWER_OUT)/idle.vcd $(OPENROAD) scripts/power.tcl > $(POWER_OUT)/clock_only.log 2>&1
 	grep "FAIL  run workload activity on 1 pins" $(POWER_OUT)/clock_only.log
 
+# Utilization, clock insertion delay and port-register skew of the routed design, one session for each corner.
+# CLOCK_SPEF names one SPEF for all corners, or a folder that holds CORNER.spef for each.
+CLOCK_DB ?= $(RESULTS)/6_final.odb
+CLOCK_SPEF ?= $(RESULTS)/6_final.spef
+CLOCK_OUT = $(CURDIR)/build/clock_report
+CLOCK_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+CLOCK_OPENROAD = openroad -exit -no_init -threads 2
+clock_report:
+	mkdir -p $(CLOCK_OUT)
+	status=0; \
+	for corner in $(CLOCK_CORNERS); do \
+	  CLOCK_ODB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_CORNER=$$corner \
+	    $(CLOCK_OPENROAD) -log $(CLOCK_OUT)/$$corner.log scripts/clock_report.tcl || status=1; \
+	done; \
+	exit $$status
+
+# The clock report must fail on a database whose clk tree starts with two levels of delay cells.
+clock_report_case:
+	mkdir -p $(CLOCK_OUT)
+	CLOCK_ODB=$(CLOCK_DB) BAD_ODB=$(CLOCK_OUT)/delayed_clock.odb $(CLOCK_OPENROAD) tests/cases/delayed_clock.tcl
+	! CLOCK_ODB=$(CLOCK_OUT)/delayed_clock.odb CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_CORNER=slow_1p08V_125C \
+	  $(CLOCK_OPENROAD) scripts/clock_report.tcl > $(CLOCK_OUT)/delayed_clock.log 2>&1
+	grep 'FAIL  clk mean register arrival' $(CLOCK_OUT)/delayed_clock.log
+
 # Netlist simulations of our own: scan shift through all eight chains, no unknown control output after reset,
 # and clutter latency at the pins. NETLIST picks the netlist, by default the final one.
 NETLIST ?= $(RESULTS)/6_final.v
@@ -89,6 +123,7 @@ signoff: final
 	$(MAKE) check_floorplan || status=1; \
 	$(MAKE) netsim netsim_cases || status=1; \
 	$(MAKE) power power_case POWER_DB=$(RESULTS)/6_final.odb POWER_SPEF=$(RESULTS)/6_final.spef || status=1; \
+	$(MAKE) clock_report clock_report_case || status=1; \
 	exit $$status
 
 # Bench cases from the reference model
