@@ -49,10 +49,12 @@ Coverage and mutants
 --------------------
 
 The sign-off command measures line and branch coverage over the eight runs and draws mutants from the RTL. At
-commit d9c1e4f coverage was 100% of lines (1,185) and 99.1% of branches (438 of 442), and the bench caught 27 of 30
-mutants drawn over all modules and 18 of 20 in control logic (90% each, against bars of 85% and 70%). Four branches
+commit f835d50 coverage was 100% of lines (1,190) and 98.6% of branches (438 of 444), and the bench caught 27 of 30
+mutants drawn over all modules and 18 of 20 in control logic (90% each, against bars of 85% and 70%). Six branches
 are not reached: the prediction count saturating at 15 on an overrun, a miss count reaching 15, the negative
-saturation of a track distance, and one arm of the beamformer's sequencer.
+saturation of a track distance, one arm of the beamformer's sequencer, and the two arms of the frame controller's
+configuration copy in which ``frame_accept`` is low. That copy is clocked only at an accepted ``rx_sof``, so those
+two arms can run only in scan.
 
 Five mutants survive. We keep them listed rather than change the design:
 

@@ -155,6 +155,28 @@ set test_mode [buffered_port_net test_mode]
 set and_master [$db findMaster sg13g2_and2_1]
 set buffer_master [$db findMaster sg13g2_buf_2]
 set delay_master [$db findMaster sg13g2_dlygate4sd3_1]
+
+# Supply pins of a delay cell
+# global_connect passes over dont_touch instances, so the delay cells are tied to the supplies here.
+proc connect_supplies {inst} {
+  set block [ord::get_db_block]
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ni {POWER GROUND}} {
+      continue
+    }
+    set supply {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] eq $type && [$net isSpecial]} {
+        set supply $net
+      }
+    }
+    if {$supply eq {}} {
+      utl::error FLW 916 "No $type net for [$inst getName]."
+    }
+    $iterm connect $supply
+  }
+}
 for {set k 0} {$k < 8} {incr k} {
   # The tester launches scan_in at the mean clock arrival, while a chain head can sit 0.4 ns later on a gated
   # branch. A delay cell beside the head holds it, and dont_touch keeps the resizer from taking it out.
@@ -165,6 +187,7 @@ for {set k 0} {$k < 8} {incr k} {
   [$delay findITerm X] connect $delayed
   $delay setLocation {*}[$head getLocation]
   $delay setPlacementStatus PLACED
+  connect_supplies $delay
   $delay setDoNotTouch 1
   set previous $delayed
   foreach inst [lindex $chains $k] {
@@ -266,6 +289,7 @@ foreach port {rst_n aresetn} {
   [$delay findITerm X] connect $delayed
   $delay setLocation {*}[[[lindex $pins 0] getInst] getLocation]
   $delay setPlacementStatus PLACED
+  connect_supplies $delay
   $delay setDoNotTouch 1
   puts "Reset $port: delay cell ahead of [join [lmap pin $pins {[$pin getInst] getName}] {, }]"
 }

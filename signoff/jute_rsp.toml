@@ -3,6 +3,10 @@ include = "signoff/jute_rsp.limits.toml"
 design = "design.json"
 patience = 4
 
+# aclk is divided from clk inside the SoC and keeps a fixed phase to it, so paths between them are timed as one
+# clock domain (with 0.3 ns of pin skew in the uncertainty) rather than synchronized.
+related_clocks = [["aclk", "clk"]]
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/jute_rsp/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/jute_rsp/base/6_final.odb"
@@ -44,8 +48,14 @@ reason = "only OKAY (0) and SLVERR (2) are answered"
 # Registers are 32-bit words; the byte offset inside a word is not decoded.
 [[allow]]
 what = "unread_input"
-names = ["s_axi_awaddr[1:0]", "s_axi_araddr[1:0]"]
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "every access is a whole 32-bit word, selected by address bits 15 to 2"
+
+# Record types are 1 to 3, so the top two bits of the type field are always 0.
+[[allow]]
+what = "constant_output"
+names = ["rec_data[62]", "rec_data[63]"]
+reason = "bits 63 to 60 carry the record type, which is 1, 2 or 3"
 
 # Resets are asynchronous pins released through rsp_reset_sync in functional mode.
 [[crossing]]
