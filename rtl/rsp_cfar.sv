@@ -51,7 +51,7 @@ module rsp_cfar (
   logic [17:0] triple_high;
   logic        triple_carry;
   logic [17:0] quad_low [8];
-  logic [17:0] quad_high [8];
+  logic [7:0][17:0] quad_high;
   logic        quad_carry;
   logic [17:0] training_low [2];
   logic [18:0] training_high;

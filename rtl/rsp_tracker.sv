@@ -90,7 +90,7 @@ module rsp_tracker (
   logic [3:0]  entry_index;
   logic        entry_live;
 
-  logic [63:0] work [5];
+  logic [4:0][63:0] work;
   logic [16:0] gain0;
   logic [16:0] gain1;
   logic [15:0] square;
@@ -140,6 +140,8 @@ module rsp_tracker (
   logic [63:0] add_b;
   logic [63:0] add_result;
   logic        add_write;
+  // Kept as a plain register: recoded as a state machine it no longer matches the RTL register by register.
+  (* fsm_encoding = "none" *)
   logic [2:0]  add_word;
   logic [63:0] measured;
 
@@ -298,7 +300,7 @@ module rsp_tracker (
   logic [17:0] mac_b;
   logic [47:0] mac_c;
   logic [7:0]  mac_tag [4];
-  logic [47:0] reduced [2];
+  logic [1:0][47:0] reduced;
   logic [31:0] upper_sum;
   logic [31:0] upper_carry;
   logic        lower_carry;
