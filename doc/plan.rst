@@ -366,11 +366,11 @@ on their own reset pins, are clocked later than that, so their reset pins are fe
 Floorplan
 ---------
 
-The outline follows from the first synthesis of the full design. Run 03 gives 633,601 um2 of standard cells (flops
-counted at the size of their scan twins, buffers left out) and 499,578 um2 of SRAMs, 1,133,179 um2 in all. At the
-starting utilization of 53% the core needs 2,138,073 um2. With the core placed on whole rows (3.78 um) and sites
-(0.48 um), 10.08 um and 11.34 um inside the die, the die is 1878.24 by 1175.58 um (aspect 1.598) and the core
-2,142,180 um2, 52.9% full at the start.
+The outline follows from the synthesis of the frozen RTL (commit 4615570, run 07): 640,013 um2 of standard cells
+(flops counted at the size of their scan twins, buffers left out) and 499,578 um2 of SRAMs, 1,139,591 um2 in all. At
+the starting utilization of 53% the core needs 2,150,172 um2. With the core placed on whole rows (3.78 um) and sites
+(0.48 um), 10.08 um and 11.34 um inside the die, the die is 1883.04 by 1179.36 um (2,220,786 um2, aspect 1.597) and
+the core 1862.88 by 1156.68 um (2,154,756 um2), 52.9% full at the start. The outline is fixed from the freeze on.
 
 .. code-block:: text
 

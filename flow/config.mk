@@ -37,6 +37,10 @@ export REMOVE_ABC_BUFFERS = 1
 # Floorplan
 export START_UTILIZATION = 0.53
 export DIE_ASPECT_RATIO = 1.6
+# The outline was fixed at RTL freeze (commit 4615570), where 53% of the starting area gave this die and core.
+# flow/outline.tcl derives them afresh only when these two are unset.
+export DIE_AREA = 0 0 1883.04 1179.36
+export CORE_AREA = 10.08 11.34 1872.96 1168.02
 export MACRO_PLACE_HALO = 40 40
 export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/outline.tcl
 # Macros and pins are placed as soon as the rows exist. With FOOTPRINT_TCL set, ORFS places no pins of its own.
