@@ -44,7 +44,8 @@
       "+test=reset_bus",
       "+test=overrun",
       "+test=framing",
-      "+test=tables"
+      "+test=tables",
+      "+test=association"
     ]
   },
   "spec": "doc/plan.rst",

@@ -39,22 +39,32 @@ Runs
    * - ``tables``
      - coefficient writes with byte strobes, the whole map read back, refusals while busy, read and write in one
        cycle, write-one-to-clear against an event in the same cycle, unmapped addresses, register limits
+   * - ``association``
+     - six tracks from three pairs of targets, then in each frame one weaker target between the tracks of a pair,
+       which the first track takes and the second must then miss. Strong new targets push these detections to
+       list positions 7 to 15, and both the generator and the bench check that they do
 
-All eight runs take about 13 seconds of simulation together. The sign-off command's gate-level check ran every run
-on the synthesized netlist of commit f78d518 from three random starts and from all ones, and all passed. An early
+All nine runs take about 14 seconds of simulation together. The sign-off command's gate-level check ran every run
+on the synthesized and the final netlist of run 06 from three random starts and from all ones, and all passed.
+(Run 06 had eight runs; ``association`` came after it.) An early
 version of the search tested cells in the pipeline's first steps, whose window flops have no reset, and so reported
 a false detection from a random start; the search now skips them.
 
 Coverage and mutants
 --------------------
 
-The sign-off command measures line and branch coverage over the eight runs and draws mutants from the RTL. At
-commit f835d50 coverage was 100% of lines (1,190) and 98.6% of branches (438 of 444), and the bench caught 27 of 30
-mutants drawn over all modules and 18 of 20 in control logic (90% each, against bars of 85% and 70%). Six branches
-are not reached: the prediction count saturating at 15 on an overrun, a miss count reaching 15, the negative
-saturation of a track distance, one arm of the beamformer's sequencer, and the two arms of the frame controller's
-configuration copy in which ``frame_accept`` is low. That copy is clocked only at an accepted ``rx_sof``, so those
-two arms can run only in scan.
+The sign-off command measures line and branch coverage over the nine runs and draws mutants from the RTL. On the
+frozen RTL (commit 4615570) coverage was 100% of lines (1,190) and 98.6% of branches (438 of 444), and the bench
+caught 27 of 30 mutants drawn over all modules and 18 of 20 in control logic (90% each, against bars of 85% and
+70%). Six branches are not reached: the prediction count saturating at 15 on an overrun, a miss count reaching 15,
+the negative saturation of a track distance, one arm of the beamformer's sequencer, and the two arms of the frame
+controller's configuration copy in which ``frame_accept`` is low. That copy is clocked only at an accepted
+``rx_sof``, so those two arms can run only in scan.
+
+Before ``association`` was added, a sixth mutant survived: a detection at list position 7 that a track takes was
+never marked taken. Every earlier scene filled all eight track slots in its first frame, so no second track ever
+wanted the same detection. The new run catches that mutant, and the same loss at each of positions 8 to 15. The
+loss at positions 0 to 6 is still not tested.
 
 Five mutants survive. We keep them listed rather than change the design:
 

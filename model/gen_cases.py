@@ -482,6 +482,93 @@ def check_tables(case):
     assert not frame_errors(model)
 
 
+def build_association(lanes):
+    stream = Stream(lanes)
+    # Three pairs of targets 6 bins apart in range start six tracks in frame 1. From frame 2 each pair is replaced by
+    # one weaker target midway, 3 bins from both tracks and inside the gate of 0x0A00, so the first track of the pair
+    # takes it and the second misses only because it is taken. Strong targets added in frames 2 to 4 push these
+    # detections to list positions 7 to 9, 10 to 12 and 13 to 15. The noise and SCALE keep sidelobes out of frame 1,
+    # which leaves two slots free.
+    pairs = ((6, 4), (26, 11), (46, 5))
+    arrivals = (
+        ((7, 12), (17, 2), (22, 6), (38, 12), (42, 1), (57, 12), (33, 6)),
+        ((18, 9), (35, 2), (57, 7)),
+        ((14, 13), (44, 9), (24, 1)),
+    )
+    targets = []
+    for index, (range_bin, beam) in enumerate(pairs):
+        targets += [
+            Target(range_bin, beam, 260, phase=0.4 * index, doppler=0.8 * np.pi, end=8),
+            Target(range_bin + 6, beam, 250, phase=1.3 + index, doppler=-0.7 * np.pi, end=8),
+            Target(range_bin + 3, beam, 240, phase=2.1 + index, doppler=0.6 * np.pi, start=8),
+        ]
+    amplitude = 320
+    for frame, group in enumerate(arrivals):
+        for index, (range_bin, beam) in enumerate(group):
+            phase = 0.7 * index + frame
+            doppler = (-1) ** index * 0.75 * np.pi
+            targets.append(Target(range_bin, beam, amplitude, phase=phase, doppler=doppler, start=8 * (frame + 1)))
+            amplitude += 8
+    scene = Scene(71, targets, noise=30)
+    for number in range(4):
+        if number:
+            stream.idle()
+        stream.frame(scene)
+    registers = {"BEAMS32": 0, "SCALE": 0xC0, "TRK_GATE": 0x0A00}
+    return Case("association", stream, registers=registers, meta={4: 4})
+
+
+def record_groups(model):
+    """Header, detection records and track records of each searched frame."""
+    groups = []
+    for record in model.records:
+        kind = record >> 60
+        if kind == 1:
+            groups.append((record, [], []))
+        else:
+            groups[-1][kind - 1].append(record)
+    return groups
+
+
+def signed16(value):
+    return value - (1 << 16) if value & 0x8000 else value
+
+
+def contested_positions(model, gate):
+    """List positions inside the gate of a track that missed, by frame.
+
+    A track that missed with a detection in its gate missed only because an earlier track took that detection, so
+    if the detection were left untaken this track would take it and the records would change. The position in the
+    track record of a track that missed is its predicted position, and its Q.6 range and beam give the Q.4 ones of
+    the distance exactly.
+    """
+    contested = []
+    for _, detections, tracks in record_groups(model):
+        positions = set()
+        for track in tracks:
+            if not track >> 53 & 0xF:
+                continue
+            track_range = signed16(track >> 32 & 0xFFFF) >> 2
+            track_beam = signed16(track >> 16 & 0xFFFF) >> 2
+            for position, detection in enumerate(detections):
+                range_offset = ((detection >> 50 & 0x3F) << 4) - track_range
+                beam_offset = ((detection >> 45 & 0x1F) << 4) - track_beam
+                if range_offset * range_offset + beam_offset * beam_offset < gate:
+                    positions.add(position)
+        contested.append(positions)
+    return contested
+
+
+def check_association(case):
+    model = case.model
+    searches = searched(model)
+    assert len(searches) == 4 and not frame_errors(model)
+    assert searches[0]["live_after"] == 6 and searches[1]["live_before"] == 6
+    contested = contested_positions(model, case.registers["TRK_GATE"])
+    assert 7 in contested[1]
+    assert set(range(7, 16)) <= set().union(*contested)
+
+
 TESTS = (
     (build_workload, check_workload),
     (build_beams16, check_beams16),
@@ -491,6 +578,7 @@ TESTS = (
     (build_overrun, check_overrun),
     (build_framing, check_framing),
     (build_tables, check_tables),
+    (build_association, check_association),
 )
 
 

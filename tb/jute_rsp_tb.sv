@@ -1029,6 +1029,33 @@ module jute_rsp_tb;
     finish_run(3'b000, 32'h11);
   endtask
 
+  // A track that missed with a detection in its gate lost it to an earlier track, so the detection's list position
+  // is one whose taken flag the records depend on. The record of a track that missed holds its predicted position.
+  task automatic run_association(input int frames);
+    logic [15:0] contested;
+    contested = '0;
+    for (int group = 0; group < group_total; group++) begin
+      int detections;
+      detections = int'(group_header(group)[43:39]);
+      for (int k = group_first[group] + 1 + detections; k <= group_last[group]; k++) begin
+        int track_range;
+        int track_beam;
+        if (rec_words[k][56:53] == 4'd0) continue;
+        track_range = int'(signed'(rec_words[k][47:32])) >>> 2;
+        track_beam = int'(signed'(rec_words[k][31:16])) >>> 2;
+        for (int j = 0; j < detections; j++) begin
+          int range_offset;
+          int beam_offset;
+          range_offset = 16 * int'(rec_words[group_first[group] + 1 + j][55:50]) - track_range;
+          beam_offset = 16 * int'(rec_words[group_first[group] + 1 + j][49:45]) - track_beam;
+          if (range_offset * range_offset + beam_offset * beam_offset < int'(shadow[7][15:0])) contested[j] = 1'b1;
+        end
+      end
+    end
+    if (contested[15:7] != 9'h1ff) case_fail($sformatf("list positions %b are contested, 7 to 15 should all be", contested));
+    if (!failed) run_workload(frames);
+  endtask
+
   task automatic run_reset_core();
     logic [31:0] value;
     logic [1:0] write_response;
@@ -1527,6 +1554,7 @@ module jute_rsp_tb;
         "overrun": run_overrun();
         "framing": run_framing();
         "tables": run_tables();
+        "association": run_association(4);
         default: fail({"unknown test ", test_name});
       endcase
     end
