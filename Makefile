@@ -130,11 +130,11 @@ signoff: final
 model:
 	python3 model/gen_cases.py --out tests/cases
 
-# Placement picture, cells coloured by unit
+# Layout picture of the routed design, cells coloured by unit
 picture:
 	mkdir -p $(BUILD)/picture
-	BOX_ODB=$(RESULTS)/3_place.odb BOX_OUT=$(BUILD)/picture/place.boxes $(OPENROAD) scripts/dump_boxes.tcl
-	klayout -zz -r scripts/layout_picture.py -rd boxes=$(BUILD)/picture/place.boxes -rd output=runs/place.png
+	BOX_ODB=$(RESULTS)/6_final.odb BOX_OUT=$(BUILD)/picture/final.boxes $(OPENROAD) scripts/dump_boxes.tcl
+	klayout -zz -r scripts/layout_picture.py -rd boxes=$(BUILD)/picture/final.boxes -rd output=runs/layout.png
 
 clean:
 	rm -rf $(BUILD)

@@ -371,6 +371,8 @@ The outline follows from the synthesis of the frozen RTL (commit 4615570, run 07
 the starting utilization of 53% the core needs 2,150,172 um2. With the core placed on whole rows (3.78 um) and sites
 (0.48 um), 10.08 um and 11.34 um inside the die, the die is 1883.04 by 1179.36 um (2,220,786 um2, aspect 1.597) and
 the core 1862.88 by 1156.68 um (2,154,756 um2), 52.9% full at the start. The outline is fixed from the freeze on.
+After routing, standard cells may fill at most 70% of the core less the SRAMs and their keep-outs, to leave the
+router room.
 
 .. code-block:: text
 
@@ -420,6 +422,9 @@ follows absorbs.
 
 After the tree is built the SDC is read again, so that the port budgets count from the mean arrival at the port
 registers, and the timing is repaired at the slow and fast corners.
+
+The mean arrival of ``clk`` at the registers must stay at or below 3.0 ns at the slow corner, so that the 5% derate
+on the unshared part of the tree costs at most 0.15 ns.
 
 Margins
 ~~~~~~~

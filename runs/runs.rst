@@ -2,8 +2,9 @@ Runs
 ====
 
 One row for each run that decided something. WNS and TNS are setup at the slow corner in mode ``func``, hold the
-worst hold slack, both from the flow's own report at the stage reached (placement: ideal clocks, placement
-parasitics). Area is the standard-cell area placed, SRAMs excluded. Records of each run are beside this file.
+worst hold slack. For routed runs they come from the sign-off command on extracted parasitics, for placed runs from
+the flow's own report (ideal clocks, placement parasitics). Area is the standard-cell area placed, SRAMs and fill
+excluded. Records of each run are beside this file.
 
 .. list-table::
    :header-rows: 1
@@ -68,3 +69,13 @@ parasitics). Area is the standard-cell area placed, SRAMs excluded. Records of e
      - 0 (router)
      - 807,909
      - 05_first_route.rst
+   * - 06
+     - 830ff44
+     - GDS; first whole ``make signoff``
+     - -0.27
+     - -0.74
+     - met
+     - 0
+     - 0 (router and decks)
+     - 782,391
+     - 06_first_signoff.rst
