@@ -20,7 +20,8 @@ test or run that covers it.
        reached ``cr_`` in cycle 7, against the limit of 6.
      - serious
      - Three relay flops, six stages in all. Latency is defined at the pins as exactly 6 cycles.
-     - bench ``FIGURE clutter_latency``, held to 6 by the locked goal
+     - bench ``FIGURE clutter_latency``, held to 6 by the locked goal; ``make netsim`` latency on the final
+       netlists of runs 06 and 07
    * - R2
      - With 8 snapshots the DMA holds ``rec_ready`` low for about 50,000 cycles. Frame k+1's search rewrote the
        only detection list before the overrun check, so frame k's records carried frame k+1's detections.
@@ -48,7 +49,8 @@ test or run that covers it.
      - serious
      - Chain 7 holds the ``aclk`` flops alone. The integration notes require ``aclk`` from the test clock with the
        divider bypassed in test mode.
-     - scan shift simulation through all eight chains; floorplan and scan check in CI
+     - scan shift simulation through all eight chains on the final netlists of runs 06 and 07; floorplan and scan
+       check in CI
    * - R6
      - With the lanes two cycles apart, lane 1 needed coefficient word 0 while the RAM was delivering word 2.
      - minor
@@ -60,7 +62,7 @@ test or run that covers it.
      - minor
      - Hold is budgeted pin by pin from the Liberty tables. ``A_BM`` is tied high on every macro that writes whole
        words.
-     - hold slack at the slow and fast corners in the sign-off run
+     - hold slack at the slow, typical and fast corners in sign-off runs 06 and 07, met in both modes
    * - S1
      - A snapshot of 511 samples: the clutter unit had prefetched entry 511 when the next sample arrived with
        ``rx_sos``, subtracted the wrong background and wrote an average based on entry 511 into entry 0.

@@ -68,7 +68,7 @@ Supply
 ------
 
 The block's supply pins are its TopMetal1 vertical straps, VDD and VSS. Nothing of the block is on TopMetal2, which
-belongs to the SoC grid, and the SoC connects to the block where its TopMetal2 straps cross ours. The block's own
-static drop is signed off against feeds at those crossings, assuming one SoC strap per net every 151.2 um. The drop
-of the SoC grid down to the crossings adds to the block's, so the SoC must hold its own share to the chip budget
-less the block's figure given in the README.
+belongs to the SoC grid, and the SoC connects to the block where its TopMetal2 straps cross ours, one SoC strap per
+net every 151.2 um. The block's own static drop is signed off with the TopMetal1 pins as ideal supplies, and was
+0.03% on each rail in run 07. The drop of the SoC grid down to the crossings, and along our straps between
+crossings, adds to the block's, so the SoC must hold its own share to the chip budget less the block's figure.

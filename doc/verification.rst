@@ -107,5 +107,15 @@ time from the kit's Verilog, flop outputs given 0.1 ns so that no bit is lost be
 lengths add up to the netlist's scan flops, ``scripts/reset_xcheck.sh`` checks that no control output is unknown
 after both resets, and ``scripts/latency.sh`` finds every ``cr_`` bit exactly 6 cycles after its ``rx_`` sample.
 ``make netsim_cases`` shows each failing on a broken copy of the netlist (a cut chain link, a flop left without
-reset, an extra flop on ``cr_q[5]``). All three passed on the final netlist of run 05. Chain 7's clock is checked by
-the floorplan check rather than by simulation, since the shift simulation drives both clock ports from one clock.
+reset, an extra flop on ``cr_q[5]``). All three passed on the final netlists of runs 05, 06 and 07. Chain 7's clock
+is checked by the floorplan check rather than by simulation, since the shift simulation drives both clock ports
+from one clock.
+
+``scripts/clock_report.tcl`` reads the routed database with its SPEF, one corner a session (``make clock_report``),
+and reports what the sign-off command's figures do not give for this design: the standard-cell utilization of the
+core less the SRAMs and their keep-outs (bar 70%), all cells over the core, the clock arrival at registers and at
+the SRAM clock pins for each clock (bar: a mean ``clk`` arrival of at most 3.0 ns at the slow corner), the port
+registers' spread and offset from the mean for each interface, and the difference between the ``clk`` and ``aclk``
+means. The sign-off command holds the port registers to the mean itself, so those figures are reported only. The
+report fails on a missing input or an empty set, and ``make clock_report_case`` shows it failing on a copy of the
+database whose first two levels of the ``clk`` tree are delay cells (mean arrival 3.597 ns).

@@ -79,3 +79,13 @@ excluded. Records of each run are beside this file.
      - 0 (router and decks)
      - 782,391
      - 06_first_signoff.rst
+   * - 07
+     - 4615570
+     - GDS; ``make signoff`` on the frozen RTL
+     - -0.009
+     - -0.009
+     - met
+     - 0
+     - 0 (router and decks)
+     - 790,099
+     - 07_frozen_rtl.rst

@@ -7,58 +7,83 @@ snapshots, and in the receiver's idle gap runs a 2D CFAR, keeps the 16 strongest
 Kalman tracks. Clutter-removed samples leave east exactly 6 cycles after entry, detection and track records leave
 east on a valid/ready stream, and the host programs the block over AXI4-Lite from the north.
 
-![Placement, cells coloured by unit](runs/place.png)
+![Routed design, cells coloured by unit](runs/layout.png)
 
-Placement of run 04 (1878 by 1176 um): SRAMs hatched, flops coloured by unit (beamformer blue, clutter green, map
-purple, CFAR red, detection list orange, tracker olive, records pink, bus side indigo), other cells grey.
+Run 07 after routing (1883 by 1179 um), fill left out: SRAMs hatched, flops coloured by unit (beamformer blue,
+clutter green, map purple, CFAR red, detection list orange, tracker olive, records pink, bus side indigo), other
+cells grey.
 
 ## Targets and results
 
-The design is **not signed off**. Run 05 took it through the clock tree, routing and GDS, and parts of the sign-off
-command ran on the result; the full `signoff run` (`make signoff`) has not yet been run to its verdict. Every figure
-below names the run and commit that gave it; runs are recorded in [runs/](runs/runs.rst).
+The design is **not signed off**. Run 06 was the first whole `make signoff` from a clean checkout (commit 830ff44,
+verdict SIGNOFF FAIL); run 07 repeated it on the frozen RTL (commit 4615570) with the fixes that run 06 called for.
+In run 07 setup misses by 9 ps on one endpoint, two SRAM data pins are 1% over their slew limit, two clock buffers
+drive 16 loads against 8, twelve registers fail the RTL check through bits that synthesis merges, and the idle and
+partial-load power targets are missed. Each miss stands in `signoff/pending` with its figure. Run 07's verdict was
+SIGNOFF FAIL: 23 checks passed, DRC and LVS among them; rtl and record failed, slack and electrical stood open, and
+power, ir and parasitics failed only on run 05's pending rows, which its checkout still carried.
+Every figure names the run and commit that gave it; runs are recorded in [runs/](runs/runs.rst).
 
 | target | specification | measured | from |
 |---|---|---|---|
-| clock `clk`, slow corner, 5% OCV, 0.26 ns uncertainty | 8.695 ns (115 MHz) | routed: WNS -0.65 ns on the detection list's insert, 91 endpoints (placed: +0.34 ns) | run 05 (04), f78d518 |
-| hold, slow and fast corners | met | routed: -0.11 ns from `scan_in` to chain heads; removal -0.11 ns from `rst_n` in shift | run 05, f78d518 |
-| size | about 33,000 cells, ceiling 66,000 | 36,747 logic cells, 5,539 flops, 62 clock gates | run 04, f78d518 |
+| clock `clk`, slow corner, 5% OCV, 0.26 ns uncertainty | 8.695 ns (115 MHz) | routed: WNS -0.009 ns, one endpoint in the tracker (run 06: -0.27 ns) | run 07, 4615570 |
+| hold, recovery and removal, slow, typical and fast corners | met | met in both modes | run 07, 4615570 |
+| slew, load and fanout | the Liberty and SDC limits, fanout 8 | 2 slew misses (SRAM data pins, worst 0.600 against 0.595 ns); 2 clock buffers of the records unit's gated tree at fanout 16 | run 07, 4615570 |
+| clock-pin slew at typical, port-register skew | 150 ps; 300 ps of the mean | met | run 07, 4615570 |
+| size | about 33,000 cells, ceiling 66,000 | 37,258 logic cells (46,984 with buffers and ties), 5,581 flops, 62 clock gates | run 07, 4615570 |
 | lanes | 2 to 4, nearest 33,000 cells | 2 (36,379 logic cells against 43,023 at four) | run 01, b90eb3f |
-| outline | rectangle 1.6:1, 53% starting utilization | 1878.24 x 1175.58 um, 52.9% at the start, 56.5% placed | run 04, f78d518 |
-| layers | Metal1 to Metal5 and TopMetal1, nothing on TopMetal2 | flow and grid set so, checked on the placed database | `make check_floorplan`, run 04 |
-| snapshot throughput | 16,384 lane-cycles a snapshot | 8,192 cycles x 2 lanes = 16,384 | bench `workload`, d9c1e4f |
-| frame gap work | within 16,384 cycles | 3,424 cycles | bench `workload`, d9c1e4f |
-| clutter latency | at most 6 cycles, fixed | 6 cycles, pin to pin | bench, every run, d9c1e4f |
-| static IR drop | 3% per rail | not measured: the power annotation failed on the stitcher's bracketed buffer names | run 05, f78d518 |
-| idle power | at most 15% of full load | 18.6% (missed; 39.7% once the clock tree is in), estimate from placement parasitics | `make power`, run 04 |
-| partial load (16 beams) | at most 60% of full load | 61.3% (missed; 71.3% with the tree), estimate from placement parasitics | `make power`, run 04 |
-| flops behind clock gates | at least 85% | 97.6% (5,406 of 5,539) | `make power`, run 04 |
-| scan | 8 chains, chain 7 `aclk` only | chains 0 to 6 of 747 or 748 `clk` flops, chain 7 of 304 `aclk` flops, by location | `make check_floorplan`, run 04 |
-| sign-off | SIGNOFF PASS | not run whole. Pass: lock, design, bench, mutants, coverage, gate-level runs of the synthesized netlist, placement, macros, grid, antenna, routing, LVS, clocks, corners and the constraint checks. Fail: slack, electrical, parasitics, power, ir (listed in `signoff/pending`) | `make ci`; run 05 |
+| outline | rectangle 1.6:1, 53% starting utilization, fixed at RTL freeze | 1883.04 x 1179.36 um (2,220,786 um2), 52.9% at the start | run 07, 4615570 |
+| utilization of the core less the SRAMs and keep-outs | at most 70% routed (plan) | 56.2% (59.9% of the whole core with the SRAMs) | `make clock_report`, run 07 |
+| clock insertion delay, `clk` mean at the slow corner | at most 3.0 ns (plan) | 2.532 ns (`aclk` 1.075 ns) | `make clock_report`, run 07 |
+| layers | Metal1 to Metal5 and TopMetal1, nothing on TopMetal2 | routed and gridded so | `make check_floorplan`, run 07 |
+| snapshot throughput | 16,384 lane-cycles a snapshot | 8,192 cycles x 2 lanes = 16,384 | bench `workload`, 4615570 |
+| frame gap work | within 16,384 cycles | 3,424 cycles | bench `workload`, 4615570 |
+| clutter latency | at most 6 cycles, fixed | 6 cycles, pin to pin, on RTL and on the final netlist | bench; `make netsim`, run 07 |
+| static IR drop | 3% per rail | 0.03% on each rail, fed at the block's TopMetal1 supply pins | run 07, 4615570 |
+| idle power | at most 15% of full load | 25.7% (missed): 3.738 of 14.529 mW, of which the clock tree 2.843 mW | `make power`, run 07 |
+| partial load (16 beams) | at most 60% of full load | 64.6% (missed): 9.385 mW | `make power`, run 07 |
+| flops behind clock gates | at least 85% | 97.6% (5,449 of 5,581) | `make power`, run 07 |
+| scan | 8 chains, chain 7 `aclk` only | chains 0 to 6 of 753 or 754 `clk` flops, chain 7 of 304 `aclk` flops, by location; shift simulated through all eight | `make check_floorplan`, `make netsim`, run 07 |
+| DRC and LVS | clean, no waiver | both clean (DRC 82 minutes, no marker), the SRAMs as black boxes; density not checked by the command | run 07, 4615570 |
 
-The level is flat, so flat timing across a hierarchy does not arise.
+Power figures are standard cells only, at the typical corner, on the routed netlist with the flow's SPEF and
+activity from gate-level runs of the bench. The IR drop is the block's own, with ideal supplies at its pins; the
+SoC grid's share comes on top. The level is flat, so flat timing across a hierarchy does not arise.
+
+## RTL freeze
+
+The RTL is frozen at commit 4615570. The outline that 53% starting utilization gave for it, 1883.04 by 1179.36 um
+(2,220,786 um2, core 1862.88 by 1156.68 um), is fixed in `flow/config.mk` from then on. An RTL change now needs a
+reason from a report, a review or a failing test, given in its commit message.
 
 ## What is closed and what is open
 
 Closed: the specification and interface documents, the bit-exact model and its cases, the RTL of every unit at full
-size, the testbench (eight runs, all passing), coverage (100% of lines, 99.1% of branches) and mutants (93% caught,
-90% in control logic), the constraints of both modes, and the flow through placement with a designed floorplan, grid
-and scan chains that the floorplan check holds to the plan.
+size, the testbench (nine runs, all passing), coverage (100% of lines, 98.6% of branches), mutants (90% caught,
+90% in control logic), the constraints of both modes, the flow to GDS with a designed floorplan, grid, clock tree
+and scan chains, and our own scripts: floorplan and scan check, power, clock and utilization report, and the
+netlist simulations (scan shift through all eight chains, no unknown control output after reset, every `cr_` bit at
+6 cycles).
 
-Also closed: the clock tree and routing of run 05 (no overflow, no router violation, clock slew and port-register
-skew within the limits), and our own netlist simulations, which pass on its final netlist (scan shift through all
-eight chains, no unknown control output after reset, every `cr_` bit at 6 cycles).
+In run 07 the sign-off command passed lock, design, size, bench, coverage, mutants, gate-level runs of both
+netlists, equivalence, structure, crossings, placement, macros, grid, antennas, routing, corners, clocks, IR drop,
+the constraint checks, LVS and DRC.
 
 Open:
-- the full `signoff run` in both modes at every corner, with the misses of run 05 listed in `signoff/pending`:
-  setup on the detection list's insert, hold at `scan_in`, removal at the reset synchronizer in shift, a few slew and
-  load limits at map bank 2, and the parasitics, power and IR drop that the stitcher's bracketed names upset (the
-  names are fixed in 07177cd, not yet routed again);
-- the idle and partial-load power ratios, listed in `signoff/pending`. At placement (run 04) about half of the idle
-  power came from the frame controller's configuration copy, which was clocked whenever ENABLE was 1; commit
-  42d49f4 clocks it only at an accepted `rx_sof`, and the ratios have not been measured again since. Once the tree
-  is in, two thirds of the idle power is the clock tree, which is built of `sg13g2_buf_16`;
-- four surviving mutants, listed with their reasons in [doc/verification.rst](doc/verification.rst);
+- setup by 9 ps on one tracker endpoint, two SRAM data-pin slews 1% over, and two clock buffers of the records
+  unit's tree at fanout 16. The ECO stage (`make eco`) brought run 06 from -0.27 to -0.04 ns, but its full
+  reroute left 8,780 Metal2 minimum-area violations that the router did not report (see
+  [runs/07_frozen_rtl.rst](runs/07_frozen_rtl.rst)), so it is not yet part of `make signoff`;
+- the RTL check: twelve CFAR detection registers differ through four registers that synthesis merges or renames
+  (the threshold sum's two top bits and the tracker's packed `reduced` rows). 372 differed in run 06;
+- idle and partial-load power. The clock tree is most of the idle power, and the part that runs with every gate
+  shut (the trunk to 62 clock gates and 132 ungated flops across the die) also stays on at 16 beams. Meeting both
+  needs a gate ahead of the imaging and search units, so that the trunk under it stops when the block is idle, and
+  fewer ungated flops; neither is in the frozen RTL, and either would be an RTL change with this report as its
+  reason;
+- `runs/signoff.csv` holds no figures yet, so the command's record check fails until a run is recorded;
+- five surviving mutants, listed with their reasons in [doc/verification.rst](doc/verification.rst), and the loss
+  of a taken detection at list positions 0 to 6, which no run tests;
 - Metal5 straps over the standard cells, which the plan asked for and the grid generator could not connect
   (the cells are fed from TopMetal1 alone; see the plan's Power grid section);
 - 5,300 tie cells that hold the reset pins of flops without a reset, one tie each.
@@ -83,10 +108,12 @@ model. The flow runs with 8 threads.
 | `make ci` | the test command: front-end sign-off (lock, design, bench, mutants, coverage), the flow through placement, the floorplan check and its bad case, and early sign-off on the placed database |
 | `make place` | synthesis, floorplan, grid, scan and placement into `build/flow` |
 | `make model` | regenerates the bench cases in `tests/cases` from the model |
-| `make picture` | the placement picture in `runs/` |
+| `make picture` | the layout picture of the routed design in `runs/` |
 | `make check_floorplan` | holds the placed database to the floorplan and scan targets |
 | `make netsim`, `make netsim_cases` | scan shift, four-state reset and latency simulations of a netlist (`NETLIST`, default the final one), and their bad cases |
-| `make signoff` | the back end to GDS, the sign-off command and our own scripts |
+| `make signoff` | the back end to GDS, the sign-off command and our own scripts; every part runs, and it fails if any failed |
+| `make eco` | the timing ECO on the routed database, finished as flow variant `eco` |
+| `make clock_report` | utilization, clock insertion delay and port-register skew of the routed design at each corner |
 | `make power` | gate-level runs of workload, beams16 and idle on a database (`POWER_DB`, `POWER_SPEF`), the power ratios and the gated-flop share |
 
 `build/` may be a link to a cache folder; everything in it is rebuilt from committed files.
