@@ -369,7 +369,7 @@ Floorplan
 The outline follows from the synthesis of the frozen RTL (commit 4615570, run 07): 640,013 um2 of standard cells
 (flops counted at the size of their scan twins, buffers left out) and 499,578 um2 of SRAMs, 1,139,591 um2 in all. At
 the starting utilization of 53% the core needs 2,150,172 um2. With the core placed on whole rows (3.78 um) and sites
-(0.48 um), 10.08 um and 11.34 um inside the die, the die is 1883.04 by 1179.36 um (2,220,786 um2, aspect 1.597) and
+(0.48 um), 10.08 um and 11.34 um inside the die, the die is 1883.04 by 1179.36 um (2,220,782 um2, aspect 1.597) and
 the core 1862.88 by 1156.68 um (2,154,756 um2), 52.9% full at the start. The outline is fixed from the freeze on.
 After routing, standard cells may fill at most 70% of the core less the SRAMs and their keep-outs, to leave the
 router room.

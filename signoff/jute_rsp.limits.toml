@@ -97,3 +97,9 @@ max = 16384
 [[goal]]
 figure = "bench_max_clutter_latency"
 max = 6
+
+# Outline fixed at RTL freeze: 1883.04 by 1179.36 um, the rectangle of
+# aspect 1.6 that 53% starting utilization gave for the frozen RTL.
+[[goal]]
+figure = "die_area_um2"
+max = 2220783

@@ -32,7 +32,7 @@ Every figure names the run and commit that gave it; runs are recorded in [runs/]
 | clock-pin slew at typical, port-register skew | 150 ps; 300 ps of the mean | met | run 07, 4615570 |
 | size | about 33,000 cells, ceiling 66,000 | 37,258 logic cells (46,984 with buffers and ties), 5,581 flops, 62 clock gates | run 07, 4615570 |
 | lanes | 2 to 4, nearest 33,000 cells | 2 (36,379 logic cells against 43,023 at four) | run 01, b90eb3f |
-| outline | rectangle 1.6:1, 53% starting utilization, fixed at RTL freeze | 1883.04 x 1179.36 um (2,220,786 um2), 52.9% at the start | run 07, 4615570 |
+| outline | rectangle 1.6:1, 53% starting utilization, fixed at RTL freeze | 1883.04 x 1179.36 um (2,220,782 um2), 52.9% at the start | run 07, 4615570 |
 | utilization of the core less the SRAMs and keep-outs | at most 70% routed (plan) | 56.2% (59.9% of the whole core with the SRAMs) | `make clock_report`, run 07 |
 | clock insertion delay, `clk` mean at the slow corner | at most 3.0 ns (plan) | 2.532 ns (`aclk` 1.075 ns) | `make clock_report`, run 07 |
 | layers | Metal1 to Metal5 and TopMetal1, nothing on TopMetal2 | routed and gridded so | `make check_floorplan`, run 07 |
@@ -53,7 +53,7 @@ SoC grid's share comes on top. The level is flat, so flat timing across a hierar
 ## RTL freeze
 
 The RTL is frozen at commit 4615570. The outline that 53% starting utilization gave for it, 1883.04 by 1179.36 um
-(2,220,786 um2, core 1862.88 by 1156.68 um), is fixed in `flow/config.mk` from then on. An RTL change now needs a
+(2,220,782 um2, core 1862.88 by 1156.68 um), is fixed in `flow/config.mk` from then on. An RTL change now needs a
 reason from a report, a review or a failing test, given in its commit message.
 
 ## What is closed and what is open
