@@ -3,6 +3,9 @@ Design review
 
 The plan was reviewed before any design work by reviewers who had no part in it and worked concrete cases through
 it by hand. A second reading of the plan and the requirements added cases S1 to S5, and work on the RTL found S6.
+The region clock gates added after run 07 changed the architecture, so the new Clock gating and Clock tree sections
+of the plan were reviewed the same way, with only the requirements and the plan, before their RTL was taken
+further. That review gave C1 to C9.
 Each finding below held for the plan as written. The table gives the failing case, its severity, the fix and the
 test or run that covers it.
 
@@ -108,3 +111,61 @@ test or run that covers it.
        and acknowledge take no reset, and the configuration registers take the bus reset synchronously.
      - random-reset simulation of the table port against every access (not part of the bench); bench runs
        ``reset_core`` and ``reset_bus``
+   * - C1
+     - The plan named ``image_valid`` as the start of the image region without saying who owns it. Were it a flop of
+       the beamformer, the clutter's valid would have cleared before the region passed its first edge, and every
+       sample arriving while the lanes were idle would be lost.
+     - serious as written
+     - ``image_valid`` is a flop of the input side on ``clk``, set at the edge before the beamformer takes the sample.
+       The plan now says so.
+     - region check (``scripts/region_check.sh``) and every bench run
+   * - C2
+     - The power estimate counted 0.35 mW for the tree that runs in every cycle but left out the trunk to the west
+       input side and the chains to the flops on ``clk``. With 0.83 mW there, 16 beams come to 59.7%.
+     - moderate
+     - The plan states the condition (at most about 0.9 mW in every cycle) and the routed figure of ``make power``
+       decides. ``make power`` reports the tree split into the part that runs in every cycle and the gated part.
+     - ``make power`` on the routed design
+   * - C3
+     - The clutter region was said to run about half the cycles, which holds only at two lanes (7 of 16).
+     - minor
+     - The plan gives the duty at the built lane count.
+     - ``make power``
+   * - C4
+     - The idle estimate could not be derived from the listed savings.
+     - minor
+     - The plan lists the flops inside the regions and the capture flops as the further saving.
+     - ``make power``
+   * - C5
+     - A scan chain's first flop can sit 0.4 ns after the mean arrival, beyond the 300 ps port-register window.
+     - minor
+     - None needed: sign-off's clocks check counts the ``scan_in`` and ``scan_out`` paths as inserted ports, and it
+       passed on run 07 with the same chain heads.
+     - sign-off ``clocks``
+   * - C6
+     - The ``rx_i`` and ``rx_q`` gate takes ``rx_valid`` straight from its pin, so a port path ends at a clock gate
+       that is clocked earlier than the port registers.
+     - moderate
+     - The path is timed as a clock-gating check against the gate's own clock. Static timing does not count a
+       clock gate among the registers (``all_registers`` lists 5,588 on run 07, none of them a gate), so the
+       port-register window does not apply to it.
+     - sign-off ``slack`` (gating) and ``clocks``
+   * - C7
+     - Moving a balancing chain behind its gate shifts that branch by up to 0.1 ns, which could push a ``cr_`` or
+       ``rec_`` register out of the 300 ps window.
+     - minor
+     - The tree's port-register offsets are reported after the move and held by sign-off's clocks check.
+     - ``make clock_report``, sign-off ``clocks``
+   * - C8
+     - A bus reset that withdrew a table request one cycle after the core half had decided to serve it dropped the
+       region enable before the RAM access, so the access was never made.
+     - minor
+     - The image and map enables also hold while the table port's ``engaged`` flop is set, which lasts until the
+       read data are loaded.
+     - region check, bench run ``reset_bus``
+   * - C9
+     - The reset term of the region enables changed asynchronously at the gates' latches and could cut a clock
+       pulse short.
+     - minor
+     - The term is a copy of ``core_up`` in a flop without reset, so it changes only at clock edges.
+     - region check, bench runs ``reset_core`` and ``reset_bus``

@@ -173,35 +173,35 @@ by the name without ``rsp_``.
      - frame acceptance, configuration copy, frame states, gap start and overrun, prediction count, event pulses
    * - clutter
      - ``rsp_clutter``
-     - ``clk``
+     - ``clutter_clk``
      - prefetch, subtract, background update, relay and east output flops of ``cr_``; port of ``u_clutter_ram``
    * - beamformer
      - ``rsp_beamformer``, ``rsp_bf_lane``
-     - ``clk``
+     - ``image_clk``
      - bin buffer, coefficient sequencing, lanes; port of ``u_coef_ram`` with the host path
    * - power
      - ``rsp_power``
-     - ``clk``
+     - ``image_clk``
      - squared magnitude, shared by the lanes
    * - map
      - ``rsp_map``
-     - ``clk``
+     - ``map_clk``
      - read-modify-write, the search's read path with rotation, host read; ports of ``u_map_ram0`` to ``u_map_ram3``
    * - CFAR
      - ``rsp_cfar``
-     - ``clk``
+     - ``search_clk``
      - window, sums, threshold compare, local maximum
    * - detections
      - ``rsp_detlist``
-     - ``clk``
+     - ``search_clk``
      - sorted list of 16
    * - tracker
      - ``rsp_tracker``, ``rsp_divider``
-     - ``clk``
+     - ``search_clk``
      - prediction, association, update; port of ``u_track_ram``
    * - records
      - ``rsp_records``
-     - ``clk``
+     - ``search_clk``
      - record assembly and the east ``rec_`` flops
    * - bus
      - ``rsp_axi_slave``, ``rsp_regs``, ``rsp_table_port``
@@ -346,10 +346,71 @@ corners, with 5% OCV, 0.26 ns setup and 0.05 ns hold uncertainty.
 Clock gating
 ~~~~~~~~~~~~
 
-Each register group sits behind an ``rsp_clock_gate`` whose test input is ``scan_en``. Gate enables come from flops,
-set one cycle ahead, because the gate's setup is checked against its early clock. With the clock running and no
-frame, only the input counters, the frame controller and the bus side are clocked, and every SRAM is disabled. The
-multiplier and CFAR window inputs are registers that keep their value when unused.
+Clock gating has two levels, both built of ``rsp_clock_gate`` with ``scan_en`` as the test enable. Region gates at
+the clock entry feed the units that are idle for long stretches, and unit gates inside each unit sit at the head of
+each register group. A gate's enable comes from flops, set one cycle ahead of the first edge that it must pass,
+because the gate's setup is checked against its early clock. A gate whose clock is held low keeps its latch open,
+so a unit gate behind a region gate takes its enable at the region clock's next rising edge, as it would on a free
+clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region clock
+     - units and SRAMs
+     - enable (OR of flops)
+   * - ``clutter_clk``
+     - clutter, ``u_clutter_ram``
+     - ``in_valid`` (the west input flops), the clutter's valid and RAM-control flops (``clutter_busy``)
+   * - ``image_clk``
+     - beamformer with its lanes, power unit, ``u_coef_ram``
+     - ``bf_busy`` (which holds the input side's ``image_valid``), ``power_busy``, table access
+   * - ``map_clk``
+     - map, ``u_map_ram0`` to ``u_map_ram3``
+     - ``power_busy``, ``map_busy``, the search enable, table access
+   * - ``search_clk``
+     - CFAR, detection list, tracker with its divider, records, ``u_track_ram``
+     - ``pass_start``, ``results_pending``, ``results_done``
+
+The table access term is ``core_table_request`` or the table port's ``engaged`` flop. Every region also runs through
+the core reset, so that its flops see the reset with a running clock. That term is ``reset_run``, a copy of
+``!core_up`` in a flop without reset, so that it changes only at clock edges. The frame controller forms the four
+enables. Each enable is high from the cycle before the region's first active edge
+until every flop of the region that is not behind a unit gate is back at its rest value, and it covers the enable of
+every unit gate in the region. For example, a sample that the input flops take at edge 0 raises ``in_valid``, so
+``clutter_clk`` passes edge 1, where the clutter's second stage loads it. The sample's valid then walks through the
+second stage, the RAM port and the three relays to ``cr_valid``, which is cleared at edge 7, and ``clutter_busy``
+holds the gate open until then. The beamformer takes each sample one edge after the input side sets ``image_valid``, which
+is part of ``bf_busy``, so the image region opens in time for it. A table request holds the image and map regions
+open from the edge at which the synchronized request is seen, two edges before the RAM access, until its read data
+have been loaded, even if a bus reset withdraws the request on the way. Between bins at 16 beams the lanes finish early, ``bf_busy`` falls, and the image
+region stops until the next sample arrives, so the tree of the lanes and the power unit scales with the beams.
+
+With the clock running and no frame, every region gate is shut and every SRAM is disabled with its clock stopped.
+The flops that must see every edge stay on ``clk``: the west input flops and the framing state of the input side,
+the frame controller, the table port's ``clk`` half, the reset and level synchronizers. That is 52 flops and 7 unit
+gates. The ``rx_i`` and ``rx_q`` flops take their gate's enable straight from ``rx_valid``, because they are read only
+one cycle after a valid. The bus side's address and data copies load only with the ready that takes them.
+
+Run 07, with unit gates alone, measured 14.529 mW at full load, 9.385 mW at 16 beams and 3.738 mW idle (routed,
+typical corner, ``make power``). The tree from the ``clk`` pin to the 62 unit gates, the 132 ungated flops and the
+SRAM clock pins ran in every cycle and drew 2.440 mW in all three: 1.210 mW in the branches to the ungated flops,
+which sit in every unit, 0.759 mW in the balancing chains ahead of shallow gates, and the rest in the shared trunk.
+The bus side drew another 0.27 mW in every run, because its copies loaded in every idle ``aclk`` cycle.
+
+Full load F and 16 beams P split into a part X that does not scale with the beams and a part V that does, with
+X = 2P - F = 4.24 mW and V = 10.29 mW. The ratio P/F = (X + V/2)/(X + V) is at most 60% only with X at most V/4. The
+region gates take the clock tree that runs in every cycle down to the pin, the four region gates beside it and the
+52 flops, which we estimate at 0.35 mW. In the measured windows (one snapshot of a frame) the search region is off,
+the image and map regions run about 0.8 mW of their trees fully at 32 beams and about 55% of the cycles at 16 beams,
+and the clutter region runs 7 of every 16 cycles at two lanes. The estimate is then F = 13.1 mW, P = 7.6 mW (58%).
+Idle loses the trunk, the bus side and the ``rx_`` data flops (0.25 mW) and the clocks of the 80 flops that move into
+the regions (about 0.3 mW), which leaves about 0.9 mW (7%). The estimate rests on the part of the tree that still
+runs in every cycle, which includes the trunk to the west input side and the chains to the flops on ``clk``. Every
+0.1 mW there costs about 0.3 points at 16 beams, and 60% holds while it stays below about 0.9 mW. ``make power``
+reports that part on its own, and the routed figures of the run that signs off are the ones that count.
+
+The multiplier and CFAR window inputs are registers that keep their value when unused.
 
 Test
 ~~~~
@@ -410,15 +471,22 @@ from TopMetal1 alone and Metal5 stays free for signals outside the SRAMs.
 Clock tree
 ~~~~~~~~~~
 
-Both clocks enter at the north window. The kit's fanout limit of 8 binds the tree as well, so leaves take at most
-8 sinks and the root is buffered every 100 um. The tree is built of ``sg13g2_buf_8`` and ``sg13g2_buf_4``. Left to
-itself the builder takes ``sg13g2_buf_16`` throughout, and that tree drew three quarters of the idle power.
+Both clocks enter at the north window. The four region gates stand in a row just inside the core under the ``clk``
+pin, fixed there before placement, so the part of the tree that runs in every cycle is the pin, these gates, the
+unit gates that stay on ``clk`` and the 52 flops. The kit's fanout limit of 8 binds the tree as well, so leaves take
+at most 8 sinks, the root is buffered every 100 um, and the flow stops if any clock net drives more than 8 pins.
+The tree is built of ``sg13g2_buf_8`` and ``sg13g2_buf_4``. Left to itself the builder takes ``sg13g2_buf_16``
+throughout, and that tree drew three quarters of the idle power.
 
 The builder balances each shallow gated branch against the deepest ones (the CFAR's and the tracker's, seven
-levels below their gates) with a chain of buffers ahead of the branch's gate. Those chains toggle even while every
-gate is shut, so once the tree is built every stage of a chain but the last is made an ``sg13g2_buf_1``, and the
-chain is shortened to its former delay. A branch's arrival moves by at most about 0.1 ns, which the repair that
-follows absorbs.
+levels below their gates) with a chain of buffers ahead of the branch's gate. Once the tree is built every stage of
+a chain but the last is made an ``sg13g2_buf_1``, and the chain is shortened to its former delay. A chain that ends
+at a clock gate is then moved behind it, between the gate's output and its branch, so that it runs only while the
+gate is open. Only the chains to the flops that stay on ``clk`` run in every cycle. A branch's arrival moves by at
+most about 0.1 ns, which the repair that follows absorbs.
+
+The flops on ``clk`` and the deep gated branches meet at the frame controller and the input side. Their arrivals are
+balanced by the tree like any other sinks, and the hold repair at the fast corner covers what the chains leave.
 
 After the tree is built the SDC is read again, so that the port budgets count from the mean arrival at the port
 registers, and the timing is repaired at the slow and fast corners.

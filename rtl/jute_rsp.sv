@@ -166,10 +166,21 @@ module jute_rsp #(
   );
 
   // Imaging pipeline
+  logic        clutter_busy;
+  logic        clutter_clock_enable;
+  logic        image_clock_enable;
+  logic        map_clock_enable;
+  logic        search_clock_enable;
+  logic        clutter_clk;
+  logic        image_clk;
+  logic        map_clk;
+  logic        search_clk;
   logic        bf_busy;
   logic        power_busy;
   logic        map_busy;
   logic        tracker_done;
+  logic        core_table_request;
+  logic        table_engaged;
 
   rsp_frame_ctrl u_frame_ctrl (
     .clk                 (clk),
@@ -193,6 +204,10 @@ module jute_rsp #(
     .bf_busy             (bf_busy),
     .power_busy          (power_busy),
     .map_busy            (map_busy),
+    .in_valid            (in_valid),
+    .clutter_busy        (clutter_busy),
+    .core_table_request  (core_table_request),
+    .table_engaged       (table_engaged),
     .frame_snapshots     (frame_snapshots),
     .frame_beams32       (frame_beams32),
     .frame_clutter_shift (frame_clutter_shift),
@@ -217,7 +232,44 @@ module jute_rsp #(
     .frame_count         (frame_count),
     .event_frame_done    (event_frame_done),
     .event_frame_error   (event_frame_error),
-    .event_overrun       (event_overrun)
+    .event_overrun       (event_overrun),
+    .clutter_clock_enable (clutter_clock_enable),
+    .image_clock_enable  (image_clock_enable),
+    .map_clock_enable    (map_clock_enable),
+    .search_clock_enable (search_clock_enable)
+  );
+
+  // Region clocks
+  // Every unit behind a region gate is idle for long stretches: the clutter path between samples, the imaging
+  // units and the map between bins and frames, and the search units outside the gap work. The gates sit at the
+  // clock entry, so that the tree which runs in every cycle reaches only them and the few flops that must see
+  // every edge.
+  rsp_clock_gate u_clutter_gate (
+    .clk         (clk),
+    .enable      (clutter_clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (clutter_clk)
+  );
+
+  rsp_clock_gate u_image_gate (
+    .clk         (clk),
+    .enable      (image_clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (image_clk)
+  );
+
+  rsp_clock_gate u_map_gate (
+    .clk         (clk),
+    .enable      (map_clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (map_clk)
+  );
+
+  rsp_clock_gate u_search_gate (
+    .clk         (clk),
+    .enable      (search_clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (search_clk)
   );
 
   // Clutter removal
@@ -230,7 +282,7 @@ module jute_rsp #(
   logic [12:0] clean_q;
 
   rsp_clutter u_clutter (
-    .clk                 (clk),
+    .clk                 (clutter_clk),
     .rst_n               (core_rst_n),
     .scan_en             (scan_en),
     .frame_clutter_shift (frame_clutter_shift),
@@ -252,11 +304,12 @@ module jute_rsp #(
     .cr_q                (cr_q),
     .cr_sof              (cr_sof),
     .cr_sos              (cr_sos),
-    .status_seeding      (status_seeding)
+    .status_seeding      (status_seeding),
+    .clutter_busy        (clutter_busy)
   );
 
   rsp_sram_512x32 u_clutter_ram (
-    .clk        (clk),
+    .clk        (clutter_clk),
     .enable     (clutter_ram_enable),
     .write      (clutter_ram_write),
     .address    (clutter_ram_address),
@@ -288,7 +341,7 @@ module jute_rsp #(
   rsp_beamformer #(
     .LANES (LANES)
   ) u_beamformer (
-    .clk               (clk),
+    .clk               (image_clk),
     .rst_n             (core_rst_n),
     .scan_en           (scan_en),
     .frame_beams32     (frame_beams32),
@@ -321,7 +374,7 @@ module jute_rsp #(
   );
 
   rsp_sram_64x64 u_coef_ram (
-    .clk        (clk),
+    .clk        (image_clk),
     .enable     (coef_ram_enable),
     .write      (coef_ram_write),
     .address    (coef_ram_address),
@@ -340,7 +393,7 @@ module jute_rsp #(
   rsp_power #(
     .LANES (LANES)
   ) u_power (
-    .clk           (clk),
+    .clk           (image_clk),
     .rst_n         (core_rst_n),
     .scan_en       (scan_en),
     .lane_valid    (lane_valid),
@@ -375,7 +428,7 @@ module jute_rsp #(
   logic [3:0][31:0] map_ram_rdata;
 
   rsp_map u_map (
-    .clk              (clk),
+    .clk              (map_clk),
     .rst_n            (core_rst_n),
     .scan_en          (scan_en),
     .power_valid      (power_valid),
@@ -401,7 +454,7 @@ module jute_rsp #(
   );
 
   rsp_sram_512x32 u_map_ram0 (
-    .clk        (clk),
+    .clk        (map_clk),
     .enable     (map_ram_enable[0]),
     .write      (map_ram_write[0]),
     .address    (map_ram_address[0]),
@@ -410,7 +463,7 @@ module jute_rsp #(
   );
 
   rsp_sram_512x32 u_map_ram1 (
-    .clk        (clk),
+    .clk        (map_clk),
     .enable     (map_ram_enable[1]),
     .write      (map_ram_write[1]),
     .address    (map_ram_address[1]),
@@ -419,7 +472,7 @@ module jute_rsp #(
   );
 
   rsp_sram_512x32 u_map_ram2 (
-    .clk        (clk),
+    .clk        (map_clk),
     .enable     (map_ram_enable[2]),
     .write      (map_ram_write[2]),
     .address    (map_ram_address[2]),
@@ -428,7 +481,7 @@ module jute_rsp #(
   );
 
   rsp_sram_512x32 u_map_ram3 (
-    .clk        (clk),
+    .clk        (map_clk),
     .enable     (map_ram_enable[3]),
     .write      (map_ram_write[3]),
     .address    (map_ram_address[3]),
@@ -444,7 +497,7 @@ module jute_rsp #(
   logic        search_done;
 
   rsp_cfar u_cfar (
-    .clk              (clk),
+    .clk              (search_clk),
     .rst_n            (core_rst_n),
     .scan_en          (scan_en),
     .pass_start       (pass_start),
@@ -474,7 +527,7 @@ module jute_rsp #(
   logic [4:0]  record_beam;
 
   rsp_detlist u_detlist (
-    .clk             (clk),
+    .clk             (search_clk),
     .rst_n           (core_rst_n),
     .scan_en         (scan_en),
     .pass_start      (pass_start),
@@ -506,7 +559,7 @@ module jute_rsp #(
   logic [31:0] record_track_data;
 
   rsp_tracker u_tracker (
-    .clk                  (clk),
+    .clk                  (search_clk),
     .rst_n                (core_rst_n),
     .scan_en              (scan_en),
     .pass_predictions     (pass_predictions),
@@ -535,7 +588,7 @@ module jute_rsp #(
   );
 
   rsp_sram_64x64 u_track_ram (
-    .clk        (clk),
+    .clk        (search_clk),
     .enable     (track_enable),
     .write      (track_write),
     .address    (track_address),
@@ -546,7 +599,7 @@ module jute_rsp #(
 
   // Records
   rsp_records u_records (
-    .clk                  (clk),
+    .clk                  (search_clk),
     .rst_n                (core_rst_n),
     .scan_en              (scan_en),
     .pass_start           (pass_start),
@@ -590,7 +643,6 @@ module jute_rsp #(
   logic        table_error;
   logic [31:0] table_read_data;
   logic        table_request;
-  logic        core_table_request;
 
   // The bus reset leaves this copy alone, so that it is valid as soon as the bus side leaves reset and a table
   // access right after a bus reset is not refused.
@@ -705,6 +757,7 @@ module jute_rsp #(
     .table_request       (table_request),
     .core_table_request  (core_table_request),
     .engine_busy         (engine_busy),
+    .table_engaged       (table_engaged),
     .coef_host_enable    (coef_host_enable),
     .coef_host_write     (coef_host_write),
     .coef_host_address   (coef_host_address),

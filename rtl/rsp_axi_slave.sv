@@ -57,7 +57,7 @@ module rsp_axi_slave (
 
   assign write_idle = !(s_axi_awready || write_table || s_axi_bvalid);
 
-  // Write copy, loaded in every idle cycle
+  // Write copy, loaded with the ready
   logic        write_clk;
   logic [15:2] write_address;
   logic [31:0] write_data;
@@ -65,7 +65,7 @@ module rsp_axi_slave (
 
   rsp_clock_gate u_write_gate (
     .clk         (aclk),
-    .enable      (write_idle),
+    .enable      (write_idle && s_axi_awvalid && s_axi_wvalid),
     .test_enable (scan_en),
     .gated_clk   (write_clk)
   );
@@ -133,13 +133,13 @@ module rsp_axi_slave (
 
   assign read_idle = !(s_axi_arready || read_table || s_axi_rvalid);
 
-  // Read copy, loaded in every idle cycle
+  // Read copy, loaded with the ready
   logic        read_clk;
   logic [15:2] read_address;
 
   rsp_clock_gate u_read_gate (
     .clk         (aclk),
-    .enable      (read_idle),
+    .enable      (read_idle && s_axi_arvalid),
     .test_enable (scan_en),
     .gated_clk   (read_clk)
   );

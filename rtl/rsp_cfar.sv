@@ -59,8 +59,8 @@ module rsp_cfar (
   logic [36:0] training;
   logic [31:0] power [10];
   logic [8:0]  local_max;
-  logic [46:0] threshold_sum;
-  logic [46:0] threshold_carry;
+  logic [44:0] threshold_sum;
+  logic [45:0] threshold_carry;
 
   // search control
   assign column_count = pass_beams32 ? 5'd30 : 5'd14;
@@ -174,23 +174,26 @@ module rsp_cfar (
   end
 
   // threshold as the sign of SCALE*T + 192 - 384*p
-  function automatic logic [46:0] majority(input logic [46:0] a, input logic [46:0] b, input logic [46:0] c);
+  //
+  // SCALE*T is at most 255 * 24 * (2^32 - 1), below 2^45, and 384*p is below 2^41, so the difference fits 46 bits
+  // in two's complement and bit 45 is its sign. The tree below works modulo 2^46.
+  function automatic logic [45:0] majority(input logic [45:0] a, input logic [45:0] b, input logic [45:0] c);
     return ((a & b) | (a & c) | (b & c)) << 1;
   endfunction
 
-  logic [46:0] operand [11];
-  logic [46:0] level1 [8];
-  logic [46:0] level2 [6];
-  logic [46:0] level3 [4];
-  logic [46:0] level4 [3];
+  logic [45:0] operand [11];
+  logic [45:0] level1 [8];
+  logic [45:0] level2 [6];
+  logic [45:0] level3 [4];
+  logic [45:0] level4 [3];
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      operand[i] = pass_scale[i] ? ({10'd0, training} << i) : '0;
+      operand[i] = pass_scale[i] ? ({9'd0, training} << i) : '0;
     end
-    operand[8] = ~{7'd0, power[7], 8'd0};
-    operand[9] = ~{8'd0, power[7], 7'd0};
-    operand[10] = 47'd194;
+    operand[8] = ~{6'd0, power[7], 8'd0};
+    operand[9] = ~{7'd0, power[7], 7'd0};
+    operand[10] = 46'd194;
   end
 
   assign level1[0] = operand[0] ^ operand[1] ^ operand[2];
@@ -218,8 +221,10 @@ module rsp_cfar (
   assign level4[1] = majority(level3[0], level3[1], level3[2]);
   assign level4[2] = level3[3];
 
+  // Bit 45 of the sum row is always 1, whatever the inputs, because the sign ones of the two negated power terms
+  // leave it set. We keep bits 44:0 only and count that bit in the sign below.
   always_ff @(posedge gated_clk) begin
-    threshold_sum <= level4[0] ^ level4[1] ^ level4[2];
+    threshold_sum <= 45'(level4[0] ^ level4[1] ^ level4[2]);
     threshold_carry <= majority(level4[0], level4[1], level4[2]);
   end
 
@@ -230,13 +235,13 @@ module rsp_cfar (
   logic        tested;
   logic        found;
 
-  // Sign bit of threshold_sum + threshold_carry; the carry into it is a compare.
-  assign threshold_carry_in = (threshold_sum[45:0] > ~threshold_carry[45:0]);
+  // Sign bit of 2^45 + threshold_sum + threshold_carry, with the carry into it found by a compare
+  assign threshold_carry_in = (threshold_sum > ~threshold_carry[44:0]);
   assign result_row = step[5:0] - 6'(LATENCY);
   assign result_column = step[10:6] + 5'd1 - {4'd0, (step[5:0] < 6'(LATENCY))};
   // Column 0 stands for the pipeline's first steps of a search, which hold no cell of this search yet.
   assign tested = (result_row >= 6'd5) & (result_row <= 6'd58) & (result_column != 5'd0);
-  assign found = (threshold_sum[46] ^ threshold_carry[46] ^ threshold_carry_in) & local_max[8] & tested;
+  assign found = ~(threshold_carry[45] ^ threshold_carry_in) & local_max[8] & tested;
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin

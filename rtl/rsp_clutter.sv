@@ -32,7 +32,8 @@ module rsp_clutter (
   output logic        cr_sof,
   output logic        cr_sos,
 
-  output logic        status_seeding
+  output logic        status_seeding,
+  output logic        clutter_busy
 );
 
   // Background of this sample
@@ -193,6 +194,10 @@ module rsp_clutter (
       cr_valid <= relay3_valid;
     end
   end
+
+  // The RAM's write flop rests at 1, so the region runs until it is back there.
+  assign clutter_busy = stage2_valid || clutter_ram_enable || !clutter_ram_write || read_done || relay1_valid
+    || relay2_valid || relay3_valid || cr_valid;
 
   logic relay1_clk;
   logic relay2_clk;

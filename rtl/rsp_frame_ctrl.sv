@@ -29,6 +29,10 @@ module rsp_frame_ctrl (
   input  logic        bf_busy,
   input  logic        power_busy,
   input  logic        map_busy,
+  input  logic        in_valid,
+  input  logic        clutter_busy,
+  input  logic        core_table_request,
+  input  logic        table_engaged,
 
   output logic [6:0]  frame_snapshots,
   output logic        frame_beams32,
@@ -56,7 +60,12 @@ module rsp_frame_ctrl (
   output logic [15:0] frame_count,
   output logic        event_frame_done,
   output logic        event_frame_error,
-  output logic        event_overrun
+  output logic        event_overrun,
+
+  output logic        clutter_clock_enable,
+  output logic        image_clock_enable,
+  output logic        map_clock_enable,
+  output logic        search_clock_enable
 );
 
   // Frame copy and frame counters, clocked only at an accepted rx_sof. The gate's enable is an AND of three west
@@ -235,6 +244,28 @@ module rsp_frame_ctrl (
   end
 
   assign status_frame_active = frame_active;
+
+  // Region clock enables
+  // Each is an OR of flops that is high from the cycle before a region's first active edge until every valid and
+  // state flop of the region that is not behind a gate of its own is back at rest. A table request holds the
+  // image and map regions open from the edge at which the core half sees it until its read data are loaded, even
+  // if a bus reset withdraws it on the way.
+  // Every region also runs through the core reset, so that its flops see the reset with a running clock. That term
+  // is a copy of core_up without a reset of its own, so it changes only at clock edges and never inside the gates'
+  // setup window.
+  logic reset_run;
+
+  always_ff @(posedge clk) begin
+    reset_run <= !core_up;
+  end
+
+  logic table_access;
+
+  assign table_access = core_table_request || table_engaged;
+  assign clutter_clock_enable = reset_run || in_valid || clutter_busy;
+  assign image_clock_enable = reset_run || bf_busy || power_busy || table_access;
+  assign map_clock_enable = reset_run || power_busy || map_busy || search_clock_enable || table_access;
+  assign search_clock_enable = reset_run || pass_start || results_pending || results_done;
 
   // Events, two cycles each so that one aclk edge takes them
   logic frame_done_hold;

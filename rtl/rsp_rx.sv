@@ -103,12 +103,14 @@ module rsp_rx #(
     end
   end
 
-  // Sample flops, clocked while the sample on the pins can be taken
+  // Sample flops, clocked only for a sample on the pins
+  // The gate takes rx_valid straight from its pin. Only the clock gate sees it ahead of the input flops, and the
+  // data are read only one cycle after a valid.
   logic capture_clk;
 
   rsp_clock_gate u_capture_gate (
     .clk         (clk),
-    .enable      (stream_now || cfg_enable),
+    .enable      (rx_valid),
     .test_enable (scan_en),
     .gated_clk   (capture_clk)
   );

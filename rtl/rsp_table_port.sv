@@ -28,6 +28,7 @@ module rsp_table_port (
   input  logic        core_table_request,
 
   input  logic        engine_busy,
+  output logic        table_engaged,
 
   output logic        coef_host_enable,
   output logic        coef_host_write,
@@ -160,6 +161,8 @@ module rsp_table_port (
     acknowledge_error <= !out_of_reset[2] || (start ? !served : acknowledge_error);
     read_load         <= stage1 && !access_write && !acknowledge_error;
   end
+
+  assign table_engaged = engaged;
 
   // The bus half launches on engaged alone, which covers the acknowledge
   assert property (@(posedge clk) disable iff (!out_of_reset[2]) !acknowledge || engaged);

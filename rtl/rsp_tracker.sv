@@ -300,7 +300,8 @@ module rsp_tracker (
   logic [17:0] mac_b;
   logic [47:0] mac_c;
   logic [7:0]  mac_tag [4];
-  logic [1:0][47:0] reduced;
+  logic [47:2] reduced_sum;
+  logic [47:2] reduced_carry;
   logic [31:0] upper_sum;
   logic [31:0] upper_carry;
   logic        lower_carry;
@@ -363,6 +364,8 @@ module rsp_tracker (
   logic [47:0] level2 [6];
   logic [47:0] level3 [4];
   logic [47:0] level4 [3];
+  logic [47:0] level4_sum;
+  logic [47:0] level4_carry;
   logic        lower_carry_next;
 
   assign level1[0] = partial[0] ^ partial[1] ^ partial[2];
@@ -390,16 +393,20 @@ module rsp_tracker (
   assign level4[1] = majority(level3[0], level3[1], level3[2]);
   assign level4[2] = level3[3];
 
+  assign level4_sum = level4[0] ^ level4[1] ^ level4[2];
+  assign level4_carry = majority(level4[0], level4[1], level4[2]);
+
+  // Bits 1:0 of the carry row are always 0, so the two low sum bits can never carry into bit 2 and are not kept.
   always_ff @(posedge gated_clk) begin
-    reduced[0] <= level4[0] ^ level4[1] ^ level4[2];
-    reduced[1] <= majority(level4[0], level4[1], level4[2]);
+    reduced_sum <= level4_sum[47:2];
+    reduced_carry <= level4_carry[47:2];
   end
 
-  assign lower_carry_next = (reduced[0][15:0] > ~reduced[1][15:0]);
+  assign lower_carry_next = (reduced_sum[15:2] > ~reduced_carry[15:2]);
 
   always_ff @(posedge gated_clk) begin
-    upper_sum <= reduced[0][47:16];
-    upper_carry <= reduced[1][47:16];
+    upper_sum <= reduced_sum[47:16];
+    upper_carry <= reduced_carry[47:16];
     lower_carry <= lower_carry_next;
     mac_result <= upper_sum + upper_carry + {31'd0, lower_carry};
   end

@@ -48,7 +48,8 @@ set sram_corners {slow_1p08V_125C slow_1p08V_125C typ_1p20V_25C typ_1p20V_25C fa
 if {[setting CLOCK_LIBS] ne ""} {
   set libs [setting CLOCK_LIBS]
 } elseif {[dict exists $sram_corners $corner]} {
-  set libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib]
+  # The flow's and sign-off's copy of the cell library, which differs from the kit's own release
+  set libs [list [setting FLOW_HOME /opt/orfs/flow]/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$corner.lib]
   foreach macro {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist} {
     lappend libs $kit/sg13g2_sram/lib/${macro}_[dict get $sram_corners $corner].lib
   }

@@ -62,7 +62,8 @@ foreach run $runs {
 # Design and typical corner
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set corner typ_1p20V_25C
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
+# The flow's and sign-off's copy of the cell library, which differs from the kit's own release
+read_liberty [setting FLOW_HOME /opt/orfs/flow]/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$corner.lib
 foreach macro {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist} {
   read_liberty $kit/sg13g2_sram/lib/${macro}_$corner.lib
 }
@@ -150,6 +151,90 @@ dict for {source count} $ungated_by_source {
   puts [format "           %d ungated, clock from %s" $count $source]
 }
 
+# Clock tree branches
+# Each clock cell is put under the root that drives it: the clk or aclk port (always on) or the clock gate above it.
+proc clock_cell {master} {
+  return [regexp {^sg13g2_(buf|inv|dlygate)} [$master getName]]
+}
+
+proc unit_of {name} {
+  if {[regexp {^\\?(u_[A-Za-z0-9_]+)[./]} $name -> unit]} {
+    return $unit
+  }
+  return other
+}
+
+set branch_of [dict create]
+set pending {}
+foreach port {clk aclk} {
+  lappend pending [list [$block findNet $port] "$port trunk"]
+}
+while {[llength $pending] > 0} {
+  lassign [lindex $pending 0] net branch
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    if {[dict exists $branch_of $name]} {
+      continue
+    }
+    set master [$inst getMaster]
+    if {[$master getName] eq $gate_cell} {
+      if {[$iterm getMTerm] ne [$master findMTerm CLK]} {
+        continue
+      }
+      dict set branch_of $name "[lindex $branch 0] gates"
+      lappend pending [list [[$inst findITerm GCLK] getNet] "gated [unit_of $name]"]
+    } elseif {[clock_cell $master]} {
+      dict set branch_of $name $branch
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [list [$output getNet] $branch]
+        }
+      }
+    }
+  }
+}
+
+# Every other cell goes under its unit, as a flop (with its clock pin) or as logic.
+proc power_breakdown {run} {
+  set scene [sta::parse_scene {}]
+  set sums [dict create]
+  foreach inst [get_cells *] {
+    set name [get_full_name $inst]
+    if {[string match RM_* [get_property $inst ref_name]]} {
+      continue
+    }
+    if {[dict exists $::branch_of $name]} {
+      set group [dict get $::branch_of $name]
+    } elseif {[regexp {^sg13g2_(s?df|s?dl)} [get_property $inst ref_name]]} {
+      set group "flops [unit_of $name]"
+    } else {
+      set group "logic [unit_of $name]"
+    }
+    if {![dict exists $sums $group]} {
+      dict set sums $group 0.0
+    }
+    dict set sums $group [expr {[dict get $sums $group] + [lindex [sta::instance_power $inst $scene] 3]}]
+  }
+  set always 0.0
+  set gated 0.0
+  foreach group [lsort [dict keys $sums]] {
+    set value [dict get $sums $group]
+    puts [format "  %-8s %-28s %7.3f mW" $run $group [expr {$value * 1e3}]]
+    if {[regexp {trunk|gates} $group]} {
+      set always [expr {$always + $value}]
+    } elseif {[string match "gated *" $group]} {
+      set gated [expr {$gated + $value}]
+    }
+  }
+  puts [format "run %-8s clock tree %.3f mW always on (trunks and gates), %.3f mW below the gates" \
+    $run [expr {$always * 1e3}] [expr {$gated * 1e3}]]
+}
+
 # Power of each run
 # Time from the first to the last change of a VCD, in ns
 proc vcd_span {file} {
@@ -227,6 +312,7 @@ foreach run $runs {
   puts [format "run %-8s standard cells %.3f mW (sequential %.3f, combinational %.3f, clock %.3f), macros %.3f mW" \
     $run [expr {$cells * 1e3}] [expr {[lindex $result 7] * 1e3}] [expr {[lindex $result 11] * 1e3}] \
     [expr {[lindex $result 15] * 1e3}] [expr {$macro * 1e3}]]
+  power_breakdown $run
 }
 
 # Ratios
