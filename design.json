@@ -45,7 +45,8 @@
       "+test=overrun",
       "+test=framing",
       "+test=tables",
-      "+test=association"
+      "+test=association",
+      "+test=predictions"
     ]
   },
   "spec": "doc/plan.rst",

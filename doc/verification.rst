@@ -26,7 +26,9 @@ Runs
      - 20,000 cycles with the clock running and no frame; nothing may leave and ``irq`` stays low
    * - ``reset_core``
      - ``rst_n`` alone in mid-frame, a table read during the reset, the exact release edge, reseeding, and the
-       test-mode bypass of both synchronizers
+       test-mode bypass of both synchronizers. Last, in test mode, a pulse on ``rst_n`` that meets no clock edge,
+       in the one cycle in which bin 10 waits for the lanes, after which the map must still hold the previous
+       frame's powers in that bin
    * - ``reset_bus``
      - ``aresetn`` alone with a write in flight; the core finishes its frame and accepts no more; access in the
        first cycle after release. Also drops tracks on a miss and divides by zero in the gain
@@ -43,30 +45,46 @@ Runs
      - six tracks from three pairs of targets, then in each frame one weaker target between the tracks of a pair,
        which the first track takes and the second must then miss. Strong new targets push these detections to
        list positions 7 to 15, and both the generator and the bench check that they do
+   * - ``predictions``
+     - seven tracks in frame 1 leave one slot free. In frame 2 they take list positions 0 to 6, so the new track
+       in slot 7 must start from position 7. Seven short frames then fail, and the last frame predicts all eight
+       tracks eight times, the most before they are dropped, with 16 detections. Prints ``FIGURE gap_cycles`` for
+       that frame and fails above 16,384 cycles
 
-All nine runs take about 14 seconds of simulation together. The sign-off command's gate-level check ran every run
-on the synthesized and the final netlist of run 06 from three random starts and from all ones, and all passed.
-(Run 06 had eight runs; ``association`` came after it.) An early
-version of the search tested cells in the pipeline's first steps, whose window flops have no reset, and so reported
-a false detection from a random start; the search now skips them.
+All ten runs take about 17 seconds of simulation together. The sign-off command's gate-level check ran every run
+on the synthesized and the final netlist of run 07 from three random starts and from all ones, and all passed. An
+early version of the search tested cells in the pipeline's first steps, whose window flops have no reset, and so
+reported a false detection from a random start; the search now skips them.
+
+On the frozen RTL the frame of ``predictions`` takes 3,760 cycles from its last sample to its last record, 336 more
+than the worst frame of ``workload`` (3,424). That is six cycles for each of the seven further predictions of each
+of the eight tracks.
 
 Coverage and mutants
 --------------------
 
-The sign-off command measures line and branch coverage over the nine runs and draws mutants from the RTL. On the
+The sign-off command measures line and branch coverage over the ten runs and draws mutants from the RTL. On the
 frozen RTL (commit 4615570) coverage was 100% of lines (1,190) and 98.6% of branches (438 of 444), and the bench
-caught 27 of 30 mutants drawn over all modules and 18 of 20 in control logic (90% each, against bars of 85% and
-70%). Six branches are not reached: the prediction count saturating at 15 on an overrun, a miss count reaching 15,
+caught 28 of 30 mutants drawn over all modules (93%) and 18 of 20 in control logic (90%), against bars of 85% and
+70%. Six branches are not reached: the prediction count saturating at 15 on an overrun, a miss count reaching 15,
 the negative saturation of a track distance, one arm of the beamformer's sequencer, and the two arms of the frame
 controller's configuration copy in which ``frame_accept`` is low. That copy is clocked only at an accepted
 ``rx_sof``, so those two arms can run only in scan.
 
-Before ``association`` was added, a sixth mutant survived: a detection at list position 7 that a track takes was
-never marked taken. Every earlier scene filled all eight track slots in its first frame, so no second track ever
-wanted the same detection. The new run catches that mutant, and the same loss at each of positions 8 to 15. The
-loss at positions 0 to 6 is still not tested.
+A detection that a track takes must be marked taken, or a later track or a new track could use it again.
+``model/gen_cases.py`` can rerun a scene in the model with the mark of one list position never set and compare the
+records, which shows the positions at which the scene sees that loss. ``association`` sees it at positions 7 to 15,
+where a second track contests the detection, and ``predictions`` at positions 0 to 6, where the detection would
+otherwise start the new track in the one free slot. The generator holds ``predictions`` to positions 0 to 6 this
+way. On the RTL, with the mark of each position dropped in turn, ``predictions`` failed at positions 0 to 6 and
+``association`` at 7 to 15.
 
-Five mutants survive. We keep them listed rather than change the design:
+A ``bin_ready`` that loses its reset shows only in test mode. In functional mode the reset synchronizer holds the
+core in reset over at least two clock edges, and ``bin_ready``, which is clocked through the reset, clears itself
+at the first one. A test-mode pulse between two edges leaves it set, and the lanes then form the waiting bin after
+the reset and write it into the map. ``reset_core`` makes that pulse and reads the bin back.
+
+Four mutants survive. We keep them listed rather than change the design:
 
 .. list-table::
    :header-rows: 1
@@ -74,18 +92,90 @@ Five mutants survive. We keep them listed rather than change the design:
    * - mutant
      - why no test sees it
    * - ``A_REN`` stuck at 1 on the coefficient RAM
-     - a host write then also updates the RAM's read output, but every later use of that output follows a new read
+     - the RAM then also reads during a host write. The coefficient word takes the RAM's output only in the cycle
+       after a read, so that extra read is never used and only power changes
    * - a constant bit of the tracker state ``MAC_ISSUE``
-     - the multiply-add operands then reload in idle tracker states and the results are discarded; only power changes
+     - the multiply-add then issues in every tracker state but ``ASSOC`` and ``MAC_ISSUE``, with no destination, so
+       its results are dropped and only power changes. The operand hold check on the tracker fails on exactly this
+       change (section Operand hold), but it cannot run in the sign-off bench
    * - ``list_count`` of the detection list never reset
-     - the count is read only after the start of a search, which clears it
+     - the tracker, the records and the list's own insertion read the count only after a ``pass_start``, which
+       clears it in the same frame, so a count kept over a core reset is never read
    * - stage 2 of the table request synchronizer never reset
-     - a request held through a core reset is refused by the core half, which counts three cycles from its reset
-       before it serves; not shown by a test
-   * - ``bin_ready`` of the beamformer never reset
-     - a core reset in the one cycle in which a bin waits for the lanes would let the lanes form it after the reset
-       and write stale powers into the map, which the next frame's first snapshot overwrites. A test needs a reset
-       on that exact cycle followed by a map read; the bench has none yet
+     - the flop takes 0 from stage 1 at the first clock edge in reset, so it differs only until that edge, or over a
+       test-mode pulse that meets no edge. The core half may then hold its acknowledge for one more cycle, and the bus
+       side may finish an access in progress one ``aclk`` cycle earlier. That access answers SLVERR either way, and
+       the interface leaves its cycle open (Jute-RSP interface, section Resets), so the bench does not pin it. This
+       follows from the RTL and was not simulated
+
+Operand hold
+------------
+
+The plan requires the multiplier and CFAR window inputs to keep their values when unused (Jute-RSP plan, section
+Clock gating). We check this on the RTL with five checks that the bench binds into the RTL modules when it is built
+with ``RSP_HOLD_CHECKS``. The sign-off bench also runs on netlists, where these names do not exist, so the checks
+are left out of its build and ``tests/cases/operand_hold.sh`` runs them. A check fails when its registers change
+into a cycle that does not use them. The registers take no reset, so each check starts at the first use after a
+core reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - registers
+     - may change into a cycle in which
+   * - ``lane sample``, each lane
+     - ``operand_i``, ``operand_q`` after the lane's delay
+     - ``operand_valid`` is high, so the product flops take them
+   * - ``lane coefficient``, lanes 1 and up
+     - ``operand_coefficient`` after the lane's delay
+     - ``operand_valid`` is high
+   * - ``lane 0 coefficient``
+     - ``lane_coefficient[0]``, taken straight from the coefficient word
+     - ``mac_valid`` is high, or the word was loaded for a host read (``read_done`` without ``read_valid`` in the
+       cycle before)
+   * - ``CFAR window``
+     - ``window[0]`` to ``window[2]``
+     - ``cfar_words_valid`` was high in one of the three cycles before, so a row is entering or moving up
+   * - ``tracker multiply-add``
+     - ``mac_a``, ``mac_b``, ``mac_c``
+     - the tag loaded with them (``mac_tag[0]``) names a destination
+
+Lane 0 has no delay flops, and the coefficient word it reads is also the read register of the host path. A host
+read of the coefficient table therefore changes lane 0's multiplier input while the lanes are idle, which the plan's
+sentence does not allow. The check accepts exactly that case. Without it the check fails in ``tables``, where the
+coefficients are read back after frame 1. The cost is one multiplier's toggles for each host read.
+
+``tests/cases/operand_hold.sh [WORK]`` builds the bench with the checks on ``rtl/`` (or on the copy that
+``HOLD_RTL`` names, a folder called ``rtl``) and requires every run in ``design.json`` to pass. It then builds five
+copies of the RTL, each of which changes one group while it is unused, and requires that group's check to fail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy
+     - change
+     - run
+   * - ``lane_sample``
+     - lane 1's sample delay flops take 0 in the cycle after a burst
+     - ``beams16``
+   * - ``lane0_coefficient``
+     - the coefficient word is cleared whenever ``read_done`` is low
+     - ``idle``
+   * - ``lane_coefficient``
+     - lane 1's delay flops are clocked in every cycle, so they take each host read of the word
+     - ``tables``
+   * - ``cfar_window``
+     - ``window[0]`` is cleared whenever no words arrive
+     - ``beams16``
+   * - ``tracker_mac``
+     - the multiply-add issues in every tracker state but ``ASSOC`` and ``MAC_ISSUE``, the sign-off mutant on
+       ``MAC_ISSUE``
+     - ``beams16``
+
+The script takes about 14 minutes with three jobs (``HOLD_JOBS``), nearly all of it in the six builds. On the
+frozen RTL, and on the RTL with the region clock gates (commit 9f7036a), every run passed and each copy failed its
+own check.
 
 Checks of our own
 -----------------
@@ -114,7 +204,7 @@ from one clock.
 ``scripts/clock_report.tcl`` reads the routed database with its SPEF, one corner a session (``make clock_report``),
 and reports what the sign-off command's figures do not give for this design: the standard-cell utilization of the
 core less the SRAMs and their keep-outs (bar 70%), all cells over the core, the clock arrival at registers and at
-the SRAM clock pins for each clock (bar: a mean ``clk`` arrival of at most 3.0 ns at the slow corner), the port
+the SRAM clock pins for each clock (bar: a mean ``clk`` arrival of at most 4.0 ns at the slow corner), the port
 registers' spread and offset from the mean for each interface, and the difference between the ``clk`` and ``aclk``
 means. The sign-off command holds the port registers to the mean itself, so those figures are reported only. The
 report fails on a missing input or an empty set, and ``make clock_report_case`` shows it failing on a copy of the

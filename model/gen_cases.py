@@ -280,6 +280,10 @@ def check_idle(case):
     assert not case.model.clutter_words and not case.model.records
 
 
+PULSE_BIN = 10
+PULSE_TAIL = 24
+
+
 def build_reset_core(lanes):
     stream = Stream(lanes)
     scene = default_scene(21)
@@ -303,14 +307,19 @@ def build_reset_core(lanes):
     third = stream.frame(scene, gaps={0: 1})
 
     # In test mode the bench pulses aresetn and then rst_n, and this rx_sof meets the first rising edge after the
-    # direct release, so it is accepted.
+    # direct release, so it is accepted. Its frame ends with a pulse on rst_n that meets no clock edge, in the one
+    # cycle in which bin PULSE_BIN waits for the lanes. The bin is dropped, so the map keeps frame 3's powers there.
+    # The bin's last sample is then still on its way to cr_, and the samples after the pulse leave nothing.
     stream.wait(TEST_MODE_GAP)
-    direct = stream.add(sample_i, sample_q, sof=True, sos=True)
+    direct = stream.frame(scene, snapshots=1, limit=8 * PULSE_BIN + 8 + PULSE_TAIL)
     stream.scenario.reset_before.add(direct)
+    stream.scenario.in_flight.add(direct + 8 * PULSE_BIN + 7)
+    stream.scenario.reset_before.add(direct + 8 * PULSE_BIN + 8)
     return Case(
         "reset_core",
         stream,
-        meta={4: released, 5: 20, 7: third, 8: second, 9: dropped, 10: direct},
+        meta={4: released, 5: 20, 7: third, 8: second, 9: dropped, 10: direct, 11: PULSE_BIN},
+        map_after=1,
     )
 
 
@@ -324,7 +333,9 @@ def check_reset_core(case):
     assert seeding_ends == [511, third + 511]
     case.meta[6] = seeding_ends[-1]
     resets = [event[1] for event in model.events if event[0] == "core_reset"]
-    assert resets == [case.meta[4], case.meta[9], case.meta[10]]
+    pulse = case.meta[10] + 8 * PULSE_BIN + 8
+    assert resets == [case.meta[4], case.meta[9], case.meta[10], pulse]
+    assert pulse + PULSE_TAIL == len(stream.samples)
     accepted = [event[1] for event in model.events if event[0] == "accept"]
     assert accepted == [0, case.meta[8], third, case.meta[10]]
     assert stream.times[third] - stream.times[case.meta[9]] == 1
@@ -333,8 +344,10 @@ def check_reset_core(case):
     outputs_before_reset = case.meta[4]
     seeded = model.clutter_words[outputs_before_reset:outputs_before_reset + 512]
     assert all(word & 0x3FFFFFF == 0 for word in seeded)
-    assert len(model.clutter_words) == outputs_before_reset + (len(stream.samples) - third)
-    assert model.clutter_words[-1] == 0xC00_0000
+    assert len(model.clutter_words) == outputs_before_reset + (pulse - third) - 1
+    direct_words = model.clutter_words[case.meta[10] + 1 - pulse:]
+    assert direct_words[0] == 0xC00_0000 and not any(direct_words[1:])
+    assert all(searched(model)[1]["map"][PULSE_BIN])
 
 
 def build_reset_bus(lanes):
@@ -569,6 +582,67 @@ def check_association(case):
     assert set(range(7, 16)) <= set().union(*contested)
 
 
+PREDICTION_FRAMES = (3, 1, 6, 2, 9, 4, 5)
+
+
+def build_predictions(lanes):
+    stream = Stream(lanes)
+    # Seven strong static targets start seven tracks in frame 1 and leave slot 7 free. In frame 2 ten weaker
+    # targets join, so the tracks take list positions 0 to 6 and the strongest new one starts the track in slot 7.
+    # Seven short frames follow, each accepted and then failed by the next rx_sof, so the last frame predicts every
+    # track eight times, the most before all are dropped, with sixteen detections and eight tracks to update.
+    rng = np.random.default_rng(81)
+    strong = ((8, 4), (17, 12), (26, 20), (35, 27), (44, 8), (50, 16), (56, 24))
+    weak = ((11, 22), (14, 9), (21, 28), (30, 5), (32, 14), (39, 19), (47, 29), (53, 11), (40, 3), (23, 16))
+    targets = [
+        Target(range_bin, beam, 320 + 8 * index, phase=rng.uniform(0, 2 * np.pi), doppler=(-1) ** index * 0.8 * np.pi)
+        for index, (range_bin, beam) in enumerate(strong)
+    ]
+    targets += [
+        Target(range_bin, beam, 200 + 5 * index, phase=rng.uniform(0, 2 * np.pi), doppler=(-1) ** index * 0.7 * np.pi,
+               start=8)
+        for index, (range_bin, beam) in enumerate(weak)
+    ]
+    scene = Scene(81, targets, noise=60)
+    stream.frame(scene)
+    stream.idle()
+    stream.frame(scene)
+    stream.idle()
+    for length in PREDICTION_FRAMES:
+        stream.frame(scene, snapshots=1, limit=length)
+    stream.wait(1000)
+    last = stream.frame(scene)
+    registers = {"SCALE": 0xC0}
+    return Case("predictions", stream, registers=registers, meta={4: last})
+
+
+def check_predictions(case):
+    model = case.model
+    first, second, last = searched(model)
+    assert first["detections"] == 7 and first["live_after"] == 7
+    assert second["detections"] >= 8 and second["updated"] == 7 and second["started"] == 1
+    assert last["predictions"] == 8 and not last["dropped"]
+    assert last["detections"] == 16 and last["live_before"] == 8 and last["updated"] == 8
+    assert len(frame_errors(model)) == len(PREDICTION_FRAMES)
+    assert set(range(7)) <= exposed_positions(case)
+
+
+def exposed_positions(case):
+    """List positions whose taken flag, if never set, changes the records."""
+    coefficients = steering_coefficients()
+    registers = dict(DEFAULT_REGISTERS)
+    registers.update(case.registers)
+    lanes = 32 // case.stream.interval
+    exposed = set()
+    for position in range(16):
+        model = JuteRsp(coefficients, registers, lanes)
+        model.lost_position = position
+        model.run(case.stream.samples, case.stream.scenario)
+        if model.records != case.model.records:
+            exposed.add(position)
+    return exposed
+
+
 TESTS = (
     (build_workload, check_workload),
     (build_beams16, check_beams16),
@@ -579,6 +653,7 @@ TESTS = (
     (build_framing, check_framing),
     (build_tables, check_tables),
     (build_association, check_association),
+    (build_predictions, check_predictions),
 )
 
 

@@ -124,10 +124,12 @@ class Scenario:
     ``rx_sof`` sample: a frame that arrives while the previous search still reads the map, and a frame whose search
     would start while the previous searched frame's records are still pending. ``in_reset`` names samples that the
     input flops take while the core is still held in reset after ``rst_n`` rises, which leave no trace at all.
+    ``in_flight`` names samples that a core reset meets on their way to ``cr_``, after they were imaged.
     """
 
     reset_before: set = field(default_factory=set)
     in_reset: set = field(default_factory=set)
+    in_flight: set = field(default_factory=set)
     enable_off_from: int = None
     map_busy: set = field(default_factory=set)
     skipped: set = field(default_factory=set)
@@ -166,6 +168,8 @@ class JuteRsp:
             0,
         )
         self.clutter_shift = self.registers["CLUTTER_SHIFT"] & 0xF
+        # A list position whose taken flag is never set, to see which positions a scene exposes
+        self.lost_position = None
         self.core_reset()
 
     # core reset
@@ -217,9 +221,10 @@ class JuteRsp:
             entry = (self.entry + 1) % ENTRIES
         clutter_i, clutter_q = self._clutter(index, entry, marker, sample_i, sample_q)
         self.entry = entry
-        self.clutter_words.append(
-            (sof << 27) | (sos << 26) | ((clutter_q & 0x1FFF) << 13) | (clutter_i & 0x1FFF)
-        )
+        if index not in scenario.in_flight:
+            self.clutter_words.append(
+                (sof << 27) | (sos << 26) | ((clutter_q & 0x1FFF) << 13) | (clutter_i & 0x1FFF)
+            )
 
         if sof:
             self._image(self.frame, clutter_i, clutter_q, index)
@@ -462,7 +467,7 @@ class JuteRsp:
                 distance, best = min(candidates)
                 if sum(1 for candidate in candidates if candidate[0] == distance) > 1:
                     self.stats["assoc_ties"] += 1
-                taken[best] = True
+                taken[best] = best != self.lost_position
                 pairs[slot] = best
 
         # update

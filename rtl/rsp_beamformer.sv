@@ -196,7 +196,7 @@ module rsp_beamformer #(
       read_done <= 1'b0;
       read_valid <= 1'b0;
     end else begin
-      read_done <= forming || (coef_host_enable && !coef_host_write);
+      read_done <= coef_host_enable && !coef_host_write;
       read_valid <= forming;
     end
   end
@@ -207,12 +207,16 @@ module rsp_beamformer #(
   end
 
   // Coefficient word straight into flops at the macro pins
+  // A host read has flops of its own, so that lane 0's coefficient, which is read straight from the word, holds
+  // while the lanes are idle.
   logic [63:0] coefficient_word;
+  logic [63:0] host_word;
   logic pins_clk;
+  logic host_clk;
 
   rsp_clock_gate u_pins_gate (
     .clk         (clk),
-    .enable      (read_done),
+    .enable      (read_valid),
     .test_enable (scan_en),
     .gated_clk   (pins_clk)
   );
@@ -221,7 +225,18 @@ module rsp_beamformer #(
     coefficient_word <= coef_ram_rdata;
   end
 
-  assign coef_host_rdata = coefficient_word;
+  rsp_clock_gate u_host_gate (
+    .clk         (clk),
+    .enable      (read_done),
+    .test_enable (scan_en),
+    .gated_clk   (host_clk)
+  );
+
+  always_ff @(posedge host_clk) begin
+    host_word <= coef_ram_rdata;
+  end
+
+  assign coef_host_rdata = host_word;
 
   // Lane 0 operands
   logic        mac_valid;

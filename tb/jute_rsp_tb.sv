@@ -13,6 +13,9 @@ module jute_rsp_tb;
   localparam int TAIL_CYCLES = 2000;
   localparam int POWER_ON_RELEASE = 20;
   localparam int SYNC_EDGES = 2;
+  localparam int RECEIVER_IDLE = 16384;
+  // A bin whose last sample is driven in cycle t waits for the lanes in cycle t + 3
+  localparam int BIN_WAIT_LAG = 3;
 
   localparam logic [15:0] ADDR_ID = 16'h0000;
   localparam logic [15:0] ADDR_CTRL = 16'h0004;
@@ -298,14 +301,14 @@ module jute_rsp_tb;
     check_file("rec.hex", rec_total, REC_DEPTH);
     check_file("regs.hex", regs_total, REGS_DEPTH);
     check_file("coef.hex", 64, 64);
-    if (test_name == "tables") check_file("map.hex", 2048, 2048);
+    if (test_name == "tables" || test_name == "reset_core") check_file("map.hex", 2048, 2048);
     if (failed) return;
     if (rx_total > 0) $readmemh({case_dir, "/rx.hex"}, rx_words, 0, rx_total - 1);
     if (cr_total > 0) $readmemh({case_dir, "/cr.hex"}, cr_words, 0, cr_total - 1);
     if (rec_total > 0) $readmemh({case_dir, "/rec.hex"}, rec_words, 0, rec_total - 1);
     if (regs_total > 0) $readmemh({case_dir, "/regs.hex"}, reg_words, 0, regs_total - 1);
     $readmemh({case_dir, "/coef.hex"}, coef_words);
-    if (test_name == "tables") $readmemh({case_dir, "/map.hex"}, map_words);
+    if (test_name == "tables" || test_name == "reset_core") $readmemh({case_dir, "/map.hex"}, map_words);
 
     // frame starts
     for (int k = 0; k < rx_total; k++) begin
@@ -1069,17 +1072,22 @@ module jute_rsp_tb;
     int dropped_sample;
     int third_sample;
     int direct_sample;
+    int pulse_bin;
+    int pulse_sample;
+    int pulse_cycle;
     release_sample = int'(meta[4]);
     third_sample = int'(meta[7]);
     dropped_sample = int'(meta[9]);
     direct_sample = int'(meta[10]);
+    pulse_bin = int'(meta[11]);
+    pulse_sample = direct_sample + 8 * pulse_bin + 8;
     if (sof_total != 5 || group_total != 2) case_fail($sformatf("%0d frames and %0d headers, expected 5 and 2", sof_total, group_total));
     else if (release_sample <= sof_index[1] || release_sample >= sof_index[2]) case_fail("meta[4] is not in frame 2");
     else if (rx_words[release_sample][25]) case_fail("the sample after the reset carries rx_sof");
     else if (rx_time[release_sample - 1] + 6 >= rx_time[release_sample] - 20) case_fail("a sample is still on its way to cr_ when rst_n falls");
     else if (sof_index[2] != dropped_sample || sof_index[3] != third_sample || sof_index[4] != direct_sample) case_fail("meta[7], meta[9] and meta[10] are not frame starts");
     else if (rx_time[third_sample] != rx_time[dropped_sample] + 1) case_fail("frame 3 does not start in the cycle after the dropped rx_sof");
-    else if (direct_sample != rx_total - 1) case_fail("the rx_sof taken in test mode is not the last sample");
+    else if (pulse_sample >= rx_total) case_fail("the frame taken in test mode does not reach past bin meta[11]");
     if (failed) return;
     release_cycle = rx_time[release_sample];
 
@@ -1147,9 +1155,34 @@ module jute_rsp_tb;
     axi_point_at(core_reset_from + 10);
     reg_expect(ADDR_STATUS, 32'h0, "STATUS while rst_n is asserted in test mode");
     wait_cycle(core_reset_to + 2 * SYNC_EDGES + 4);
-    test_mode <= 1'b0;
     reg_expect(ADDR_FRAME_COUNT, 32'h1, "FRAME_COUNT after an rx_sof at the first edge after rst_n rose in test mode");
-    finish_run(3'b000, 32'h17);
+
+    // A pulse on rst_n that meets no clock edge, in the one cycle in which bin meta[11] waits for the lanes. The
+    // bin is dropped with its frame, so the map keeps frame 3's powers there.
+    pulse_cycle = rx_time[pulse_sample - 1] + BIN_WAIT_LAG;
+    if (cycle >= pulse_cycle - 2) begin
+      case_fail("no time left before the pulse in test mode");
+      return;
+    end
+    wait_cycle(pulse_cycle);
+    #(period_ns * 0.125 * 1ns);
+    rst_n = 1'b0;
+    #(period_ns * 0.25 * 1ns);
+    rst_n = 1'b1;
+    frames_accepted = 0;
+    wait_cycle(cycle + 4);
+    test_mode <= 1'b0;
+    reg_expect(ADDR_FRAME_COUNT, 32'h0, "FRAME_COUNT after a pulse on rst_n in test mode");
+    wait_cycle(rx_time[rx_total - 1] + 20);
+    for (int bank = 0; bank < 4 && !failed; bank++) begin
+      for (int word = 8 * pulse_bin; word < 8 * pulse_bin + 8 && !failed; word++) begin
+        bus_read(16'(MAP_BASE + 16'h0800 * bank + 4 * word), OKAY, value);
+        if (!failed && value !== map_words[512 * bank + word]) begin
+          fail($sformatf("map bank %0d word %0d reads %h after the pulse, frame 3 left %h", bank, word, value, map_words[512 * bank + word]));
+        end
+      end
+    end
+    finish_run(3'b000, 32'h11);
   endtask
 
   task automatic run_reset_bus();
@@ -1211,6 +1244,52 @@ module jute_rsp_tb;
 
     checkpoint_before(2, 3'b001, 32'h01);
     finish_run(3'b000, 32'h01);
+  endtask
+
+  // Frame 2's tracks take list positions 0 to 6, so the new track in the one free slot starts from position 7, and
+  // a taken flag lost at any of them would start it elsewhere. After seven failed frames the last frame predicts
+  // every track eight times.
+  task automatic run_predictions();
+    logic [63:0] header;
+    logic [63:0] record;
+    logic [63:0] detection;
+    int detections;
+    int last;
+    last = sof_total - 1;
+    if (sof_total != 10 || group_total != 3) case_fail($sformatf("%0d frames and %0d headers, expected 10 and 3", sof_total, group_total));
+    else if (int'(meta[4]) != sof_index[last]) case_fail("meta[4] is not the start of the last frame");
+    if (failed) return;
+    if (group_header(0)[38:35] != 4'd7) case_fail("frame 1 should leave one track slot free");
+    header = group_header(1);
+    detections = int'(header[43:39]);
+    if (header[38:35] != 4'd8 || detections < 8) case_fail("frame 2 should fill the free slot from its detections");
+    for (int slot = 0; slot < 8 && !failed; slot++) begin
+      record = rec_words[group_first[1] + 1 + detections + slot];
+      if (int'(record[59:57]) != slot || record[56:53] != 4'd0) case_fail($sformatf("the track in slot %0d of frame 2 took no detection", slot));
+    end
+    record = rec_words[group_first[1] + 1 + detections + 7];
+    detection = rec_words[group_first[1] + 8];
+    if (!failed && (record[47:32] != {4'd0, detection[55:50], 6'd0} || record[31:16] != {5'd0, detection[49:45], 6'd0}
+                    || record[15:0] != 16'd0)) begin
+      case_fail("the new track in slot 7 does not start from list position 7");
+    end
+    header = group_header(2);
+    if (header[34:31] != 4'd8 || header[30] || header[43:39] != 5'd16 || header[38:35] != 4'd8) begin
+      case_fail("the last frame should predict eight tracks eight times and have 16 detections");
+    end
+    for (int slot = 0; slot < 8 && !failed; slot++) begin
+      if (rec_words[group_first[2] + 17 + slot][56:53] != 4'd0) case_fail($sformatf("the track in slot %0d of the last frame took no detection", slot));
+    end
+    if (failed) return;
+
+    irq_expect(IRQ_ANY, IRQ_ANY, 0);
+    checkpoint_before(1, 3'b001, 32'h01);
+    checkpoint_before(2, 3'b001, 32'h01);
+    checkpoint_before(last, 3'b010, -1);
+    finish_run(3'b011, 32'h01);
+    if (failed) return;
+    if (group_gap(2) > RECEIVER_IDLE) fail($sformatf("the last frame's gap work took %0d cycles", group_gap(2)));
+    $display("FIGURE gap_cycles %0d", group_gap(2));
   endtask
 
   task automatic run_overrun();
@@ -1555,6 +1634,7 @@ module jute_rsp_tb;
         "framing": run_framing();
         "tables": run_tables();
         "association": run_association(4);
+        "predictions": run_predictions();
         default: fail({"unknown test ", test_name});
       endcase
     end
@@ -1572,3 +1652,86 @@ module jute_rsp_tb;
   end
 
 endmodule
+
+`ifdef RSP_HOLD_CHECKS
+// Operand hold checks on the RTL's own names. The sign-off bench runs on netlists as well, so these are built only
+// by tests/cases/operand_hold.sh.
+
+// A register group may change into a cycle only if that cycle uses it, or if one of the REACH cycles before it
+// loaded it. The groups take no reset, so each check starts with the first use after a reset.
+module rsp_hold_check #(
+  parameter string NAME = "",
+  parameter int WIDTH = 1,
+  parameter int REACH = 1
+) (
+  input logic             clk,
+  input logic             rst_n,
+  input logic             used,
+  input logic             load,
+  input logic [WIDTH-1:0] operands
+);
+
+  logic [WIDTH-1:0] previous;
+  logic [REACH-1:0] loaded;
+  bit armed;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      armed <= 1'b0;
+      loaded <= '0;
+    end else begin
+      if (armed && !used && loaded == '0 && operands !== previous) begin
+        $error("HOLD FAIL %s in %m changed while unused", NAME);
+      end
+      if (used || load) armed <= 1'b1;
+      loaded <= {loaded, load};
+    end
+    previous <= operands;
+  end
+
+endmodule
+
+// Lane operands are used in the cycles in which the product flops take them. Lane 0 takes its coefficient straight
+// from the coefficient word, so that one is checked at the beamformer.
+bind rsp_bf_lane rsp_hold_check #(.NAME("lane sample"), .WIDTH(26)) u_sample_hold (
+  .clk      (clk),
+  .rst_n    (rst_n),
+  .used     (operand_valid),
+  .load     (1'b0),
+  .operands ({operand_q, operand_i})
+);
+
+bind rsp_bf_lane rsp_hold_check #(.NAME("lane coefficient"), .WIDTH(16)) u_coefficient_hold (
+  .clk      (clk),
+  .rst_n    (rst_n),
+  .used     (operand_valid || DELAY == 0),
+  .load     (1'b0),
+  .operands (operand_coefficient)
+);
+
+bind rsp_beamformer rsp_hold_check #(.NAME("lane 0 coefficient"), .WIDTH(16)) u_lane0_coefficient_hold (
+  .clk      (clk),
+  .rst_n    (rst_n),
+  .used     (mac_valid),
+  .load     (1'b0),
+  .operands (lane_coefficient[0])
+);
+
+// The CFAR window takes a row in the cycle after cfar_words_valid and moves it up over the next two.
+bind rsp_cfar rsp_hold_check #(.NAME("CFAR window"), .WIDTH(288), .REACH(3)) u_window_hold (
+  .clk      (clk),
+  .rst_n    (rst_n),
+  .used     (1'b0),
+  .load     (cfar_words_valid),
+  .operands ({window[2], window[1], window[0]})
+);
+
+// Multiply-add operands are used when the tag loaded with them names a destination.
+bind rsp_tracker rsp_hold_check #(.NAME("tracker multiply-add"), .WIDTH(98)) u_mac_hold (
+  .clk      (clk),
+  .rst_n    (rst_n),
+  .used     (mac_tag[0][7:5] != DEST_NONE),
+  .load     (1'b0),
+  .operands ({mac_c, mac_b, mac_a})
+);
+`endif
