@@ -491,8 +491,11 @@ balanced by the tree like any other sinks, and the hold repair at the fast corne
 After the tree is built the SDC is read again, so that the port budgets count from the mean arrival at the port
 registers, and the timing is repaired at the slow and fast corners.
 
-The mean arrival of ``clk`` at the registers must stay at or below 3.0 ns at the slow corner, so that the 5% derate
-on the unshared part of the tree costs at most 0.15 ns.
+The mean arrival of ``clk`` at the registers must stay at or below 4.0 ns at the slow corner, so that the 5% derate
+on the unshared part of the tree costs at most 0.2 ns. Run 07, with one level of gates, had 2.53 ns. The region
+level adds the trunk from the pin to the region gates, the gate itself and the region's own trunk, about 1 ns, and
+the builder then delays the flops that stay on ``clk`` to match (3.53 ns mean after the tree of the first
+region-gated placement, estimated parasitics).
 
 Margins
 ~~~~~~~

@@ -54,6 +54,7 @@ export MAX_ROUTING_LAYER = TopMetal1
 
 # Placement
 export PLACE_DENSITY = 0.62
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/region_gates.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/supplies.tcl
 # Run 05 left hold misses of up to 0.045 ns at SRAM inputs and inside chains after extraction with a margin of 0.05.
@@ -70,6 +71,7 @@ export CTS_BUF_DISTANCE = 100
 export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts.tcl
+export CTS_REPAIRS_TCL = $(PROJECT_DIR)/flow/cts_repairs.tcl
 export FUNC_SDC = $(PROJECT_DIR)/constraints/func.sdc
 
 # Routing and fill

@@ -6,6 +6,14 @@ read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Clock fanout and SRAM inputs
+# Liberty's fanout limit of 8 binds clock nets too.
+source $::env(CTS_REPAIRS_TCL)
+set max_fanout 8
+cts_repair::repair_clock_fanout $max_fanout sg13g2_buf_8
+cts_repair::buffer_macro_inputs sg13g2_buf_4
+estimate_parasitics -placement
+
 # Delay chains of the tree
 # The tree builder balances shallow gated branches against deep ones with chains of sg13g2_buf_8 ahead of the
 # clock gates, where they toggle even while every gate is shut (1.5 mW of run 05's idle power). Every stage but
@@ -88,7 +96,13 @@ foreach chain $kept target $targets {
 puts [format "Delay chains: %d rebuilt, %d stages removed, worst change %.3f ns" \
   [llength $chains] [llength $removed] $worst]
 
+# Chains that end at a clock gate go behind it, so that they run only while the gate is open.
+source $::env(PROJECT_DIR)/flow/clock_chains.tcl
+move_chains_behind_gates sg13g2_slgcp_1
+estimate_parasitics -placement
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+cts_repair::check_clock_fanout $max_fanout
 global_connect

@@ -142,3 +142,4 @@ foreach name $north {
 }
 puts [format "Floorplan: north pin window %.2f to %.2f um, %d pins at %.2f um" $window_west $window_east \
   [llength $north] $pitch]
+

@@ -33,7 +33,7 @@ proc figure {name value} {
 
 # Bars
 set utilization_max 0.70
-set insertion_mean_max 3.0
+set insertion_mean_max 4.0
 
 # Inputs
 # CLOCK_SPEF names one SPEF, or a folder that holds CORNER.spef for each corner.
