@@ -7,7 +7,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
   WORK_HOME=$(BUILD)
 OPENROAD = openroad -exit -no_init -threads 8
 
-.PHONY: synth floorplan place cts route final eco check_floorplan check_floorplan_case picture model ci power power_case clock_report clock_report_case netsim netsim_cases signoff clean
+.PHONY: synth floorplan place cts route final eco check_floorplan check_floorplan_case picture model ci power power_case clock_report clock_report_case netsim netsim_cases views views_cases region_check region_check_case signoff clean
 
 synth:
 	$(ORFS) synth
@@ -32,7 +32,7 @@ eco:
 	mkdir -p $(ECO_RESULTS)
 	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_base.odb
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	  ECO_ODB=$(ECO_RESULTS)/6_0_base.odb
+	  ECO_ODB=$(ECO_RESULTS)/6_0_base.odb ECO_SPEF=$(RESULTS)/6_final.spef
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
@@ -115,16 +115,91 @@ netsim_cases:
 	! NETSIM_WORK=$(NETSIM_BAD)/output_delay bash scripts/latency.sh $(NETSIM_BAD)/output_delay.v > $(NETSIM_BAD)/output_delay.log
 	grep 'FAIL: cr_q bit 5 has latency 7' $(NETSIM_BAD)/output_delay.log
 
+# Hand-off views of a routed database (VIEWS_DB, by default the final one), each checked as it is written: the
+# abstract and netlist, parasitics and a Liberty model at each corner, the constraints of each mode resolved at each
+# corner, the SoC's side of them, and the GDS. views/ holds committed copies of the LEF and Liberty.
+VIEWS_DB ?= $(RESULTS)/6_final.odb
+VIEWS_GDS ?= $(dir $(VIEWS_DB))6_final.gds
+VIEWS_OUT ?= $(CURDIR)/build/views
+VIEWS_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEWS_OPENROAD = openroad -exit -no_init -threads 2
+SRAM_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds
+VIEWS_GDS_CHECK = klayout -zz -r scripts/views_gds.py -rd lef=$(VIEWS_OUT)/jute_rsp.lef \
+  -rd cells=$(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds \
+  -rd srams="$(SRAM_GDS)/RM_IHPSG13_1P_512x32_c2_bm_bist.gds $(SRAM_GDS)/RM_IHPSG13_1P_64x64_c2_bm_bist.gds" \
+  -rd layers=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+views:
+	mkdir -p $(VIEWS_OUT)
+	VIEWS_ODB=$(VIEWS_DB) VIEWS_OUT=$(VIEWS_OUT) $(VIEWS_OPENROAD) -log $(VIEWS_OUT)/abstract.log scripts/views_abstract.tcl
+	for corner in $(VIEWS_CORNERS); do \
+	  VIEWS_ODB=$(VIEWS_DB) VIEWS_OUT=$(VIEWS_OUT) VIEWS_CORNER=$$corner \
+	    $(VIEWS_OPENROAD) -log $(VIEWS_OUT)/timing_$$corner.log scripts/views_timing.tcl || exit 1; \
+	  for mode in func shift; do \
+	    VIEWS_OUT=$(VIEWS_OUT) VIEWS_CORNER=$$corner VIEWS_MODE=$$mode \
+	      $(VIEWS_OPENROAD) -log $(VIEWS_OUT)/sdc_$${mode}_$$corner.log scripts/views_sdc.tcl || exit 1; \
+	    VIEWS_OUT=$(VIEWS_OUT) VIEWS_CORNER=$$corner VIEWS_MODE=$$mode VIEWS_READ_BACK=1 \
+	      $(VIEWS_OPENROAD) -log $(VIEWS_OUT)/sdc_$${mode}_$${corner}_read.log scripts/views_sdc.tcl || exit 1; \
+	  done; \
+	done
+	$(VIEWS_GDS_CHECK) -rd gds=$(VIEWS_GDS) -rd output=$(VIEWS_OUT)/jute_rsp.gds
+	for corner in all $(VIEWS_CORNERS); do \
+	  VIEWS_OUT=$(VIEWS_OUT) VIEWS_CORNER=$${corner#all} \
+	    $(VIEWS_OPENROAD) -log $(VIEWS_OUT)/check_$$corner.log scripts/views_check.tcl || exit 1; \
+	done
+
+# Each check of the views must fail on its bad input: a VDD pin moved to TopMetal2, written constraints with more
+# setup uncertainty, a GDS whose 64x64 SRAM is an empty cell, a fast model that is a copy of the slow one, and an SoC
+# whose aclk branch is late.
+VIEWS_BAD = $(BUILD)/views_bad
+views_cases:
+	mkdir -p $(VIEWS_BAD)/lef $(VIEWS_BAD)/sdc $(VIEWS_BAD)/gds $(VIEWS_BAD)/corners
+	sed '/^  PIN VDD/,/^  END VDD/s/LAYER TopMetal1/LAYER TopMetal2/' $(VIEWS_OUT)/jute_rsp.lef > $(VIEWS_BAD)/lef/jute_rsp.lef
+	! VIEWS_ODB=$(VIEWS_DB) VIEWS_LEF=$(VIEWS_BAD)/lef/jute_rsp.lef $(VIEWS_OPENROAD) scripts/views_abstract.tcl \
+	  > $(VIEWS_BAD)/supply_layer.log 2>&1
+	grep 'FAIL  no shape above TopMetal1 (TopMetal2)' $(VIEWS_BAD)/supply_layer.log
+	ln -sf $(VIEWS_OUT)/jute_rsp.v $(VIEWS_OUT)/jute_rsp_slow_1p08V_125C.spef $(VIEWS_OUT)/sdc_func_slow_1p08V_125C.slacks \
+	  $(VIEWS_BAD)/sdc
+	sed 's/^set_clock_uncertainty -setup 0.2600 clk$$/set_clock_uncertainty -setup 0.5600 clk/' \
+	  $(VIEWS_OUT)/jute_rsp_func_slow_1p08V_125C.sdc > $(VIEWS_BAD)/sdc/jute_rsp_func_slow_1p08V_125C.sdc
+	! VIEWS_OUT=$(VIEWS_BAD)/sdc VIEWS_CORNER=slow_1p08V_125C VIEWS_MODE=func VIEWS_READ_BACK=1 $(VIEWS_OPENROAD) \
+	  scripts/views_sdc.tcl > $(VIEWS_BAD)/sdc.log 2>&1
+	grep 'FAIL  worst setup and hold slack' $(VIEWS_BAD)/sdc.log
+	klayout -zz -r tests/cases/empty_sram.py -rd gds=$(VIEWS_GDS) -rd output=$(VIEWS_BAD)/gds/empty_sram.gds
+	! $(VIEWS_GDS_CHECK) -rd gds=$(VIEWS_BAD)/gds/empty_sram.gds -rd output=$(VIEWS_BAD)/gds/copy.gds \
+	  > $(VIEWS_BAD)/gds.log 2>&1
+	grep 'FAIL  RM_IHPSG13_1P_64x64_c2_bm_bist (2 placed) equal to the kit' $(VIEWS_BAD)/gds.log
+	cp $(VIEWS_OUT)/jute_rsp.lef $(VIEWS_OUT)/jute_rsp_soc_*.sdc $(VIEWS_OUT)/jute_rsp_slow_1p08V_125C.lib \
+	  $(VIEWS_OUT)/jute_rsp_typ_1p20V_25C.lib $(VIEWS_BAD)/corners
+	sed 's/^library (jute_rsp_slow_1p08V_125C)/library (jute_rsp_fast_1p32V_m40C)/' \
+	  $(VIEWS_OUT)/jute_rsp_slow_1p08V_125C.lib > $(VIEWS_BAD)/corners/jute_rsp_fast_1p32V_m40C.lib
+	! VIEWS_OUT=$(VIEWS_BAD)/corners $(VIEWS_OPENROAD) scripts/views_check.tcl > $(VIEWS_BAD)/corners.log 2>&1
+	grep 'FAIL  [0-9]* outputs slower at slow than at typical' $(VIEWS_BAD)/corners.log
+	! VIEWS_OUT=$(VIEWS_OUT) VIEWS_CORNER=slow_1p08V_125C VIEWS_SOC=unbalanced $(VIEWS_OPENROAD) scripts/views_check.tcl \
+	  > $(VIEWS_BAD)/unbalanced.log 2>&1
+	grep 'FAIL  slow_1p08V_125C: clk and aclk rising edges within 0.3 ns' $(VIEWS_BAD)/unbalanced.log
+
 # Full sign-off of the routed design, then our own scripts on the final netlist and database
 # Every part runs even when an earlier one fails, and the target fails if any did.
 signoff: final
 	status=0; \
+	$(MAKE) views views_cases || status=1; \
 	signoff run signoff/jute_rsp.toml || status=1; \
 	$(MAKE) check_floorplan || status=1; \
 	$(MAKE) netsim netsim_cases || status=1; \
 	$(MAKE) power power_case POWER_DB=$(RESULTS)/6_final.odb POWER_SPEF=$(RESULTS)/6_final.spef || status=1; \
 	$(MAKE) clock_report clock_report_case || status=1; \
+	$(MAKE) region_check region_check_case || status=1; \
 	exit $$status
+
+# Region clock gates against the same RTL with them held open, and the check's own bad case
+region_check:
+	bash scripts/region_check.sh
+
+REGION_BAD = $(CURDIR)/build/region_bad
+region_check_case:
+	bash tests/cases/region_cut.sh $(REGION_BAD)/rtl
+	! REGION_WORK=$(REGION_BAD) REGION_RUNS=association bash scripts/region_check.sh $(REGION_BAD)/rtl > $(REGION_BAD)/check.log 2>&1
+	grep 'association: FAIL: .* differs first' $(REGION_BAD)/check.log
 
 # Bench cases from the reference model
 model:

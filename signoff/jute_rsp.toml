@@ -18,6 +18,15 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
+# Hand-off views: the copies in views/ equal those that make views writes from the routed database.
+[[rebuilt]]
+committed = "views/jute_rsp.lef"
+built = "build/views/jute_rsp.lef"
+
+[[rebuilt]]
+committed = "views/jute_rsp_*.lib"
+built = "build/views/jute_rsp_*.lib"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
