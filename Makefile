@@ -7,7 +7,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
   WORK_HOME=$(BUILD)
 OPENROAD = openroad -exit -no_init -threads 8
 
-.PHONY: synth floorplan place cts route final eco check_floorplan check_floorplan_case picture model ci power power_case clock_report clock_report_case netsim netsim_cases views views_cases region_check region_check_case signoff clean
+.PHONY: synth floorplan place cts route final eco check_floorplan check_floorplan_case picture model ci power power_case clock_report clock_report_case netsim netsim_cases views views_cases region_check region_check_case operand_hold signoff clean
 
 synth:
 	$(ORFS) synth
@@ -47,9 +47,15 @@ check_floorplan_case:
 
 # Checks of every landing: front-end sign-off, the flow through placement, the floorplan check with its bad case,
 # and early sign-off of the constraints on the placed database
+# The front-end checks and the flow run side by side, since the mutants take as long as placement.
 ci:
-	signoff run signoff/jute_rsp.toml --only lock,design,bench,mutants,coverage
-	$(MAKE) place
+	mkdir -p build
+	signoff run signoff/jute_rsp.toml --only lock,design,bench,mutants,coverage --out build/signoff/front \
+	  > build/ci_front.log 2>&1 & front=$$!; \
+	$(MAKE) place; place=$$?; \
+	wait $$front; front_status=$$?; \
+	cat build/ci_front.log; \
+	test $$place -eq 0 && test $$front_status -eq 0
 	$(MAKE) check_floorplan
 	$(MAKE) check_floorplan_case
 	signoff run signoff/jute_rsp.toml --early $(RESULTS)/3_place.odb
@@ -188,7 +194,7 @@ signoff: final
 	$(MAKE) netsim netsim_cases || status=1; \
 	$(MAKE) power power_case POWER_DB=$(RESULTS)/6_final.odb POWER_SPEF=$(RESULTS)/6_final.spef || status=1; \
 	$(MAKE) clock_report clock_report_case || status=1; \
-	$(MAKE) region_check region_check_case || status=1; \
+	$(MAKE) region_check region_check_case operand_hold || status=1; \
 	exit $$status
 
 # Region clock gates against the same RTL with them held open, and the check's own bad case
@@ -200,6 +206,10 @@ region_check_case:
 	bash tests/cases/region_cut.sh $(REGION_BAD)/rtl
 	! REGION_WORK=$(REGION_BAD) REGION_RUNS=association bash scripts/region_check.sh $(REGION_BAD)/rtl > $(REGION_BAD)/check.log 2>&1
 	grep 'association: FAIL: .* differs first' $(REGION_BAD)/check.log
+
+# Operand hold checks of the bench on the RTL, and on copies that reload each operand group while it is unused
+operand_hold:
+	bash tests/cases/operand_hold.sh $(CURDIR)/build/operand_hold
 
 # Bench cases from the reference model
 model:

@@ -132,8 +132,7 @@ core reset.
      - ``operand_valid`` is high
    * - ``lane 0 coefficient``
      - ``lane_coefficient[0]``, taken straight from the coefficient word
-     - ``mac_valid`` is high, or the word was loaded for a host read (``read_done`` without ``read_valid`` in the
-       cycle before)
+     - ``mac_valid`` is high
    * - ``CFAR window``
      - ``window[0]`` to ``window[2]``
      - ``cfar_words_valid`` was high in one of the three cycles before, so a row is entering or moving up
@@ -141,10 +140,10 @@ core reset.
      - ``mac_a``, ``mac_b``, ``mac_c``
      - the tag loaded with them (``mac_tag[0]``) names a destination
 
-Lane 0 has no delay flops, and the coefficient word it reads is also the read register of the host path. A host
-read of the coefficient table therefore changes lane 0's multiplier input while the lanes are idle, which the plan's
-sentence does not allow. The check accepts exactly that case. Without it the check fails in ``tables``, where the
-coefficients are read back after frame 1. The cost is one multiplier's toggles for each host read.
+Lane 0 has no delay flops and reads the coefficient word directly. That word used to be the read register of the
+host path as well, so a host read of the coefficient table changed lane 0's multiplier input while the lanes were
+idle, and the check failed in ``tables``. Host reads now load flops of their own (``host_word``), and the check holds
+without exception.
 
 ``tests/cases/operand_hold.sh [WORK]`` builds the bench with the checks on ``rtl/`` (or on the copy that
 ``HOLD_RTL`` names, a folder called ``rtl``) and requires every run in ``design.json`` to pass. It then builds five
@@ -160,11 +159,11 @@ copies of the RTL, each of which changes one group while it is unused, and requi
      - lane 1's sample delay flops take 0 in the cycle after a burst
      - ``beams16``
    * - ``lane0_coefficient``
-     - the coefficient word is cleared whenever ``read_done`` is low
-     - ``idle``
+     - the coefficient word is clocked in every cycle and cleared whenever ``read_valid`` is low
+     - ``beams16``
    * - ``lane_coefficient``
-     - lane 1's delay flops are clocked in every cycle, so they take each host read of the word
-     - ``tables``
+     - lane 1's coefficient delay flops are clocked in every cycle and take 0 outside a burst
+     - ``beams16``
    * - ``cfar_window``
      - ``window[0]`` is cleared whenever no words arrive
      - ``beams16``
@@ -208,4 +207,14 @@ the SRAM clock pins for each clock (bar: a mean ``clk`` arrival of at most 4.0 n
 registers' spread and offset from the mean for each interface, and the difference between the ``clk`` and ``aclk``
 means. The sign-off command holds the port registers to the mean itself, so those figures are reported only. The
 report fails on a missing input or an empty set, and ``make clock_report_case`` shows it failing on a copy of the
-database whose first two levels of the ``clk`` tree are delay cells (mean arrival 3.597 ns).
+database whose first two levels of the ``clk`` tree are delay cells (mean arrival 3.597 ns on run 07, which then had
+a bar of 3.0 ns; the region gates raised the bar to 4.0 ns, and the bad case must still come out above it).
+
+``scripts/power.tcl`` also splits each run's power by unit and by clock-tree branch: the ``clk`` and ``aclk``
+trunks with the gates on them, which run in every cycle, and the branches and gates below each gate.
+
+``scripts/region_check.sh`` (``make region_check``) runs every bench run twice on the RTL, once as built and once with
+the four region gates held open, and compares every net of the design in every cycle from 100 ns on, clock nets and
+the region gates' own enables aside. A region gate that shuts while one of its flops would still change shows as a
+difference. ``make region_check_case`` requires it to fail on a copy whose search region leaves ``results_done`` out
+of its enable.

@@ -186,7 +186,11 @@ while {[llength $pending] > 0} {
       if {[$iterm getMTerm] ne [$master findMTerm CLK]} {
         continue
       }
-      dict set branch_of $name "[lindex $branch 0] gates"
+      if {[string match "* trunk" $branch]} {
+        dict set branch_of $name "[lindex $branch 0] gates"
+      } else {
+        dict set branch_of $name "$branch gates"
+      }
       lappend pending [list [[$inst findITerm GCLK] getNet] "gated [unit_of $name]"]
     } elseif {[clock_cell $master]} {
       dict set branch_of $name $branch
@@ -225,9 +229,10 @@ proc power_breakdown {run} {
   foreach group [lsort [dict keys $sums]] {
     set value [dict get $sums $group]
     puts [format "  %-8s %-28s %7.3f mW" $run $group [expr {$value * 1e3}]]
-    if {[regexp {trunk|gates} $group]} {
+    if {[regexp {^a?clk (trunk|gates)$} $group]} {
       set always [expr {$always + $value}]
     } elseif {[string match "gated *" $group]} {
+      # Branches and gates below a gate
       set gated [expr {$gated + $value}]
     }
   }

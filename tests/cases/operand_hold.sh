@@ -85,8 +85,8 @@ export work root sram files
 # must fire. The tracker copy is the sign-off mutant that issues in every state but ASSOC and MAC_ISSUE.
 mutants=(
   "lane_sample#rsp_bf_lane.sv#s/delay_i <= \{delay_i\[DELAY-2:0\], sample_i\};/delay_i <= {delay_i[DELAY-2:0], mac_valid ? sample_i : 13'd0};/#+test=beams16#lane sample"
-  "lane0_coefficient#rsp_beamformer.sv#s/\.enable      \(read_done\),/.enable      (1'b1),/ && s/coefficient_word <= coef_ram_rdata;/coefficient_word <= read_done ? coef_ram_rdata : '0;/#+test=idle#lane 0 coefficient"
-  "lane_coefficient#rsp_bf_lane.sv#s/\.enable      \(mac_valid \|\| \(\|delay_valid\[DELAY-2:0\]\)\),/.enable      (1'b1),/#+test=tables#lane coefficient"
+  "lane0_coefficient#rsp_beamformer.sv#s/\.enable      \(read_valid\),/.enable      (1'b1),/ && s/coefficient_word <= coef_ram_rdata;/coefficient_word <= read_valid ? coef_ram_rdata : '0;/#+test=beams16#lane 0 coefficient"
+  "lane_coefficient#rsp_bf_lane.sv#s/\.enable      \(mac_valid \|\| \(\|delay_valid\[DELAY-2:0\]\)\),/.enable      (1'b1),/ && s/delay_coefficient <= \{delay_coefficient\[DELAY-2:0\], coefficient\};/delay_coefficient <= {delay_coefficient[DELAY-2:0], mac_valid ? coefficient : 16'd0};/#+test=beams16#lane coefficient"
   "cfar_window#rsp_cfar.sv#s/if \(cfar_words_valid\) begin\n      window\[0\] <= cfar_words;\n    end/window[0] <= cfar_words_valid ? cfar_words : '0;/#+test=beams16#CFAR window"
   "tracker_mac#rsp_tracker.sv#s/      default: begin\n      end\n    endcase\n  end\n\n  \/\/ multiply-add: Booth/      default: begin\n        issue = 1'b1;\n      end\n    endcase\n  end\n\n  \/\/ multiply-add: Booth/#+test=beams16#tracker multiply-add"
 )
