@@ -1,12 +1,14 @@
 # Timing ECO on the routed database, written as 6_1_fill of its own flow variant
+source $::env(SCRIPTS_DIR)/util.tcl
 
 # Inputs
-foreach name {ECO_ODB FUNC_SDC RESULTS_DIR NUM_CORES CORNERS FILL_CELLS HOLD_SLACK_MARGIN SLEW_MARGIN CAP_MARGIN} {
+foreach name {ECO_ODB ECO_SPEF FUNC_SDC RESULTS_DIR REPORTS_DIR CORNERS FILL_CELLS RCX_RULES
+              HOLD_SLACK_MARGIN SLEW_MARGIN CAP_MARGIN DETAILED_ROUTE_END_ITERATION} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "eco: $name is not set"
   }
 }
-foreach path [list $::env(ECO_ODB) $::env(FUNC_SDC)] {
+foreach path [list $::env(ECO_ODB) $::env(ECO_SPEF) $::env(FUNC_SDC) $::env(RCX_RULES)] {
   if {![file readable $path]} {
     error "eco: cannot read $path"
   }
@@ -15,8 +17,11 @@ foreach path [list $::env(ECO_ODB) $::env(FUNC_SDC)] {
 if {![info exists ::env(SDC_TEST_PINS)] || $::env(SDC_TEST_PINS) ne "free"} {
   error "eco: SDC_TEST_PINS must be free, as in the flow"
 }
-set_thread_count $::env(NUM_CORES)
-file mkdir $::env(RESULTS_DIR)
+file mkdir $::env(RESULTS_DIR) $::env(REPORTS_DIR)
+set started [clock seconds]
+proc minutes {} {
+  format %.1f [expr {([clock seconds] - $::started) / 60.0}]
+}
 
 read_db $::env(ECO_ODB)
 set block [ord::get_db_block]
@@ -32,41 +37,19 @@ foreach corner $::env(CORNERS) {
   }
 }
 
-# Constraints of the built tree
-set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
-set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_dont_use $::env(DONT_USE_CELLS)
-source $::env(FASTROUTE_TCL)
-
-# Extraction as at sign-off
-# We give the vias sign-off's resistances only for extraction, and put the LEF values back before the database is
-# written, so that the final report of the variant extracts as the base run did.
-set tech [ord::get_db_tech]
-set lef_via_ohms {}
-foreach {name ohms} {Cont 22 Via1 20 Via2 20 Via3 20 Via4 20 TopVia1 4 TopVia2 2.2} {
-  set layer [$tech findLayer $name]
-  dict set lef_via_ohms $name [$layer getResistance]
-  $layer setResistance $ohms
-}
-define_process_corner -ext_model_index 0 X
-set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-
-# Sign-off times the slow corner with 12% more wire capacitance and the fast corner with 12% less. One extraction
-# serves both, since SPEF's capacitance unit scales every value in its file.
+# Parasitics by corner
+# The flow's final report extracts as sign-off does at the typical corner. Sign-off then times the slow corner
+# with 12% more wire capacitance and the fast corner with 12% less, and SPEF's capacitance unit scales every value
+# in its file, so each corner reads a copy of the one SPEF with its own unit.
 set wire_cap_scale {slow 1.12 fast 0.88}
-proc read_wires {stem} {
-  global rcx_rules wire_cap_scale
-  extract_parasitics -ext_model_file $rcx_rules
-  write_spef $stem.spef
-  set file [open $stem.spef]
+proc read_corner_spefs {spef stem} {
+  set file [open $spef]
   set text [read $file]
   close $file
   foreach corner $::env(CORNERS) {
-    set scale [dict get $wire_cap_scale $corner]
+    set scale [dict get $::wire_cap_scale $corner]
     if {[regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" corner_text] != 1} {
-      error "eco: no capacitance unit of 1 PF in $stem.spef"
+      error "eco: no capacitance unit of 1 PF in $spef"
     }
     set file [open ${stem}_$corner.spef w]
     puts -nonewline $file $corner_text
@@ -74,6 +57,16 @@ proc read_wires {stem} {
     read_spef -corner $corner ${stem}_$corner.spef
   }
 }
+read_corner_spefs $::env(ECO_SPEF) $::env(RESULTS_DIR)/eco_before
+
+# Constraints of the built tree
+# The SDC comes after the parasitics, as at sign-off, because it places the port budgets at the mean clock arrival.
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(FASTROUTE_TCL)
 
 proc count_violations {args} {
   sta::redirect_string_begin
@@ -92,29 +85,48 @@ proc timing_figures {} {
       [format %.3f [total_negative_slack -corner $corner -min]] \
       [count_violations -scenes $corner -min_delay -format end] \
       [count_violations -scenes $corner -max_slew] \
-      [count_violations -scenes $corner -max_capacitance]]
+      [count_violations -scenes $corner -max_capacitance] \
+      [count_violations -scenes $corner -max_fanout]]
   }
   return $figures
 }
 
-read_wires $::env(RESULTS_DIR)/eco_before
 set before [timing_figures]
 report_checks -corner slow -path_delay max -fields {slew cap fanout} -format full_clock_expanded
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-# Cells before repair
+# Cells and connections before repair
 remove_fillers
 set placed {}
 foreach inst [$block getInsts] {
   dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
+proc terminals {net} {
+  set names [lmap term [$net getBTerms] { $term getName }]
+  foreach term [$net getITerms] {
+    lappend names [[$term getInst] getName]/[[$term getMTerm] getName]
+  }
+  lsort $names
+}
+set connected {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set connected [$net getName] [terminals $net]
+  }
+}
 
-# Repair with extracted wires
-# Nets that the resizer changes are estimated from placement, and all others keep their extracted values.
+# Repair
+# Only sizing and buffering are allowed, so every change stays local to the nets that it touches. Nets that the
+# resizer changes are estimated from placement, and all others keep their extracted values.
+set ::env(SKIP_PIN_SWAP) 1
+set ::env(SKIP_GATE_CLONING) 1
+set ::env(SKIP_BUFFER_REMOVAL) 1
 est::set_parasitics_src placement
 global_route -start_incremental
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -match_cell_footprint -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint -verbose
-repair_timing -setup -match_cell_footprint -verbose
+repair_design_helper
+repair_timing_helper -setup
+repair_timing_helper -hold
+set repaired_at [minutes]
 
 # Legalize new and resized cells only
 set locked {}
@@ -132,25 +144,80 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Routing
-# Global routes change only for the nets that the repair touched. On run 05 the router turned the old wires of
-# untouched nets into over 300,000 violations (shorts and minimum area, with the access points that it builds
-# afresh), so every signal wire is dropped here and routed again along its global route.
-global_route -end_incremental -congestion_report_file $::env(RESULTS_DIR)/eco_congestion.rpt
+# Changed cells and nets
+set added 0
+set resized 0
+set moved 0
+set dirty {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if {![dict exists $placed $name]} {
+    incr added
+  } elseif {[lindex [dict get $placed $name] 0] ne [lindex $now 0]} {
+    incr resized
+  } elseif {[dict get $placed $name] ne $now} {
+    incr moved
+  } else {
+    continue
+  }
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set dirty [$net getName] $net
+    }
+  }
+}
+set new_nets 0
 foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $connected $name]} {
+    incr new_nets
+    dict set dirty $name $net
+  } elseif {[dict get $connected $name] ne [terminals $net]} {
+    dict set dirty $name $net
+  }
+}
+puts "eco: $added cells added, $resized resized, $moved moved; [dict size $dirty] nets to route, $new_nets of them new"
+
+# Routing of the changed nets
+# Every other net keeps its wires and min-area patches. The router still reroutes pieces of neighbouring nets,
+# clock trunks among them, where a new wire or cell conflicts with them, so the timing below is taken afresh.
+dict for {name net} $dirty {
+  if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-set route_args [list -output_drc $::env(RESULTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
-detailed_route {*}$route_args
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 
-# Antennas after the reroute
-for {set round 1} {[check_antennas] && $round <= 5} {incr round} {
-  repair_antennas
-  detailed_route {*}$route_args
+set route_args {}
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+lappend route_args -verbose 1
+if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
+  set route_args $::env(DETAILED_ROUTE_ARGS)
 }
-set antenna_nets [check_antennas -report_file $::env(RESULTS_DIR)/eco_antennas.log]
+set route_args [concat [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt] $route_args]
+log_cmd detailed_route {*}$route_args
+set routed_at [minutes]
+
+# Antennas, as after the base route
+if {!$::env(SKIP_ANTENNA_REPAIR_POST_DRT) && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {
+  set round 0
+  while {[check_antennas] && $round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+    repair_antennas
+    log_cmd detailed_route {*}$route_args
+    incr round
+  }
+}
+set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]
 set route_violations [drt::detailed_route_num_drvs]
 if {$route_violations > 0 || $antenna_nets > 0 || ![design_is_routed]} {
   write_db $::env(RESULTS_DIR)/6_1_fill-failed.odb
@@ -162,22 +229,30 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
-read_wires $::env(RESULTS_DIR)/eco_after
-set after [timing_figures]
-report_checks -corner slow -path_delay max -fields {slew cap fanout} -format full_clock_expanded
-
-foreach {name ohms} $lef_via_ohms {
-  [$tech findLayer $name] setResistance $ohms
-}
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+set written_at [minutes]
+
+# Timing after the ECO
+# This extraction must stay behind write_db. extract_parasitics rewrites every wire in path order and drops the
+# router's min-area patches, and a database written after it fails Min_Area wherever a patch was (8,780 times on
+# Metal2 in run 06's ECO).
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/eco_after.spef
+read_corner_spefs $::env(RESULTS_DIR)/eco_after.spef $::env(RESULTS_DIR)/eco_after
+set after [timing_figures]
+report_checks -corner slow -path_delay max -fields {slew cap fanout} -format full_clock_expanded
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # Before and after
 puts ""
-puts [format "%-6s %-7s %9s %10s %6s %9s %10s %6s %5s %4s" \
-  corner state "setup WS" "setup TNS" fails "hold WS" "hold TNS" fails slew cap]
+puts [format "%-6s %-7s %9s %10s %6s %9s %10s %6s %5s %4s %7s" \
+  corner state "setup WS" "setup TNS" fails "hold WS" "hold TNS" fails slew cap fanout]
 foreach corner $::env(CORNERS) {
   foreach state {before after} {
-    puts [format "%-6s %-7s %9s %10s %6s %9s %10s %6s %5s %4s" $corner $state {*}[dict get [set $state] $corner]]
+    puts [format "%-6s %-7s %9s %10s %6s %9s %10s %6s %5s %4s %7s" $corner $state {*}[dict get [set $state] $corner]]
   }
 }
+puts "eco: $added cells added, $resized resized, $moved moved; [dict size $dirty] nets routed, $new_nets of them new"
+puts "eco: repaired at $repaired_at min, routed at $routed_at, written at $written_at, done at [minutes]"
