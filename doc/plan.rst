@@ -485,8 +485,14 @@ at a clock gate is then moved behind it, between the gate's output and its branc
 gate is open. Only the chains to the flops that stay on ``clk`` run in every cycle. A branch's arrival moves by at
 most about 0.1 ns, which the repair that follows absorbs.
 
-The flops on ``clk`` and the deep gated branches meet at the frame controller and the input side. Their arrivals are
-balanced by the tree like any other sinks, and the hold repair at the fast corner covers what the chains leave.
+The builder balances every branch up to the latest one, which with the region level is about 1.3 ns after the mean
+arrival. That put the ``rx_`` port registers 0.88 ns after the mean (the window is 300 ps) and the table port's
+``clk`` half 3 ns after ``aclk``, so the paths between the two clocks missed by up to 1.02 ns and took 2,136 hold
+buffers (run 08). After the chains are moved, each chain, from the root outwards, is therefore cut back by the
+stages by which the registers below it come after the mean ``clk`` arrival, and ``aclk`` gets a chain of
+``sg13g2_buf_1`` at its pin that brings its registers to the same mean, since the two clocks are timed as one. On
+run 08's placement this left the ``rx_``, ``cr_`` and ``rec_`` registers within 0.15 ns of the 3.58 ns mean, the
+``aclk`` registers at 3.59 ns, and 400 hold buffers (estimated parasitics).
 
 After the tree is built the SDC is read again, so that the port budgets count from the mean arrival at the port
 registers, and the timing is repaired at the slow and fast corners.

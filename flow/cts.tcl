@@ -101,6 +101,10 @@ source $::env(PROJECT_DIR)/flow/clock_chains.tcl
 move_chains_behind_gates sg13g2_slgcp_1
 estimate_parasitics -placement
 
+# Chains cut back to the mean clk arrival, and aclk brought to it
+source $::env(PROJECT_DIR)/flow/clock_balance.tcl
+balance_clocks
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose
