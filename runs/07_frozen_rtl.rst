@@ -54,9 +54,12 @@ map's read-modify-write, the worst path of run 06, placed differently this time 
 1% over the SRAM's input limit. The fanout misses are the two first-level buffers of the records unit's gated tree: the
 tree builder left out the tree's middle level this time (run 06 had eight buffers there), so each drives 16 leaf
 buffers. Neither the cluster size nor the buffer distance bounds the fanout of a branching point, so the flow needs
-a fanout repair of the clock nets after the tree. The RTL check's twelve registers all differ through four registers that synthesis drops: the two
-top bits of the CFAR's threshold sum, which equal the bit below them and are merged into it, and the tracker's
-packed ``reduced`` rows, which it names bit by bit. The random-cycle fallback cannot reach them, because a search
+a fanout repair of the clock nets after the tree. The RTL check's twelve registers all differ through four registers that synthesis drops. The diagnosis first
+written here (bits merged into the bit below, rows named bit by bit) was wrong, as a SAT proof on the synthesized CFAR
+showed afterwards: the two top bits of the CFAR's threshold sum have the constant 1 as their next state, and bits 1
+and 0 of the tracker's ``reduced`` sum row can never change the carry they feed, so synthesis removes both as
+constant or dead logic. Commit 9f7036a narrows the sum to 45 bits with the sign taken from the carry row and splits
+``reduced`` into rows of bits 47 to 2. The random-cycle fallback cannot reach them, because a search
 never starts in random cycles (a first try with those four listed under ``[[retimed]]`` stopped with "nothing
 behind [[retimed]] changed in the random cycles").
 

@@ -89,3 +89,23 @@ excluded. Records of each run are beside this file.
      - 0 (router and decks)
      - 790,099
      - 07_frozen_rtl.rst
+   * - 08
+     - 0be23de
+     - GDS; ``make signoff`` with the region clock gates
+     - -1.63
+     - -42.62
+     - -0.24
+     - 0
+     - 0 (router); decks see the record
+     - 809,772
+     - 08_region_gates.rst
+   * - 09
+     - 30c7189
+     - incremental ECO on run 07's routed database
+     - +0.002
+     - 0
+     - +0.036
+     - 0
+     - 0 (router and decks)
+     - 790,099 and the ECO's cells
+     - 09_eco_on_run07.rst
