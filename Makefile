@@ -7,7 +7,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
   WORK_HOME=$(BUILD)
 OPENROAD = openroad -exit -no_init -threads 8
 
-.PHONY: synth floorplan place cts route final eco check_floorplan check_floorplan_case picture model ci power power_case clock_report clock_report_case netsim netsim_cases views views_cases region_check region_check_case operand_hold signoff clean
+.PHONY: synth floorplan place cts route final eco check_floorplan check_floorplan_case picture model ci power power_case clock_report clock_report_case netsim netsim_cases views views_cases region_check region_check_case operand_hold signed signoff clean
 
 synth:
 	$(ORFS) synth
@@ -35,6 +35,21 @@ eco:
 	  ECO_ODB=$(ECO_RESULTS)/6_0_base.odb ECO_SPEF=$(RESULTS)/6_final.spef
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+
+# The database that is signed off: the routed one, or the ECO's when the routed one misses a timing or electrical
+# bar at the slow or fast corner.
+SIGNED := $(BUILD)/results/ihp-sg13g2/jute_rsp/signed
+ECO_CHECK = $(ECO_RESULTS)/closure.txt
+signed: final
+	mkdir -p $(ECO_RESULTS)
+	rm -f $(ECO_CHECK)
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_check \
+	  ECO_ODB=$(RESULTS)/6_final.odb ECO_SPEF=$(RESULTS)/6_final.spef ECO_CHECK=$(ECO_CHECK)
+	if grep -qx missed $(ECO_CHECK); then $(MAKE) eco || exit 1; source=$(ECO_RESULTS); \
+	elif grep -qx met $(ECO_CHECK); then source=$(RESULTS); else echo "no closure verdict"; exit 1; fi; \
+	rm -rf $(SIGNED) && mkdir -p $(SIGNED) && \
+	for file in 6_final.odb 6_final.gds 6_final.spef 6_final.v 6_final.sdc; do cp $$source/$$file $(SIGNED)/ || exit 1; done; \
+	echo "$$source" > $(SIGNED)/source.txt
 
 check_floorplan:
 	CHECK_ODB=$(RESULTS)/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl
@@ -186,14 +201,14 @@ views_cases:
 
 # Full sign-off of the routed design, then our own scripts on the final netlist and database
 # Every part runs even when an earlier one fails, and the target fails if any did.
-signoff: final
+signoff: signed
 	status=0; \
-	$(MAKE) views views_cases || status=1; \
+	$(MAKE) views views_cases VIEWS_DB=$(SIGNED)/6_final.odb || status=1; \
 	signoff run signoff/jute_rsp.toml || status=1; \
 	$(MAKE) check_floorplan || status=1; \
-	$(MAKE) netsim netsim_cases || status=1; \
-	$(MAKE) power power_case POWER_DB=$(RESULTS)/6_final.odb POWER_SPEF=$(RESULTS)/6_final.spef || status=1; \
-	$(MAKE) clock_report clock_report_case || status=1; \
+	$(MAKE) netsim netsim_cases NETLIST=$(SIGNED)/6_final.v || status=1; \
+	$(MAKE) power power_case POWER_DB=$(SIGNED)/6_final.odb POWER_SPEF=$(SIGNED)/6_final.spef || status=1; \
+	$(MAKE) clock_report clock_report_case CLOCK_DB=$(SIGNED)/6_final.odb CLOCK_SPEF=$(SIGNED)/6_final.spef || status=1; \
 	$(MAKE) region_check region_check_case operand_hold || status=1; \
 	exit $$status
 

@@ -95,6 +95,26 @@ set before [timing_figures]
 report_checks -corner slow -path_delay max -fields {slew cap fanout} -format full_clock_expanded
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
+# Check alone: are the timing and electrical bars met on the routed design?
+# Fanout is reported but not judged here: the timer counts antenna diodes among a net's loads and sign-off does
+# not (run 08: 3 such nets), and the flow already stops on a clock net over 8.
+if {[info exists ::env(ECO_CHECK)] && $::env(ECO_CHECK) ne ""} {
+  set verdict met
+  dict for {corner figures} $before {
+    lassign $figures setup setup_tns setup_count hold hold_tns hold_count slew capacitance fanout
+    puts "eco check $corner: setup $setup ns ($setup_count), hold $hold ns ($hold_count), slew $slew,\
+      capacitance $capacitance, fanout $fanout"
+    if {$setup < 0 || $hold < 0 || $slew > 0 || $capacitance > 0} {
+      set verdict missed
+    }
+  }
+  set file [open $::env(ECO_CHECK) w]
+  puts $file $verdict
+  close $file
+  puts "eco check: bars $verdict"
+  exit 0
+}
+
 # Cells and connections before repair
 remove_fillers
 set placed {}

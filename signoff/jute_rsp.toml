@@ -9,8 +9,8 @@ related_clocks = [["aclk", "clk"]]
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/jute_rsp/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/jute_rsp/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/jute_rsp/base/6_final.gds"
+odb = "build/flow/results/ihp-sg13g2/jute_rsp/signed/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/jute_rsp/signed/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"

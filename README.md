@@ -75,8 +75,10 @@ Open:
   window, all from the tree's balance. The fix (5ddb2bf, `flow/clock_balance.tcl`) is in, and its first whole run
   is the next step;
 - two electrical items of run 08 (a data net's slew 2% over, a flop's load 1% over with antenna diodes counted).
-  The incremental ECO repairs such items (run 09 took run 07's setup and SRAM slews to zero, DRC and LVS clean), but
-  it is not yet a stage of `make signoff`;
+  The incremental ECO repairs such items (run 09 took run 07's setup and SRAM slews to zero, DRC and LVS clean). It
+  is now a stage of `make signoff` (`make signed`, after run 08): the routed design is checked at the slow and fast
+  corners, the ECO runs when a timing or electrical bar is missed, and its database is the one signed off. No whole
+  run has gone through that stage yet;
 - the Liberty views in `views/` are run 07's, so sign-off's rebuilt check fails until they are copied from the run
   that signs off; `runs/signoff.csv` holds no figures yet, so the record check fails until a run is recorded;
 - the surviving mutants, each listed with what was tried and why no port shows it in
@@ -109,6 +111,7 @@ model. The flow runs with 8 threads.
 | `make check_floorplan` | holds the placed database to the floorplan and scan targets |
 | `make netsim`, `make netsim_cases` | scan shift, four-state reset and latency simulations of a netlist (`NETLIST`, default the final one), and their bad cases |
 | `make signoff` | the back end to GDS, the views, the sign-off command and our own scripts; every part runs, and it fails if any failed |
+| `make signed` | checks the routed design's timing and electrical bars and runs the ECO if one is missed; the signed-off database goes to `build/flow/results/ihp-sg13g2/jute_rsp/signed` |
 | `make eco` | the incremental ECO on the routed database (repair, then reroute of the changed nets only), finished as flow variant `eco` |
 | `make views`, `make views_cases` | the hand-off views of the routed database (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC of each mode and the SoC's side) into `build/views`, and their bad cases |
 | `make region_check`, `make region_check_case` | every bench run with the region clock gates held open and gated, all nets compared, and its bad case |
