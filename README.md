@@ -120,3 +120,7 @@ model. The flow runs with 8 threads.
 | `make power` | gate-level runs of workload, beams16 and idle on a database (`POWER_DB`, `POWER_SPEF`), the power ratios and the gated-flop share |
 
 `build/` may be a link to a cache folder; everything in it is rebuilt from committed files.
+
+`.ci/run` (`make ci`) passed in 19.8 minutes on a clean clone of commit 7e1cf83 with an empty `HOME`, at low
+priority beside two flow runs. Run 07's checkout had taken about 32 minutes with the front-end checks and placement
+one after the other; the mutants (about 5 to 9 minutes) now run beside placement.
