@@ -160,7 +160,9 @@ proc delay_aclk {target} {
     return
   }
   set net $port_net
-  set first_net [odb::dbNet_create $block aclk_delay_0]
+  # Net names differ from the stages' own names. In run 10 the one net that shared a stage's name came out of the
+  # flow's SPEF without parasitics.
+  set first_net [odb::dbNet_create $block aclk_delayed]
   $first_net setSigType CLOCK
   foreach iterm $loads {
     $iterm disconnect
