@@ -94,8 +94,15 @@ its pin up to the ``clk`` mean. From run 08's placement (run 10) it gave, with e
 Sign-off
 --------
 
-Passed in run 08: design, size, bench (10 runs), coverage, mutants, gatesim, equivalence, structure, crossings,
-placement, macros, grid, antenna, parasitics, corners, constraints, exceptions, sdc and power. The hand-off LEF
+The verdict was ``SIGNOFF FAIL``, with 25 checks passed, DRC (84 minutes, no marker), LVS, routing, IR drop and the
+RTL check among them::
+
+   SIGNOFF FAIL jute_rsp (not signed off): 25 passed; failed: slack, clocks, electrical; open: rebuilt, record;
+   not applicable: lock, frozen, levels, faults
+
+The lock check had nothing to compare in the clean checkout's folder. Passed in run 08: design, size, bench (10 runs), coverage, mutants, gatesim, equivalence, rtl (every register
+paired, nothing under ``[[retimed]]``), structure, crossings, placement, macros, grid, antenna, routing, IR drop,
+parasitics, corners, constraints, exceptions, sdc, power, LVS and DRC. The hand-off LEF
 built from this run equals the committed one, the Liberty models do not (they are run 07's, pending row). Two
 electrical items are new: a data net at 2.56 ns against its 2.507 ns slew limit (``place14165``) and a CFAR flop
 output at 303 fF against 300 fF, antenna diodes counted. Both are the repair's to fix and are what the ECO stage is

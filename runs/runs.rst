@@ -96,7 +96,7 @@ excluded. Records of each run are beside this file.
      - -42.62
      - -0.24
      - 0
-     - 0 (router); decks see the record
+     - 0 (router and decks)
      - 809,772
      - 08_region_gates.rst
    * - 09
@@ -109,3 +109,13 @@ excluded. Records of each run are beside this file.
      - 0 (router and decks)
      - 790,099 and the ECO's cells
      - 09_eco_on_run07.rst
+   * - 10
+     - 5ddb2bf
+     - run 08's placement through tree, route and final report; sign-off not run
+     - +0.022
+     - 0
+     - -0.055 (fast)
+     - 0
+     - 0 (router)
+     - 
+     - 10_clock_balance.rst

@@ -15,13 +15,15 @@ cells grey.
 
 ## Targets and results
 
-The design is **not signed off**. Run 08 is the latest whole `make signoff` from a clean checkout (commit 0be23de):
-the region clock gates added after run 07 met both power targets on the routed design, and sign-off passed 23
-checks, but the clock tree left the flops on the `clk` trunk 1 ns after the mean arrival and `aclk` 2 ns before it,
-so setup between the clocks, some hold paths and the `rx_` port-register window are missed. Commit 5ddb2bf fixes the
-balance after the tree; from run 08's placement it brought every port register within 0.15 ns of the mean, `aclk`
-to the `clk` mean and the hold buffers from 1,020 to 400 (run 10, before routing). No whole run of that commit has
-been made yet. Every figure names the run and commit that gave it; runs are recorded in [runs/](runs/runs.rst).
+The design is **not signed off**. Run 08 is the latest whole `make signoff` from a clean checkout (commit 0be23de),
+verdict SIGNOFF FAIL with 25 checks passed, DRC, LVS and the RTL check among them. The region clock gates added after
+run 07 met both power targets on the routed design, but the clock tree left the flops on the `clk` trunk 1 ns after
+the mean arrival and `aclk` 2 ns before it, so setup between the clocks, some hold paths and the `rx_` port-register
+window were missed. Commit 5ddb2bf balances the tree; run 10 took run 08's placement through routing with it:
+setup +0.022 ns and hold +0.017 ns at the slow corner, eight fast-corner hold misses of at most 0.055 ns (which the
+ECO stage of `make signoff` exists for), and the `rx_` registers 0.34 ns from the mean. No whole run of the current
+commit has been made yet. Every figure names the run and commit that gave it; runs are recorded in
+[runs/](runs/runs.rst).
 
 | target | specification | measured | from |
 |---|---|---|---|
@@ -38,12 +40,12 @@ been made yet. Every figure names the run and commit that gave it; runs are reco
 | snapshot throughput | 16,384 lane-cycles a snapshot | 8,192 cycles x 2 lanes = 16,384 | bench `workload`, 0be23de |
 | frame gap work | within 16,384 cycles | 3,424 cycles with one prediction, 3,760 with eight | bench `workload`, `predictions`, 0be23de |
 | clutter latency | at most 6 cycles, fixed | 6 cycles, pin to pin, on RTL and on the final netlist | bench; `make netsim`, run 08 |
-| static IR drop | 3% per rail | 0.03% on each rail, fed at the block's TopMetal1 supply pins | run 07, 4615570 |
+| static IR drop | 3% per rail | passed, fed at the block's TopMetal1 supply pins (run 07: 0.03% on each rail) | run 08, 0be23de |
 | idle power | at most 15% of full load | 8.8%: 1.106 of 12.591 mW, of which the clock tree that runs in every cycle 0.786 mW | `make power`, run 08 |
 | partial load (16 beams) | at most 60% of full load | 58.0%: 7.298 mW | `make power`, run 08 |
 | flops behind clock gates | at least 85% | 98.7% (5,574 of 5,646) | `make power`, run 08 |
 | scan | 8 chains, chain 7 `aclk` only | shift simulated through all eight chains, 5,646 flops | `make netsim`, run 08 |
-| DRC and LVS | clean, no waiver | run 07 clean (DRC 82 minutes, no marker); run 09's ECO database clean; run 08's still running when this was written | run 07, run 09 |
+| DRC and LVS | clean, no waiver | both clean (DRC 84 minutes, no marker), the SRAMs as black boxes; density not checked by the command | run 08, 0be23de |
 
 Power figures are standard cells only, at the typical corner, on the routed netlist with the flow's SPEF and
 activity from gate-level runs of the bench. The IR drop is the block's own, with ideal supplies at its pins; the
@@ -67,8 +69,8 @@ of both modes, the flow to GDS with a designed floorplan, grid, clock tree and s
 utilization report, and the netlist simulations. Both power targets are met on the routed design of run 08.
 
 In run 08 the sign-off command passed design, size, bench, coverage, mutants, gate-level runs of both netlists,
-equivalence, structure, crossings, placement, macros, grid, antennas, parasitics, corners, the constraint checks and
-power, and the LEF of the views.
+equivalence, the RTL check, structure, crossings, placement, macros, grid, antennas, routing, IR drop, parasitics,
+corners, the constraint checks, power, LVS and DRC, and the LEF of the views equalled the committed one.
 
 Open:
 - timing of run 08: setup between `clk` and `aclk`, hold and shift-mode removal, and the `rx_` port-register
