@@ -108,7 +108,9 @@ electrical items are new: a data net at 2.56 ns against its 2.507 ns slew limit 
 output at 303 fF against 300 fF, antenna diodes counted. Both are the repair's to fix and are what the ECO stage is
 for (run 09), which is not yet part of ``make signoff``.
 
-Our own scripts on run 08's database, run beside sign-off: ``make power`` met (above), ``make netsim`` passed (scan
+``make signoff`` then ran our own scripts in the checkout: the floorplan and scan check passed 47 of 47, and the
+netlist simulations passed with each bad case failing as it should. The same scripts were also run beside sign-off
+on run 08's database: ``make power`` met (above), ``make netsim`` passed (scan
 shift through all eight chains with 5,646 flops, no unknown control output after reset, every ``cr_`` bit at 6
 cycles), and ``make clock_report`` passed its own bars (mean 3.06 ns against 4.0 ns, utilization within 70%) while
 reporting the ``rx_`` offset of +0.88 ns that sign-off fails.

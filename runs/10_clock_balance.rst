@@ -44,6 +44,10 @@ gave the same figures as sign-off on run 08):
      - 56%
      - 56.25%
 
+``make power`` on run 10 (the netlist's one clashing net renamed for the simulator, which refused it as well) gave
+12.519 mW at full load, 7.240 mW at 16 beams (57.8%) and 1.067 mW idle (8.5%), with 0.747 mW in the tree that runs in
+every cycle, the ``aclk`` chain included, and 98.7% of flops behind a gate.
+
 The eight fast-corner hold misses are what the ECO stage of ``make signoff`` is for: its check gave ``bars missed``
 on them, so a whole run would sign off the ECO's database. ``make clock_report`` failed one item on run 10: the net
 from the last ``aclk`` stage to the tree, which had been given the name of the first stage, came out of the flow's

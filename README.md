@@ -21,7 +21,8 @@ run 07 met both power targets on the routed design, but the clock tree left the 
 the mean arrival and `aclk` 2 ns before it, so setup between the clocks, some hold paths and the `rx_` port-register
 window were missed. Commit 5ddb2bf balances the tree; run 10 took run 08's placement through routing with it:
 setup +0.022 ns and hold +0.017 ns at the slow corner, eight fast-corner hold misses of at most 0.055 ns (which the
-ECO stage of `make signoff` exists for), and the `rx_` registers 0.34 ns from the mean. No whole run of the current
+ECO stage of `make signoff` exists for), the `rx_` registers 0.34 ns from the mean, and power still within both
+targets (idle 8.5%, 16 beams 57.8%). No whole run of the current
 commit has been made yet. Every figure names the run and commit that gave it; runs are recorded in
 [runs/](runs/runs.rst).
 
