@@ -108,8 +108,10 @@ electrical items are new: a data net at 2.56 ns against its 2.507 ns slew limit 
 output at 303 fF against 300 fF, antenna diodes counted. Both are the repair's to fix and are what the ECO stage is
 for (run 09), which is not yet part of ``make signoff``.
 
-``make signoff`` then ran our own scripts in the checkout: the floorplan and scan check passed 47 of 47, and the
-netlist simulations passed with each bad case failing as it should. The same scripts were also run beside sign-off
+``make signoff`` then ran our own scripts in the checkout: the floorplan and scan check passed 47 of 47, the
+netlist simulations, power and the clock report passed, and each bad case failed as it should (the delayed clock
+tree at a mean of 4.239 ns against the 4.0 ns bar). The region check compared every net of the bench runs with
+the region gates held open and gated, and the runs finished when this record was written were all equal. The same scripts were also run beside sign-off
 on run 08's database: ``make power`` met (above), ``make netsim`` passed (scan
 shift through all eight chains with 5,646 flops, no unknown control output after reset, every ``cr_`` bit at 6
 cycles), and ``make clock_report`` passed its own bars (mean 3.06 ns against 4.0 ns, utilization within 70%) while
