@@ -7,7 +7,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
   WORK_HOME=$(BUILD)
 OPENROAD = openroad -exit -no_init -threads 8
 
-.PHONY: synth floorplan place cts route final eco check_floorplan check_floorplan_case picture model ci power power_case clock_report clock_report_case netsim netsim_cases views views_cases region_check region_check_case operand_hold signed signoff clean
+.PHONY: synth floorplan place cts route final eco check_floorplan check_floorplan_case picture model ci power power_case clock_report clock_report_case netsim netsim_cases views views_cases region_check region_check_case operand_hold signed signoff own_checks clean
 
 synth:
 	$(ORFS) synth
@@ -199,17 +199,28 @@ views_cases:
 	  > $(VIEWS_BAD)/unbalanced.log 2>&1
 	grep 'FAIL  slow_1p08V_125C: clk and aclk rising edges within 0.3 ns' $(VIEWS_BAD)/unbalanced.log
 
-# Full sign-off of the routed design, then our own scripts on the final netlist and database
-# Every part runs even when an earlier one fails, and the target fails if any did.
+# Full sign-off of the routed design, with our own scripts on the final netlist and database beside it (they
+# finish well inside sign-off's DRC). Every part runs even when an earlier one fails, and the target fails if any did.
+# SIGNOFF_FLAGS=--release holds the run to the release bars, with nothing left open.
+SIGNOFF_FLAGS ?=
 signoff: signed
 	status=0; \
 	$(MAKE) views views_cases VIEWS_DB=$(SIGNED)/6_final.odb || status=1; \
-	signoff run signoff/jute_rsp.toml || status=1; \
+	$(MAKE) own_checks > $(CURDIR)/build/own_checks.log 2>&1 & own=$$!; \
+	signoff run signoff/jute_rsp.toml $(SIGNOFF_FLAGS) || status=1; \
+	wait $$own || status=1; \
+	cat $(CURDIR)/build/own_checks.log; \
+	exit $$status
+
+# Our own scripts on the signed database and netlist, each with its bad case
+own_checks:
+	status=0; \
 	$(MAKE) check_floorplan || status=1; \
 	$(MAKE) netsim netsim_cases NETLIST=$(SIGNED)/6_final.v || status=1; \
 	$(MAKE) power power_case POWER_DB=$(SIGNED)/6_final.odb POWER_SPEF=$(SIGNED)/6_final.spef || status=1; \
 	$(MAKE) clock_report clock_report_case CLOCK_DB=$(SIGNED)/6_final.odb CLOCK_SPEF=$(SIGNED)/6_final.spef || status=1; \
 	$(MAKE) region_check region_check_case operand_hold || status=1; \
+	echo "own checks: status $$status"; \
 	exit $$status
 
 # Region clock gates against the same RTL with them held open, and the check's own bad case

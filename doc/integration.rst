@@ -384,7 +384,8 @@ an input is missing, and has a bad case of its own that must fail.
      - one OpenROAD session for each corner on the routed database and its SPEF (one file for all corners, or a
        folder that holds ``<corner>.spef`` for each)
      - standard cells at most 70% of the core less the SRAMs and their keep-outs, a mean ``clk`` arrival at the
-       registers of at most 3.0 ns at the slow corner, and the port registers' spread and offset from the mean
+       registers of at most 4.0 ns at the slow corner (the plan raised it from 3.0 ns for the region gates), and
+       the port registers' spread and offset from the mean
      - 56.2% of the core, mean ``clk`` 2.532 ns and ``aclk`` 1.075 ns, port registers within 0.28 ns of the mean
 
 Their bad cases are ``make power_case``, ``make netsim_cases`` and ``make clock_report_case``.
