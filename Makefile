@@ -41,6 +41,10 @@ eco:
 SIGNED := $(BUILD)/results/ihp-sg13g2/jute_rsp/signed
 ECO_CHECK = $(ECO_RESULTS)/closure.txt
 signed: final
+	$(MAKE) $(SIGNED)/source.txt
+
+# Redone when the routed database or the ECO script is newer than the signed copy
+$(SIGNED)/source.txt: $(RESULTS)/6_final.odb flow/eco.tcl flow/config.mk
 	mkdir -p $(ECO_RESULTS)
 	rm -f $(ECO_CHECK)
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_check \
