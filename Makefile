@@ -245,10 +245,10 @@ operand_hold:
 model:
 	python3 model/gen_cases.py --out tests/cases
 
-# Layout picture of the routed design, cells coloured by unit
+# Layout picture of the signed-off database, cells coloured by unit
 picture:
 	mkdir -p $(BUILD)/picture
-	BOX_ODB=$(RESULTS)/6_final.odb BOX_OUT=$(BUILD)/picture/final.boxes $(OPENROAD) scripts/dump_boxes.tcl
+	BOX_ODB=$(SIGNED)/6_final.odb BOX_OUT=$(BUILD)/picture/final.boxes $(OPENROAD) scripts/dump_boxes.tcl
 	klayout -zz -r scripts/layout_picture.py -rd boxes=$(BUILD)/picture/final.boxes -rd output=runs/layout.png
 
 clean:

@@ -5,8 +5,10 @@ Integration notes
 and the vital-sign processor sit to the east, and the fabric is to the north. This document gives what the SoC must
 provide, what it receives, and how the hand-off views are built and checked.
 
-Figures marked *run 07* come from run 07 (commit 4615570, the frozen RTL) and stand until the run that signs the
-block off replaces them.
+Figures marked *run 12* come from run 12, the ``make signoff`` on a clean checkout of commit 43b1269 whose ECO'd
+database is the one signed off and handed over (see the README). Figures marked *run 07* come from run 07 (commit
+4615570) and were not measured again: they rest on the abstract LEF alone, and run 12's abstract is byte for byte the
+one of run 07 that ``views/`` holds.
 
 Outline and pins
 ----------------
@@ -83,11 +85,12 @@ The grid was planned for one SoC strap per net every 151.2 um, so each SoC strap
 the trial top, 6 um TopMetal2 straps on that pitch and a macro grid with only ``add_pdn_connect -layers {TopMetal1
 TopMetal2}`` made 192 via arrays on ``VDD`` and 175 on ``VSS`` (*run 07*).
 
-Our static drop is signed off with the TopMetal1 pins as ideal supplies. It was at most 0.39 mV on each rail,
-0.03% of 1.2 V, at the full-load workload (*run 07*). The drop budget is 3% (36 mV) from the pads to our cells, so
-2.97% (35.6 mV) is left to the SoC grid from the pads down to the crossings and along our straps between crossings.
-Standard cells drew 14.5 mW at full load at the typical corner (*run 07*), about 12 mA. The seven SRAMs come on top
-of that figure.
+Our static drop is signed off with the TopMetal1 pins as ideal supplies. It was at most 0.37 mV on ``VDD`` and
+0.32 mV on ``VSS``, 0.03% of 1.2 V, with the power of each cell that the sign-off command computes (*run 12*). The
+drop budget is 3% (36 mV) from the pads to our cells, so 2.97% (35.6 mV) is left to the SoC grid from the pads down
+to the crossings and along our straps between crossings. Standard cells drew 12.5 mW at full load at the typical
+corner (*run 12*), about 10.4 mA. The seven SRAMs come on top of that figure; the kit's typical SRAM model puts them
+at 6.7 mW at full load (*run 12*, an estimate).
 
 Clocks
 ------
@@ -115,17 +118,18 @@ clocks, since in ideal mode the timer takes that insertion off every arc.
      - ``clk`` insertion, min to max (ns)
      - ``aclk`` insertion, min to max (ns)
    * - slow (1.08 V, 125 C)
-     - 2.23 to 3.77
-     - 0.95 to 1.13
+     - 2.57 to 3.43
+     - 3.41 to 3.67
    * - typical (1.2 V, 25 C)
-     - 1.39 to 2.26
-     - 0.60 to 0.71
+     - 1.58 to 2.13
+     - 2.11 to 2.25
    * - fast (1.32 V, -40 C)
-     - 0.92 to 1.42
-     - 0.41 to 0.47
+     - 1.03 to 1.41
+     - 1.39 to 1.47
 
-These are *run 07* figures. The mean register arrival at the slow corner was 2.532 ns for ``clk`` and 1.075 ns for
-``aclk``.
+These are *run 12* figures. The mean register arrival at the slow corner was 2.996 ns for ``clk`` and 3.493 ns for
+``aclk`` (``make clock_report``). ``aclk`` enters the block ahead of a chain of buffers that brings its registers
+near the ``clk`` registers, so that the paths between the two clocks see little skew.
 
 Only two levels pass between the clocks through two-flop synchronizers: ``core_up`` into ``aclk`` and the table
 request into ``clk``. These are the levels that a reset of one side changes between the clock edges of the other
@@ -142,8 +146,8 @@ needs no synchronizer of its own. The behaviour of each reset alone is given in 
 
 With ``test_mode`` at 1 both synchronizers are bypassed and the tester controls reset directly. In shift the two
 reset pins are timed like any other input. The Liberty models hold that bypass too, so ``rst_n`` and ``aresetn``
-carry setup and hold values against their clocks (``rst_n`` 1.56 ns setup and 1.67 ns hold at the slow corner,
-*run 07*). In functional mode the SoC may treat both pins as asynchronous.
+carry setup and hold values against their clocks (``rst_n`` 1.17 ns setup and 2.36 ns hold at the slow corner,
+*run 12*). In functional mode the SoC may treat both pins as asynchronous.
 
 Timing budgets at the ports
 ---------------------------
@@ -186,10 +190,10 @@ placement. No chain changes clock, so none has a lockup latch.
 
    * - chains
      - clock
-     - flops in each (*run 07*)
+     - flops in each (*run 12*)
    * - 0 to 6
      - ``clk``
-     - 753 or 754
+     - 764 (chain 0) or 763
    * - 7
      - ``aclk``
      - 304
@@ -205,7 +209,7 @@ Views
 
 ``make views`` writes every view from the signed-off routed database into ``build/views``. ``VIEWS_DB`` names another
 database, and the GDS is taken from the same folder (``VIEWS_GDS`` to override). Each OpenROAD session runs with two
-threads, and the whole target took about eight minutes on run 07's database.
+threads, and the whole target took about eight minutes on run 12's database.
 
 .. code-block:: text
 
@@ -281,36 +285,37 @@ slacks, and these equal sign-off's.
      - sign-off setup, hold (ns)
    * - func
      - slow
-     - -0.009
-     - 0.016
-     - -0.009, 0.016
+     - 0.021
+     - 0.104
+     - 0.021, 0.104
    * - func
      - typical
-     - 2.583
-     - 0.026
-     - 2.583, 0.026
+     - 2.955
+     - 0.111
+     - 2.955, 0.111
    * - func
      - fast
-     - 3.450
-     - 0.024
-     - 3.450, 0.024
+     - 3.554
+     - 0.072
+     - 3.554, 0.072
    * - shift
      - slow
-     - 25.814
-     - 0.016
-     - 25.814, 0.016
+     - 26.279
+     - 0.104
+     - 26.279, 0.104
    * - shift
      - typical
-     - 27.964
-     - 0.026
-     - 27.964, 0.026
+     - 28.177
+     - 0.111
+     - 28.177, 0.111
    * - shift
      - fast
-     - 29.122
-     - 0.024
-     - 29.122, 0.024
+     - 29.268
+     - 0.072
+     - 29.268, 0.072
 
-All figures in this table are *run 07*.
+All figures in this table are *run 12*. In ``shift`` the worst setup-side slack is the recovery of the reset pins,
+and in ``func`` at the fast corner it is an output's setup budget.
 
 How the views are checked
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -344,13 +349,13 @@ Every view is opened by the tool that reads it as it is written, and ``make view
        behind the SoC top's divider when read with ``jute_rsp_soc_func.sdc``
 
 The small SoC top has a clock root buffer, a flop that divides it by two for ``aclk``, and a delay cell in the
-``clk`` branch that matches the flop. In *run 07* ``aclk`` reached our pins 0.079, 0.054 and 0.036 ns after ``clk``
+``clk`` branch that matches the flop. In *run 12* ``aclk`` reached our pins 0.040, 0.031 and 0.022 ns after ``clk``
 at the slow, typical and fast corners.
 
 ``make views_cases`` shows each check failing on a bad input: an abstract whose ``VDD`` pin is moved to TopMetal2,
 written constraints with 0.3 ns more setup uncertainty on ``clk``, a GDS whose 64x64 SRAM is an empty cell
 (``tests/cases/empty_sram.py``), a fast model that is a copy of the slow one, and an SoC top whose delay cell sits in
-the ``aclk`` branch (0.514 ns of skew at the slow corner, *run 07*).
+the ``aclk`` branch (0.475 ns of skew at the slow corner, *run 12*).
 
 Two things in the merged GDS come from the kit. Both SRAM layouts define some subcells of the same name, and the
 merge joins them, so those subcells hold their shapes twice, with the same geometry. The 64x64 SRAM then also
@@ -368,24 +373,30 @@ an input is missing, and has a bad case of its own that must fail.
    * - target
      - runs
      - must show
-     - *run 07*
+     - *run 12*
    * - ``make power POWER_DB=... POWER_SPEF=...``
      - gate-level runs of ``workload``, ``beams16`` and ``idle`` on the final netlist, then standard-cell power at
        the typical corner with the routed parasitics
      - activity on all but 2% of the pins, idle at most 15% and 16 beams at most 60% of full load, and at least
        85% of the flops behind clock gates
-     - 14.529 mW full load, idle 25.7% and 16 beams 64.6% (both missed), 97.6% gated
+     - 12.531 mW full load, 7.249 mW at 16 beams (57.8%), 1.069 mW idle (8.5%, of which 0.749 mW in the tree that
+       runs in every cycle), 98.7% gated (5,574 of 5,646)
    * - ``make netsim NETLIST=...``
      - three Icarus simulations of the netlist
      - a random stream through all eight chains in shift whose lengths add up to the scan flops, no unknown
        control output after both resets, and every ``cr_`` bit exactly 6 cycles after its ``rx_`` sample
-     - all three passed on 5,581 flops
+     - all three passed on 5,646 flops
    * - ``make clock_report CLOCK_DB=... CLOCK_SPEF=...``
      - one OpenROAD session for each corner on the routed database and its SPEF (one file for all corners, or a
        folder that holds ``<corner>.spef`` for each)
      - standard cells at most 70% of the core less the SRAMs and their keep-outs, a mean ``clk`` arrival at the
        registers of at most 4.0 ns at the slow corner (the plan raised it from 3.0 ns for the region gates), and
        the port registers' spread and offset from the mean
-     - 56.2% of the core, mean ``clk`` 2.532 ns and ``aclk`` 1.075 ns, port registers within 0.28 ns of the mean
+     - 56.41% of the core, mean ``clk`` 2.996 ns and ``aclk`` 3.493 ns, port registers within 0.35 ns of the mean
+       (the ``rx_`` registers, +0.347 ns)
 
 Their bad cases are ``make power_case``, ``make netsim_cases`` and ``make clock_report_case``.
+
+``make own_checks`` runs all three on the signed-off database and netlist with their bad cases, together with the
+floorplan and scan check, the region check of the clock gates and the operand hold checks, and ``make signoff``
+runs it beside the sign-off command. It prints ``own checks: status 0`` when every part passed.

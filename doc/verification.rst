@@ -52,7 +52,8 @@ Runs
        that frame and fails above 16,384 cycles
 
 All ten runs take about 17 seconds of simulation together. The sign-off command's gate-level check ran every run
-on the synthesized and the final netlist of run 07 from three random starts and from all ones, and all passed. An
+on the synthesized and the final netlist of run 12 (the ECO's) from three random starts and from all ones, and all
+passed. An
 early version of the search tested cells in the pipeline's first steps, whose window flops have no reset, and so
 reported a false detection from a random start; the search now skips them.
 
@@ -196,7 +197,7 @@ time from the kit's Verilog, flop outputs given 0.1 ns so that no bit is lost be
 lengths add up to the netlist's scan flops, ``scripts/reset_xcheck.sh`` checks that no control output is unknown
 after both resets, and ``scripts/latency.sh`` finds every ``cr_`` bit exactly 6 cycles after its ``rx_`` sample.
 ``make netsim_cases`` shows each failing on a broken copy of the netlist (a cut chain link, a flop left without
-reset, an extra flop on ``cr_q[5]``). All three passed on the final netlists of runs 05, 06 and 07. Chain 7's clock
+reset, an extra flop on ``cr_q[5]``). All three passed on the final netlists of runs 05, 06, 07 and 12. Chain 7's clock
 is checked by the floorplan check rather than by simulation, since the shift simulation drives both clock ports
 from one clock.
 
@@ -207,8 +208,8 @@ the SRAM clock pins for each clock (bar: a mean ``clk`` arrival of at most 4.0 n
 registers' spread and offset from the mean for each interface, and the difference between the ``clk`` and ``aclk``
 means. The sign-off command holds the port registers to the mean itself, so those figures are reported only. The
 report fails on a missing input or an empty set, and ``make clock_report_case`` shows it failing on a copy of the
-database whose first two levels of the ``clk`` tree are delay cells (mean arrival 3.597 ns on run 07, which then had
-a bar of 3.0 ns; the region gates raised the bar to 4.0 ns, and the bad case must still come out above it).
+database whose first two levels of the ``clk`` tree are delay cells (mean arrival 4.174 ns on run 12 against the bar
+of 4.0 ns; on run 07, under the earlier bar of 3.0 ns, it was 3.597 ns).
 
 ``scripts/power.tcl`` also splits each run's power by unit and by clock-tree branch: the ``clk`` and ``aclk``
 trunks with the gates on them, which run in every cycle, and the branches and gates below each gate.

@@ -119,3 +119,23 @@ excluded. Records of each run are beside this file.
      - 0 (router)
      - 
      - 10_clock_balance.rst
+   * - 11
+     - 40dfe02
+     - GDS and ECO; ``make signoff`` stopped in DRC (stale Liberty views and pending rows)
+     - +0.021
+     - 0
+     - +0.072
+     - 0
+     - 0 (router)
+     - 793,600
+     - 11_signed.rst
+   * - 12
+     - 43b1269
+     - GDS and ECO; ``make signoff`` recorded, then the release run
+     - +0.021
+     - 0
+     - +0.072
+     - 0
+     - 0 (router and decks)
+     - 793,600
+     - 12_release.rst

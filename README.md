@@ -7,50 +7,51 @@ snapshots, and in the receiver's idle gap runs a 2D CFAR, keeps the 16 strongest
 Kalman tracks. Clutter-removed samples leave east exactly 6 cycles after entry, detection and track records leave
 east on a valid/ready stream, and the host programs the block over AXI4-Lite from the north.
 
-![Routed design, cells coloured by unit](runs/layout.png)
+![Signed-off design, cells coloured by unit](runs/layout.png)
 
-Run 08 after routing (1883 by 1179 um), fill left out: SRAMs hatched, flops coloured by unit (beamformer blue,
-clutter green, map purple, CFAR red, detection list orange, tracker olive, records pink, bus side indigo), other
-cells grey.
+Run 12's signed-off database (the ECO's, 1883 by 1179 um), fill left out: SRAMs hatched, flops coloured by unit
+(beamformer blue, clutter green, map purple, CFAR red, detection list orange, tracker olive, records pink, bus side
+indigo), other cells grey.
+
+## Release 1.0
+
+Release 1.0 is the commit that adds run 12's record, `runs/signoff.csv`, to commit 43b1269 (the layout, views and
+figures below). It changes no file that the flow, the views or the checks read, apart from the layout picture's
+make target and the region check's run list, which gained the tenth bench run. Its `make signoff
+SIGNOFF_FLAGS=--release` is recorded in [runs/12_release.rst](runs/12_release.rst).
 
 ## Targets and results
 
-The design is **not signed off**. Run 08 is the latest whole `make signoff` from a clean checkout (commit 0be23de),
-verdict SIGNOFF FAIL with 25 checks passed, DRC, LVS and the RTL check among them. The region clock gates added after
-run 07 met both power targets on the routed design, but the clock tree left the flops on the `clk` trunk 1 ns after
-the mean arrival and `aclk` 2 ns before it, so setup between the clocks, some hold paths and the `rx_` port-register
-window were missed. Commit 5ddb2bf balances the tree; run 10 took run 08's placement through routing with it:
-setup +0.022 ns and hold +0.017 ns at the slow corner, eight fast-corner hold misses of at most 0.055 ns (which the
-ECO stage of `make signoff` exists for), the `rx_` registers 0.34 ns from the mean, and power still within both
-targets (idle 8.5%, 16 beams 57.8%). No whole run of the current
-commit has been made yet. Every figure names the run and commit that gave it; runs are recorded in
-[runs/](runs/runs.rst).
+Every figure below comes from run 12, a `make signoff` on a clean checkout of commit 43b1269 (the same RTL, flow
+and views as the release commit, which adds only the run record and documents), unless its row names another run.
+Runs are recorded in [runs/](runs/runs.rst); run 12's record is [runs/12_release.rst](runs/12_release.rst).
 
 | target | specification | measured | from |
 |---|---|---|---|
-| clock `clk`, slow corner, 5% OCV, 0.26 ns uncertainty | 8.695 ns (115 MHz) | routed: WNS -1.63 ns on 54 endpoints between `clk` and `aclk` (run 07: -0.009 ns on one; run 09, the ECO on run 07: +0.002 ns) | run 08, 0be23de |
-| hold, recovery and removal, slow, typical and fast corners | met | 17 hold endpoints (worst -0.24 ns) and 3 to 10 removal endpoints in shift (worst -0.44 ns) missed, all between the late trunk flops and the rest | run 08, 0be23de |
-| slew, load and fanout | the Liberty and SDC limits, fanout 8 | every clock net at most 8 (fanout repair and stop in the flow); every SRAM pin within its limit; one data net at 2.56 against 2.507 ns and one flop output at 303 against 300 fF | run 08, 0be23de |
-| clock-pin slew at typical, port-register skew | 150 ps; 300 ps of the mean | slew met; `rx_` registers 0.89 ns after the mean (missed) | run 08, 0be23de |
-| size | about 33,000 cells, ceiling 66,000 | 46,956 cells from synthesis with buffers and ties, 5,646 flops, 67 clock gates | run 08, 0be23de |
+| clock `clk`, slow corner, 5% OCV, 0.26 ns uncertainty | 8.695 ns (115 MHz) | worst setup slack +0.021 ns over both modes and every corner, on the sign-off command's extraction | run 12, sign-off `slack` |
+| hold, recovery and removal, slow, typical and fast corners | met | worst hold slack +0.072 ns (fast corner); recovery and removal met | run 12, sign-off `slack` |
+| slew, load and fanout | the Liberty and SDC limits, fanout 8 | no violation; every clock net at most 8 (fanout repair and stop in the flow) | run 12, sign-off `electrical` |
+| clock-pin slew at typical, port-register skew | 150 ps; 300 ps of the mean | both met; `rx_` registers +0.347 ns from the `clk` mean at the slow corner (spread 0.072 ns), within the sign-off command's 0.5 ns window there | run 12, sign-off `clocks`; `make clock_report` |
+| size | about 33,000 cells, ceiling 66,000 | 46,949 cells from synthesis with buffers and ties, 5,646 flops, 67 clock gates; the ECO added 140 cells | run 12, sign-off `size` |
 | lanes | 2 to 4, nearest 33,000 cells | 2 (36,379 logic cells against 43,023 at four) | run 01, b90eb3f |
-| outline | rectangle 1.6:1, 53% starting utilization, fixed at RTL freeze | 1883.04 x 1179.36 um (2,220,782 um2), 52.9% at the start | run 07, 4615570 |
-| utilization of the core less the SRAMs and keep-outs | at most 70% routed (plan) | within 70% (`make clock_report` passed) | run 08, 0be23de |
-| clock insertion delay, `clk` mean at the slow corner | at most 4.0 ns (plan, raised from 3.0 ns for the region level) | 3.06 ns (`aclk` 1.00 ns) | `make clock_report`, run 08 |
-| layers | Metal1 to Metal5 and TopMetal1, nothing on TopMetal2 | routed and gridded so; the LEF abstract has nothing on TopMetal2 | run 08, 0be23de |
-| snapshot throughput | 16,384 lane-cycles a snapshot | 8,192 cycles x 2 lanes = 16,384 | bench `workload`, 0be23de |
-| frame gap work | within 16,384 cycles | 3,424 cycles with one prediction, 3,760 with eight | bench `workload`, `predictions`, 0be23de |
-| clutter latency | at most 6 cycles, fixed | 6 cycles, pin to pin, on RTL and on the final netlist | bench; `make netsim`, run 08 |
-| static IR drop | 3% per rail | passed, fed at the block's TopMetal1 supply pins (run 07: 0.03% on each rail) | run 08, 0be23de |
-| idle power | at most 15% of full load | 8.8%: 1.106 of 12.591 mW, of which the clock tree that runs in every cycle 0.786 mW | `make power`, run 08 |
-| partial load (16 beams) | at most 60% of full load | 58.0%: 7.298 mW | `make power`, run 08 |
-| flops behind clock gates | at least 85% | 98.7% (5,574 of 5,646) | `make power`, run 08 |
-| scan | 8 chains, chain 7 `aclk` only | shift simulated through all eight chains, 5,646 flops | `make netsim`, run 08 |
-| DRC and LVS | clean, no waiver | both clean (DRC 84 minutes, no marker), the SRAMs as black boxes; density not checked by the command | run 08, 0be23de |
+| outline | rectangle 1.6:1, 53% starting utilization, fixed at RTL freeze | 1883.04 x 1179.36 um (2,220,782 um2), 53.06% at the start | run 12, `make check_floorplan` |
+| utilization of the core less the SRAMs and keep-outs | at most 70% routed (plan) | 56.41% (60.02% with every cell) | run 12, `make clock_report` |
+| clock insertion delay, `clk` mean at the slow corner | at most 4.0 ns (plan, raised from 3.0 ns for the region level) | 2.996 ns (`aclk` 3.493 ns) | run 12, `make clock_report` |
+| layers | Metal1 to Metal5 and TopMetal1, nothing on TopMetal2 | routed and gridded so (0 shapes on TopMetal2); the LEF abstract has nothing on TopMetal2 | run 12, `make check_floorplan`, `make views` |
+| snapshot throughput | 16,384 lane-cycles a snapshot | 8,192 cycles x 2 lanes = 16,384 | bench `workload`, run 12 |
+| frame gap work | within 16,384 cycles | 3,424 cycles with one prediction, 3,760 with eight | bench `workload`, `predictions` |
+| clutter latency | at most 6 cycles, fixed | 6 cycles, pin to pin, on RTL and on the final netlist | bench; `make netsim`, run 12 |
+| static IR drop | 3% per rail | at most 0.37 mV on `VDD` and 0.32 mV on `VSS` (0.03% of 1.2 V), fed at the block's TopMetal1 supply pins | run 12, sign-off `ir` |
+| idle power | at most 15% of full load | 8.5%: 1.069 of 12.531 mW, of which the clock tree that runs in every cycle 0.749 mW | `make power`, run 12 |
+| partial load (16 beams) | at most 60% of full load | 57.8%: 7.249 mW | `make power`, run 12 |
+| flops behind clock gates | at least 85% | 98.7% (5,574 of 5,646) | `make power`, run 12 |
+| scan | 8 chains, chain 7 `aclk` only | chains of 764, 763 (six) and 304 flops, chain 7 on `aclk`; shift simulated through all eight, 5,646 flops | run 12, `make check_floorplan`, `make netsim` |
+| DRC and LVS | clean, no waiver | both clean: DRC 0 violations on the decks (4,887 s), LVS 11 of 11 items (1,026 s), the SRAMs as black boxes; density not checked by the command | run 12, sign-off `drc`, `lvs` |
 
-Power figures are standard cells only, at the typical corner, on the routed netlist with the flow's SPEF and
-activity from gate-level runs of the bench. The IR drop is the block's own, with ideal supplies at its pins; the
-SoC grid's share comes on top. The level is flat, so flat timing across a hierarchy does not arise.
+Power figures are standard cells only, at the typical corner, on the signed-off netlist with its SPEF and activity
+from gate-level runs of the bench. The SRAMs' 6.660 mW at full load comes from the kit's typical SRAM model and is
+an estimate. The IR drop is the block's own, with ideal supplies at its pins; the SoC grid's share comes on top. The
+level is flat, so flat timing across a hierarchy does not arise.
 
 ## RTL freeze
 
@@ -62,33 +63,39 @@ check).
 
 ## What is closed and what is open
 
-Closed: the specification and interface documents, the bit-exact model and its cases, the RTL of every unit at full
-size with two levels of clock gating, the testbench (ten runs, all passing), coverage (100% of lines, 98.6% of
-branches), mutants (28 of 30 caught), the operand hold checks, the region check of the clock gates, the constraints
-of both modes, the flow to GDS with a designed floorplan, grid, clock tree and scan chains, the incremental ECO stage
-(`make eco`, run 09), the hand-off views (`make views`) and our own scripts: floorplan and scan check, power, clock and
-utilization report, and the netlist simulations. Both power targets are met on the routed design of run 08.
+Closed, with run 12's figures: the specification and interface documents, the bit-exact model and its cases, the
+RTL of every unit at full size with two levels of clock gating, the testbench (ten runs, all passing), coverage,
+mutants, the operand hold checks, the region check of the clock gates, the constraints of both modes, the flow to
+GDS with a designed floorplan, grid, clock tree and scan chains, the incremental ECO stage as part of `make signoff`,
+the hand-off views and our own scripts (floorplan and scan check, netlist simulations, power, clock and utilization
+report, region check, operand hold), each with a bad case that fails. Run 12's `make signoff` on a clean checkout of 43b1269 gave **SIGNOFF PASS** (29 checks passed; lock, frozen, levels,
+faults and record not applicable there) and `own checks: status 0`.
 
-In run 08 the sign-off command passed design, size, bench, coverage, mutants, gate-level runs of both netlists,
-equivalence, the RTL check, structure, crossings, placement, macros, grid, antennas, routing, IR drop, parasitics,
-corners, the constraint checks, power, LVS and DRC, and the LEF of the views equalled the committed one.
-
-Open:
-- timing of run 08: setup between `clk` and `aclk`, hold and shift-mode removal, and the `rx_` port-register
-  window, all from the tree's balance. The fix (5ddb2bf, `flow/clock_balance.tcl`) is in, and its first whole run
-  is the next step;
-- two electrical items of run 08 (a data net's slew 2% over, a flop's load 1% over with antenna diodes counted).
-  The incremental ECO repairs such items (run 09 took run 07's setup and SRAM slews to zero, DRC and LVS clean). It
-  is now a stage of `make signoff` (`make signed`, after run 08): the routed design is checked at the slow and fast
-  corners, the ECO runs when a timing or electrical bar is missed, and its database is the one signed off. No whole
-  run has gone through that stage yet;
-- the Liberty views in `views/` are run 07's, so sign-off's rebuilt check fails until they are copied from the run
-  that signs off; `runs/signoff.csv` holds no figures yet, so the record check fails until a run is recorded;
+Open, none of them a sign-off item:
 - the surviving mutants, each listed with what was tried and why no port shows it in
   [doc/verification.rst](doc/verification.rst);
 - Metal5 straps over the standard cells, which the plan asked for and the grid generator could not connect
   (the cells are fed from TopMetal1 alone; see the plan's Power grid section);
-- about 5,300 tie cells that hold the reset pins of flops without a reset, one tie each.
+- about 5,300 tie cells that hold the reset pins of flops without a reset, one tie each;
+- DRC density rules, which the sign-off command does not check (its note); fill is inserted by the flow.
+
+## Hand-off
+
+`make signoff` leaves the hand-off views of the signed-off database in `build/views`; `make views VIEWS_DB=...`
+rebuilds them from any routed database. [doc/integration.rst](doc/integration.rst) says what each holds and how it
+was checked.
+
+| view | file | committed |
+|---|---|---|
+| layout, SRAMs merged | `jute_rsp.gds` | no |
+| abstract | `jute_rsp.lef` | `views/` |
+| timing models, slow, typical and fast | `jute_rsp_<corner>.lib` | `views/` |
+| scan-inserted netlist | `jute_rsp.v` | no |
+| parasitics of each corner | `jute_rsp_<corner>.spef` | no |
+| constraints of each mode and corner as the SoC reads them | `jute_rsp_<mode>_<corner>.sdc` | no |
+| the SoC's side: `clk` and `aclk` skew checks, test constants | `jute_rsp_soc_<mode>.sdc` | no |
+
+The sign-off command's `rebuilt` check holds the committed LEF and Liberty files to the built ones.
 
 ## Documents
 
@@ -110,7 +117,7 @@ model. The flow runs with 8 threads.
 | `make ci` | the test command: front-end sign-off (lock, design, bench, mutants, coverage) beside the flow through placement, then the floorplan check and its bad case, and early sign-off on the placed database |
 | `make place` | synthesis, floorplan, grid, scan and placement into `build/flow` |
 | `make model` | regenerates the bench cases in `tests/cases` from the model |
-| `make picture` | the layout picture of the routed design in `runs/` |
+| `make picture` | the layout picture of the signed-off database in `runs/` |
 | `make check_floorplan` | holds the placed database to the floorplan and scan targets |
 | `make netsim`, `make netsim_cases` | scan shift, four-state reset and latency simulations of a netlist (`NETLIST`, default the final one), and their bad cases |
 | `make signoff` | the back end to GDS, the views, the sign-off command and our own scripts; every part runs, and it fails if any failed |
@@ -124,6 +131,6 @@ model. The flow runs with 8 threads.
 
 `build/` may be a link to a cache folder; everything in it is rebuilt from committed files.
 
-`.ci/run` (`make ci`) passed in 19.8 minutes on a clean clone of commit 7e1cf83 with an empty `HOME`, at low
-priority beside two flow runs. Run 07's checkout had taken about 32 minutes with the front-end checks and placement
+`.ci/run` (`make ci`) passed in 13.3 minutes on a clean clone of commit 43b1269 with an empty `HOME`, at low
+priority beside run 12's flow. Run 07's checkout had taken about 32 minutes with the front-end checks and placement
 one after the other; the mutants (about 5 to 9 minutes) now run beside placement.
