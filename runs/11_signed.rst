@@ -30,7 +30,7 @@ sign-off, and gave:
      - ``missed``
 
 The ECO then added 135 ``sg13g2_dlygate4sd3_1`` for hold and 5 ``sg13g2_buf_1`` for data-net fanout, sized one
-cell, and its antenna round added one diode: 140 cells in all. It routed 281 nets again; detailed routing ended
+cell: 140 cells in all. Its antenna round added one diode. It routed 281 nets again; detailed routing ended
 with no violation. The ECO took 24.4 minutes, and the ECO's database was copied to ``signed`` (source ``eco``).
 ``make views`` on it took about 7.5 minutes and ``make views_cases`` under one minute; every bad case failed as it
 must.

@@ -22,9 +22,10 @@ run 11::
    eco: 140 cells added, 1 resized, 0 moved; 281 nets routed, 140 of them new
    eco: repaired at 0.9 min, routed at 13.7, written at 25.2, done at 26.1
 
-Detailed routing of the changed nets ended with 0 violations and antenna checking found 0 net and 0 pin
-violations. The ECO's database was signed at 14:03:53 (source ``eco``). Standard-cell area is 793,600 um2 in
-51,860 cells after the ECO (791,352 um2 before), SRAMs and fill excluded.
+Detailed routing of the changed nets ended with 0 violations, and antenna checking found 0 net and 0 pin
+violations after the antenna round, which added one diode (34 against 33 before the ECO). The ECO's database was
+signed at 14:03:53 (source ``eco``). Standard-cell area is 793,600 um2 in 51,860 cells after the ECO (791,352 um2
+and 51,719 cells before), SRAMs and fill excluded.
 
 Views
 -----
@@ -87,6 +88,25 @@ compares the lock. The main figures:
    * - line and branch coverage, mutants caught (all, control)
      - 100%, 98.6%; 93.3% (28 of 30), 90% (18 of 20)
 
+Where the paths stand
+---------------------
+
+From the sign-off command's timing of mode ``func`` at the slow corner. The five worst setup endpoints are all in
+the tracker and the detection list; run 07's one miss also started at ``u_tracker.half`` (to ``mac_b[9]``):
+
+.. code-block:: text
+
+   +0.021  u_tracker.half            -> u_tracker.mac_b[7]
+   +0.033  u_tracker.count[1]        -> u_tracker.mac_c[24]
+   +0.046  u_tracker.add_step[3]     -> u_tracker.add_result[31]
+   +0.057  u_tracker.add_step[4]     -> u_tracker.add_result[62]
+   +0.065  u_detlist.insert_power[2] -> u_detlist.power[3][22]
+
+The enables of the 67 clock gates are far from critical. The worst is the clutter region gate's, +0.855 ns from
+``u_rx.pin_valid``; the other region gates have
++2.192 (imaging), +2.578 (map) and +2.917 ns (search), and the gate on the ``rx_`` capture, enabled straight from
+the ``rx_valid`` port, +2.302 ns.
+
 Our own scripts
 ---------------
 
@@ -125,4 +145,27 @@ Our own scripts
 Release run
 -----------
 
-The release run follows this record in the same checkout, moved to the release commit.
+At 15:37 the checkout was moved to commit adac671 by a fast-forward (run 12's ``runs/signoff.csv``, the records
+and documents, the layout picture's make target, and ``predictions`` added to the region check's list), and
+``make signoff SIGNOFF_FLAGS=--release`` ran in it. Make merged the routed GDS of the base variant again, which
+sign-off does not read, and found the signed-off database up to date, since neither the routed database nor the ECO
+script had changed. It then rebuilt the views (equal to the committed ones again) and ran the sign-off command with
+the release bars beside our own scripts. It ended at 16:30:44, 53 minutes after it started::
+
+   PASS  lvs          11 of 11 items passed, 834 s
+   PASS  drc          3 of 3 items passed, 893 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_512x32_c2_bm_bist, RM_IHPSG13_1P_64x64_c2_bm_bist (the kit's)
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+           note: density was not checked
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS jute_rsp: 30 passed; not applicable: lock, frozen, levels, faults
+
+The record check found all 18 figures equal to run 12's record. In the release run DRC ran 590 of the deck's rules
+and left the kit's extra rules out, as its note says; the recorded run had run all 862 rules on the same database,
+with no marker. ``make own_checks`` ended with ``own checks: status 0``, with the same figures as in run 12, and the
+region check passed all ten bench runs, ``predictions`` among them.
+
+CI (``.ci/run``) passed on a clean clone of adac671 with an empty ``HOME`` in 15.1 minutes, beside the release run.

@@ -131,7 +131,7 @@ excluded. Records of each run are beside this file.
      - 11_signed.rst
    * - 12
      - 43b1269
-     - GDS and ECO; ``make signoff`` recorded, then the release run
+     - GDS and ECO; ``make signoff`` recorded (SIGNOFF PASS), then ``--release`` of adac671 (SIGNOFF PASS)
      - +0.021
      - 0
      - +0.072

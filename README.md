@@ -15,15 +15,20 @@ indigo), other cells grey.
 
 ## Release 1.0
 
-Release 1.0 is the commit that adds run 12's record, `runs/signoff.csv`, to commit 43b1269 (the layout, views and
-figures below). It changes no file that the flow, the views or the checks read, apart from the layout picture's
-make target and the region check's run list, which gained the tenth bench run. Its `make signoff
-SIGNOFF_FLAGS=--release` is recorded in [runs/12_release.rst](runs/12_release.rst).
+Release 1.0 is commit **adac671**. `make signoff SIGNOFF_FLAGS=--release` of that commit gave **SIGNOFF PASS**
+(30 checks passed, the record check among them; lock, frozen, levels and faults not applicable) and
+`own checks: status 0`, in 53 minutes. The checkout was the clean clone of commit 43b1269 in which run 12 had just
+run, moved to adac671 by a fast-forward: adac671 adds run 12's record (`runs/signoff.csv`) and documents, and changes
+no file that the flow or the views read, apart from the layout picture's make target. So make found the routed and
+signed-off databases up to date (it merged the routed GDS again, which sign-off does not read) and rebuilt the
+views, ran the sign-off command and ran our own scripts, the region check now with all ten bench runs. The release
+run is recorded in [runs/12_release.rst](runs/12_release.rst); the layout, views and figures below are run 12's.
 
 ## Targets and results
 
 Every figure below comes from run 12, a `make signoff` on a clean checkout of commit 43b1269 (the same RTL, flow
-and views as the release commit, which adds only the run record and documents), unless its row names another run.
+and views as the release commit, which adds the run record and documents, the picture's make target and the region
+check's tenth run), unless its row names another run.
 Runs are recorded in [runs/](runs/runs.rst); run 12's record is [runs/12_release.rst](runs/12_release.rst).
 
 | target | specification | measured | from |
@@ -32,7 +37,7 @@ Runs are recorded in [runs/](runs/runs.rst); run 12's record is [runs/12_release
 | hold, recovery and removal, slow, typical and fast corners | met | worst hold slack +0.072 ns (fast corner); recovery and removal met | run 12, sign-off `slack` |
 | slew, load and fanout | the Liberty and SDC limits, fanout 8 | no violation; every clock net at most 8 (fanout repair and stop in the flow) | run 12, sign-off `electrical` |
 | clock-pin slew at typical, port-register skew | 150 ps; 300 ps of the mean | both met; `rx_` registers +0.347 ns from the `clk` mean at the slow corner (spread 0.072 ns), within the sign-off command's 0.5 ns window there | run 12, sign-off `clocks`; `make clock_report` |
-| size | about 33,000 cells, ceiling 66,000 | 46,949 cells from synthesis with buffers and ties, 5,646 flops, 67 clock gates; the ECO added 140 cells | run 12, sign-off `size` |
+| size | about 33,000 cells, ceiling 66,000 | 46,949 cells from synthesis with buffers and ties, 5,646 flops, 67 clock gates; the ECO added 140 cells and an antenna diode | run 12, sign-off `size` |
 | lanes | 2 to 4, nearest 33,000 cells | 2 (36,379 logic cells against 43,023 at four) | run 01, b90eb3f |
 | outline | rectangle 1.6:1, 53% starting utilization, fixed at RTL freeze | 1883.04 x 1179.36 um (2,220,782 um2), 53.06% at the start | run 12, `make check_floorplan` |
 | utilization of the core less the SRAMs and keep-outs | at most 70% routed (plan) | 56.41% (60.02% with every cell) | run 12, `make clock_report` |
@@ -46,7 +51,7 @@ Runs are recorded in [runs/](runs/runs.rst); run 12's record is [runs/12_release
 | partial load (16 beams) | at most 60% of full load | 57.8%: 7.249 mW | `make power`, run 12 |
 | flops behind clock gates | at least 85% | 98.7% (5,574 of 5,646) | `make power`, run 12 |
 | scan | 8 chains, chain 7 `aclk` only | chains of 764, 763 (six) and 304 flops, chain 7 on `aclk`; shift simulated through all eight, 5,646 flops | run 12, `make check_floorplan`, `make netsim` |
-| DRC and LVS | clean, no waiver | both clean: DRC 0 violations on the decks (4,887 s), LVS 11 of 11 items (1,026 s), the SRAMs as black boxes; density not checked by the command | run 12, sign-off `drc`, `lvs` |
+| DRC and LVS | clean, no waiver | both clean: DRC 0 violations on 862 deck rules (4,887 s), LVS 11 of 11 items (1,026 s), the SRAMs as black boxes; density not checked by the command | run 12, sign-off `drc`, `lvs` |
 
 Power figures are standard cells only, at the typical corner, on the signed-off netlist with its SPEF and activity
 from gate-level runs of the bench. The SRAMs' 6.660 mW at full load comes from the kit's typical SRAM model and is
@@ -68,8 +73,9 @@ RTL of every unit at full size with two levels of clock gating, the testbench (t
 mutants, the operand hold checks, the region check of the clock gates, the constraints of both modes, the flow to
 GDS with a designed floorplan, grid, clock tree and scan chains, the incremental ECO stage as part of `make signoff`,
 the hand-off views and our own scripts (floorplan and scan check, netlist simulations, power, clock and utilization
-report, region check, operand hold), each with a bad case that fails. Run 12's `make signoff` on a clean checkout of 43b1269 gave **SIGNOFF PASS** (29 checks passed; lock, frozen, levels,
-faults and record not applicable there) and `own checks: status 0`.
+report, region check, operand hold), each with a bad case that fails. Run 12's `make signoff` on a clean checkout
+of 43b1269 gave **SIGNOFF PASS** (29 checks passed; lock, frozen, levels, faults and record not applicable there) and
+`own checks: status 0`.
 
 Open, none of them a sign-off item:
 - the surviving mutants, each listed with what was tried and why no port shows it in
@@ -131,6 +137,7 @@ model. The flow runs with 8 threads.
 
 `build/` may be a link to a cache folder; everything in it is rebuilt from committed files.
 
-`.ci/run` (`make ci`) passed in 13.3 minutes on a clean clone of commit 43b1269 with an empty `HOME`, at low
-priority beside run 12's flow. Run 07's checkout had taken about 32 minutes with the front-end checks and placement
-one after the other; the mutants (about 5 to 9 minutes) now run beside placement.
+`.ci/run` (`make ci`) passed in 15.1 minutes on a clean clone of the release commit with an empty `HOME`, at low
+priority beside the release run, and in 13.3 minutes on commit 43b1269 beside run 12's flow. Run 07's checkout had
+taken about 32 minutes with the front-end checks and placement one after the other; the mutants (about 5 to 9
+minutes) now run beside placement.
