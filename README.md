@@ -84,6 +84,10 @@ Open, none of them a sign-off item:
   (the cells are fed from TopMetal1 alone; see the plan's Power grid section);
 - about 5,300 tie cells that hold the reset pins of flops without a reset, one tie each;
 - DRC density rules, which the sign-off command does not check (its note); fill is inserted by the flow.
+- a `make signoff SIGNOFF_FLAGS=--release` of the release commit from an empty build folder. The release run reused
+  run 12's build, which a clean clone of 43b1269 had made (see Release 1.0); runs 08 and 11 from empty folders gave
+  byte-equal placed databases, as did run 12 and CI's placement of the same commit, and runs 11 and 12 gave
+  byte-equal views, so a fresh run is expected to repeat it, but it has not been made.
 
 ## Hand-off
 
