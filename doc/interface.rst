@@ -3,7 +3,8 @@ Jute-RSP interface
 
 This document gives everything that can be seen at the ports of ``jute_rsp``: the signals, the register map, the
 table windows, the record formats, what each reset does and what happens when two requests meet. A testbench can be
-written from it together with the arithmetic in the plan.
+written from it together with the arithmetic in the plan. It describes release 1.1. Release 1.0 differs only in the
+version in ``ID`` and in bit 3 of ``IRQ_STATUS`` and ``IRQ_ENABLE``, as the register map notes.
 
 Ports
 -----
@@ -270,8 +271,8 @@ up.
    * - 0x0000
      - ``ID``
      - RO
-     - 0x4A52_0104 (four lanes)
-     - [31:16] 0x4A52, [15:8] version 1, [3:0] ``LANES``
+     - 0x4A52_0202 (two lanes)
+     - [31:16] 0x4A52, [15:8] version 2 (1 in release 1.0, which reads 0x4A52_0102), [3:0] ``LANES``
    * - 0x0004
      - ``CTRL``
      - RW
@@ -288,12 +289,13 @@ up.
      - ``IRQ_STATUS``
      - W1C
      - 0
-     - [0] ``FRAME_DONE``: the last record of a frame was taken. [1] ``FRAME_ERR``. [2] ``RESULT_OVERRUN``
+     - [0] ``FRAME_DONE``: the last record of a frame was taken. [1] ``FRAME_ERR``. [2] ``RESULT_OVERRUN``.
+       [3] ``DETECTIONS_DROPPED``: a search found more than 16 detections (reads 0 and ignores writes in release 1.0)
    * - 0x0010
      - ``IRQ_ENABLE``
      - RW
      - 0
-     - [2:0], one bit for each ``IRQ_STATUS`` bit
+     - [3:0], one bit for each ``IRQ_STATUS`` bit (bit 3 reads 0 and ignores writes in release 1.0)
    * - 0x0014
      - ``FRAME_CFG``
      - RW
@@ -339,6 +341,14 @@ up.
 ``irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero, one ``aclk`` cycle after the change. ``STATUS`` and
 ``FRAME_COUNT`` read 0 while the core is in reset.
 
+``DETECTIONS_DROPPED`` tells software that a frame had more detections than the list keeps, so some targets went
+unreported. It is set when the search offers a detection to a list that already holds 16, whether that detection
+displaces the weakest entry or is not entered, and it is set at most once for each searched frame. A frame with
+exactly 16 detections fills the list and does not set it. A frame with 17 sets it once, and so does a frame
+with 40. Either frame still sends 16 detection records, the strongest 16 (plan, section Detection list). The bit is
+set before the frame's header record is offered, and so before that frame's ``FRAME_DONE``. Frames that are skipped
+or bad are not searched and never set it.
+
 Tables
 ------
 
@@ -374,17 +384,22 @@ own clock, so the block leaves reset on the second rising edge after the pin ris
 release is direct.
 
 With ``rst_n`` alone asserted, the core drops every sample, holds ``cr_valid`` and ``rec_valid`` low, and clears its
-counters, the detection list, pending results and the valid bit of every track. The contents of the four SRAM
-tables are kept, except that a word being written in the cycle in which ``rst_n`` falls may be lost. After release the clutter stream stays inactive until the next accepted ``rx_sof``, and the
-background is reseeded until one complete snapshot of 512 samples has been written (``STATUS.SEEDING``). The bus
+counters, the detection list and its drop flag (plan, section Detection list), pending results and the valid bit
+of every track. The contents of the four SRAM tables are kept, except that a word being written in the cycle in which
+``rst_n`` falls may be lost. After release the clutter stream stays inactive until the next accepted ``rx_sof``, and
+the background is reseeded until one complete snapshot of 512 samples has been written (``STATUS.SEEDING``). The bus
 side stays up: registers keep their values, ``STATUS.CORE_UP`` reads 0, and every table access answers SLVERR. An
 access in progress when ``rst_n`` is asserted answers SLVERR too, but may already have been carried out.
+``IRQ_STATUS`` keeps its bits, so a ``DETECTIONS_DROPPED`` set before the reset stays set until software clears it.
+A search cut short by the reset sets nothing more, and an event that arises in the last two ``clk`` cycles before
+``rst_n`` falls may be lost.
 
-With ``aresetn`` alone asserted, the AXI slave holds every ready and valid output low, the registers return to
-their reset values at the next ``aclk`` edge and ``irq`` falls. A table access in progress may or may not have been carried out in the core.
-The core finishes a frame in progress, including its search and records, with its own copy of the configuration. It
-then accepts no frame, because ``CTRL.ENABLE`` has reset to 0. Events that occur while ``aresetn`` is asserted are
-lost.
+With ``aresetn`` alone asserted, the AXI slave holds every ready and valid output low, the registers return to their
+reset values at the next ``aclk`` edge and ``irq`` falls. A table access in progress may or may not have been carried
+out in the core. The core finishes a frame in progress, including its search and records, with its own copy of the
+configuration. It then accepts no frame, because ``CTRL.ENABLE`` has reset to 0. Events that occur while ``aresetn`` is
+asserted are lost. The detection list keeps its drop flag through a bus reset, so a search whose ``DETECTIONS_DROPPED``
+was lost this way does not set the bit after ``aresetn`` rises, however many more detections meet the full list.
 
 Where requests meet
 -------------------
@@ -422,7 +437,8 @@ Where requests meet
      - the write is served first, then the read
    * - ``IRQ_STATUS``
      - write-one-to-clear and a new event in the same cycle
-     - the event bit stays set
+     - the event bit stays set, and the other bits written with 1 are cleared. For example, a write of 0x8 in the
+       ``aclk`` cycle in which ``DETECTIONS_DROPPED`` is set leaves that bit set
    * - record stream
      - frame k's records still pending when frame k+1's search would start
      - frame k+1 is skipped as a whole (no search, no list or track change, no records), ``RESULT_OVERRUN`` is set,

@@ -1,16 +1,17 @@
 Jute-RSP plan
 =============
 
-Jute-RSP is the UWB radar range-angle imager and tracker of the in-cabin sensing SoC. It is hardened as one flat
-IHP SG13G2 macro, ``jute_rsp``, clocked at 115 MHz. It takes 12-bit I/Q samples from the receiver baseband at its
-west edge, removes the static background, forms 16 or 32 beams for each of 64 range bins, and accumulates a
-range-angle power map over a frame of 8 to 64 snapshots. In the receiver's idle gap after each frame it runs a 2D
-cell-averaging CFAR over the map, keeps the 16 strongest 3x3 local maxima and updates eight tracks. Clutter-removed
-samples leave east at a fixed latency of 6 cycles, and detection and track records leave east on a valid/ready
-stream. The host programs the block over AXI4-Lite from the north.
+Jute-RSP is the UWB radar range-angle imager and tracker of the in-cabin sensing SoC. It is hardened as one flat IHP
+SG13G2 macro, ``jute_rsp``, clocked at 115 MHz. It takes 12-bit I/Q samples from the receiver baseband at its west edge,
+removes the static background, forms 16 or 32 beams for each of 64 range bins, and accumulates a range-angle power map
+over a frame of 8 to 64 snapshots. In the receiver's idle gap after each frame it runs a 2D cell-averaging CFAR over the
+map, keeps the 16 strongest 3x3 local maxima, flags a frame that had more, and updates eight tracks. Clutter-removed
+samples leave east at a fixed latency of 6 cycles, and detection and track records leave east on a valid/ready stream.
+The host programs the block over AXI4-Lite from the north.
 
 This document is the specification. Ports, registers, records and the outcome of colliding requests are in the
-interface document. The Python model in ``model/`` follows this document bit for bit.
+interface document. The Python model in ``model/`` follows this document bit for bit. The document describes release
+1.1, and section Release 1.1 gives what changed from release 1.0.
 
 Notation
 --------
@@ -83,6 +84,14 @@ new detection that is not stronger than the weakest is not entered. The list is 
 A detection is registered beside the list and entered one cycle after the search gives it. The search flags its end
 six cycles after its last possible detection, so the list is complete when the tracker starts.
 
+A detection that meets a full list costs one detection, either the weakest entry or the new one, and the list reports
+this with a drop flag. The first such detection of a search sets the flag and raises the event ``DETECTIONS_DROPPED``
+(``list_dropped``). Later ones find the flag set and raise nothing, so a search raises the event at most once. The
+flag is cleared together with the count at ``pass_start`` and by the core reset, and the bus reset leaves it alone.
+For example, a search with exactly 16 detections fills the list with the 16th and raises no event. With 17 the
+event comes with the 17th, whether it pushes the weakest entry out or is not entered itself. With 40 it still comes
+once, with the 17th.
+
 Tracker
 ~~~~~~~
 
@@ -139,7 +148,7 @@ Frame timing
 ~~~~~~~~~~~~
 
 With ``L`` lanes and 32 beams, each lane forms ``32/L`` beams of 8 antenna products for each bin, so a bin takes
-``256/L`` cycles and a snapshot of 64 bins ``16,384/L`` cycles (4,096 at four lanes). That matches the fastest input,
+``256/L`` cycles and a snapshot of 64 bins ``16,384/L`` cycles (8,192 at two lanes). That matches the fastest input,
 one sample every ``32/L`` cycles. With 16 beams the lanes finish each bin in half the time and are clock gated for
 the rest.
 
@@ -194,7 +203,7 @@ by the name without ``rsp_``.
    * - detections
      - ``rsp_detlist``
      - ``search_clk``
-     - sorted list of 16
+     - sorted list of 16, drop flag
    * - tracker
      - ``rsp_tracker``, ``rsp_divider``
      - ``search_clk``
@@ -211,7 +220,7 @@ by the name without ``rsp_``.
 The signals between the units that are written separately are fixed here. All are in the ``clk`` domain unless
 marked, and all are active high.
 
-Frame control to CFAR, tracker and records (``pass_`` group). The configuration values are stable from
+Frame control to CFAR, detections, tracker and records (``pass_`` group). The configuration values are stable from
 ``pass_start`` until the next ``pass_start``.
 
 .. list-table::
@@ -247,6 +256,10 @@ Frame control to CFAR, tracker and records (``pass_`` group). The configuration 
    * - ``results_done``
      - 1
      - from records, one-cycle pulse: the last record was taken
+   * - ``list_dropped``
+     - 1
+     - from detections, one-cycle pulse: the first detection of the search that met a full list is being inserted
+       or refused
 
 Search read path, CFAR to map. A request in cycle ``t`` returns its words in cycle ``t + 3``. One request may be made
 every cycle.
@@ -315,8 +328,11 @@ Configuration, registers to frame control (``aclk`` levels, read in ``clk``): ``
 Status, frame control to registers (``clk`` levels, read in ``aclk``): ``core_up`` (the synchronized ``rst_n``),
 ``status_frame_active``, ``engine_busy``, ``results_pending``, ``status_seeding``, ``frame_count`` (16).
 
-Events, frame control to registers: ``event_frame_done``, ``event_frame_error``, ``event_overrun``, each a pulse of
-exactly two ``clk`` cycles, so that exactly one ``aclk`` edge samples it.
+Events, frame control to registers: ``event_frame_done``, ``event_frame_error``, ``event_overrun`` and
+``event_detections_dropped``, each a pulse of exactly two ``clk`` cycles, so that exactly one ``aclk`` edge samples
+it. ``list_dropped`` is high in the cycle before the edge that enters or refuses the offending detection, so
+``event_detections_dropped`` rises at that edge. ``IRQ_STATUS[3]`` is set at the next ``aclk`` edge, one or two
+``clk`` cycles after the insertion, and ``irq`` follows one ``aclk`` cycle later if ``IRQ_ENABLE[3]`` is set.
 
 Clocks, resets and modes
 ------------------------
@@ -386,11 +402,12 @@ open from the edge at which the synchronized request is seen, two edges before t
 have been loaded, even if a bus reset withdraws the request on the way. Between bins at 16 beams the lanes finish early, ``bf_busy`` falls, and the image
 region stops until the next sample arrives, so the tree of the lanes and the power unit scales with the beams.
 
-With the clock running and no frame, every region gate is shut and every SRAM is disabled with its clock stopped.
-The flops that must see every edge stay on ``clk``: the west input flops and the framing state of the input side,
-the frame controller, the table port's ``clk`` half, the reset and level synchronizers. That is 52 flops and 7 unit
-gates. The ``rx_i`` and ``rx_q`` flops take their gate's enable straight from ``rx_valid``, because they are read only
-one cycle after a valid. The bus side's address and data copies load only with the ready that takes them.
+With the clock running and no frame, every region gate is shut and every SRAM is disabled with its clock stopped. The
+flops that must see every edge stay on ``clk``: the west input flops and the framing state of the input side, the frame
+controller, the table port's ``clk`` half, the reset and level synchronizers. That is 52 flops and 7 unit gates in
+release 1.0, and release 1.1 adds two flops (section Release 1.1). The ``rx_i`` and ``rx_q`` flops take their gate's
+enable straight from ``rx_valid``, because they are read only one cycle after a valid. The bus side's address and data
+copies load only with the ready that takes them.
 
 Run 07, with unit gates alone, measured 14.529 mW at full load, 9.385 mW at 16 beams and 3.738 mW idle (routed,
 typical corner, ``make power``). The tree from the ``clk`` pin to the 62 unit gates, the 132 ungated flops and the
@@ -471,12 +488,12 @@ from TopMetal1 alone and Metal5 stays free for signals outside the SRAMs.
 Clock tree
 ~~~~~~~~~~
 
-Both clocks enter at the north window. The four region gates stand in a row just inside the core under the ``clk``
-pin, fixed there before placement, so the part of the tree that runs in every cycle is the pin, these gates, the
-unit gates that stay on ``clk`` and the 52 flops. The kit's fanout limit of 8 binds the tree as well, so leaves take
-at most 8 sinks, the root is buffered every 100 um, and the flow stops if any clock net drives more than 8 pins.
-The tree is built of ``sg13g2_buf_8`` and ``sg13g2_buf_4``. Left to itself the builder takes ``sg13g2_buf_16``
-throughout, and that tree drew three quarters of the idle power.
+Both clocks enter at the north window. The four region gates stand in a row just inside the core under the ``clk`` pin,
+fixed there before placement, so the part of the tree that runs in every cycle is the pin, these gates, the unit gates
+and flops that stay on ``clk``. The kit's fanout limit of 8 binds the tree as well, so leaves take at most 8 sinks, the
+root is buffered every 100 um, and the flow stops if any clock net drives more than 8 pins. The tree is built of
+``sg13g2_buf_8`` and ``sg13g2_buf_4``. Left to itself the builder takes ``sg13g2_buf_16`` throughout, and that tree drew
+three quarters of the idle power.
 
 The builder balances each shallow gated branch against the deepest ones (the CFAR's and the tracker's, seven
 levels below their gates) with a chain of buffers ahead of the branch's gate. Once the tree is built every stage of
@@ -530,3 +547,23 @@ Scan
 Run 04 has 5,539 flops and 62 clock gates. Chains 0 to 6 hold the ``clk`` flops, 747 or 748 each, stitched by
 location after global placement, and chain 7 holds the 304 ``aclk`` flops. The two flops of each synchronizer stay
 next to each other in their chain, and no chain ends on a synchronizer's first stage.
+
+Release 1.1
+-----------
+
+Release 1.1 is a functional change, made as an ECO on the signed-off layout database of release 1.0. The detection
+list keeps the 16 strongest local maxima of a frame, and with release 1.0 software could not tell when a scene had
+more, so a crowded cabin lost targets without notice. Release 1.1 raises ``DETECTIONS_DROPPED`` in that case (section
+Detection list), as bit 3 of ``IRQ_STATUS`` and ``IRQ_ENABLE``. The event reaches the bus side as the other three
+do, and it resets, clears and meets a clearing write as they do (interface document, sections Resets and Where
+requests meet). ``ID[15:8]`` reads version 2, so that software can tell the releases apart. Release 1.0 reads
+version 1 (0x4A52_0102 with two lanes), and its bit 3 of ``IRQ_STATUS`` and ``IRQ_ENABLE`` reads 0 and ignores
+writes. The list itself, the records and the rest of the block are unchanged.
+
+The change adds five flops: the drop flag in the detection list, two event flops in the frame controller, and bit 3
+of ``IRQ_STATUS`` and of ``IRQ_ENABLE``. The two event flops are on ``clk`` and see every edge.
+
+Size of the change
+~~~~~~~~~~~~~~~~~~
+
+The figures follow from the synthesis of the change.
