@@ -82,10 +82,37 @@ from = ["rst_n", "aresetn"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers, so the tester controls reset directly"
 
-# The ECO starts from the signed-off 1.0 database. New cells take the place of fill, new flops join existing leaves
-# of their clock's tree, and only the nets that the change touches are routed again.
+# The ECO starts from the signed-off 1.0 database. New cells take the place of fill, and only the nets that the
+# change touches are routed again. The five new flops are new sinks of the clock tree, each on an existing leaf of
+# its clock with fewer than eight sinks, and the tree's cells and places are unchanged.
 [frozen]
 start = "build/flow/results/ihp-sg13g2/jute_rsp/signed/6_final.odb"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["FILLER_*"]
-reason = "fill is removed where the change's cells are placed"
+except = ["u_detlist.dropped$_DFFE_PN0P_", "u_frame_ctrl.dropped_hold$_DFF_PN0_",
+          "u_frame_ctrl.event_detections_dropped$_DFF_PN0_", "u_regs.irq_enable[3]$_SDFF_PN0_",
+          "u_regs.irq_status[3]$_DFF_PN0_"]
+reason = "the change's five flops are new sinks on existing leaves of their clocks"
+
+# What the change may cost. The change's own synthesis gives 37 logic cells, 5 flops and 1 tie, 43 cells, and copy
+# and hold buffers may add as many again. It touches about 110 nets, and the router also reroutes pieces of their
+# neighbours, so ten times that, 2% of the block's nets, bounds the rerouted nets. No released cell may move, change
+# size or go, so only fill makes room.
+[[goal]]
+figure = "cells_added"
+max = 86
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1100
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
