@@ -566,4 +566,21 @@ of ``IRQ_STATUS`` and of ``IRQ_ENABLE``. The two event flops are on ``clk`` and 
 Size of the change
 ~~~~~~~~~~~~~~~~~~
 
-The figures follow from the synthesis of the change.
+The change is written as a small module of its own (``eco/eco1/logic.v``) whose inputs are outputs of released
+flops and the present inputs of the flops whose next state changes, and whose outputs are the new next states.
+Yosys maps it to the kit's cells against the slow Liberty, which gives 37 cells of 350 um2, most of them the
+address compares of the two new register bits and of the version (7 ``nor4``, 4 ``nor3``, 4 inverters). With the
+five flops as scan flops and one tie cell for the reset pin of ``IRQ_ENABLE[3]``, which is reset synchronously like
+its neighbours, the change is 43 cells. That is 0.08% of the block's 51,860 placed cells, so the ECO can take free
+rows next to the logic and leave every released cell where it is.
+
+What placement and routing add on top follows from the released netlist rather than the change. Many of the tapped
+flop outputs already drive eight loads through every copy of the signal, the kit's fanout limit, and each such tap
+needs one buffer that takes over a scan data input from the full copy (six on run 12's database). The path from
+``event_detections_dropped`` to ``IRQ_STATUS[3]`` crosses from ``clk`` to ``aclk``, whose tree arrives about 0.5 ns
+later, so it needs a hold delay cell, as the other three events have. Diodes go where a rerouted net breaks the
+antenna rule. The sign-off configuration of the ECO bounds the added cells at twice the 43 and the rerouted nets
+at 1,100, about ten times the roughly 110 nets that the change touches, since the router also reroutes pieces of
+neighbouring nets. A full synthesis of the patched RTL, which is the equivalence reference, gives 47,351 cells
+against the released 46,949, because ABC maps the whole block afresh. Implementing that netlist again would move
+every cell, which is why the change is an ECO.

@@ -109,6 +109,63 @@ Four mutants survive. We keep them listed rather than change the design:
        the interface leaves its cycle open (Jute-RSP interface, section Resets), so the bench does not pin it. This
        follows from the RTL and was not simulated
 
+Release 1.1
+-----------
+
+Release 1.1 is checked on the patched copy that ``make eco1_tree`` builds in ``build/eco1/tree``, never on the
+released files, which stay as they are. ``eco/eco1/model.patch`` gives the model the event: each search returns
+the local maxima it offers to the list in order, and a search that offers more than 16 raises
+``DETECTIONS_DROPPED``. The generator writes ``drops.hex`` into every case folder, one line for each searched frame
+with its last sample, the number of maxima offered and the cell of the first one that met a full list. The other
+case files are unchanged. ``eco/eco1/tb.patch`` expects version 2, checks the fourth bit wherever the bench checks
+``IRQ_STATUS`` and ``irq``, and takes the expected bit from ``drops.hex`` and the timing of each search and clearing
+write. It adds the run ``detections_dropped``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - frame
+     - maxima
+     - what is checked
+   * - 1
+     - 16
+     - the list fills and the bit stays clear
+   * - 2
+     - 17
+     - the 17th is weaker than every entry and is refused. The bit is set while ``IRQ_ENABLE`` is 7, so ``irq``
+       stays low, and ``irq`` then follows enable writes of F, 7 and 8, each one ``aclk`` cycle after its write
+   * - 3
+     - 45
+     - the first maximum that meets the full list displaces the weakest entry. The bench times the event's edge
+       on ``irq`` and clears the bit. 27 more maxima follow, and neither the bit nor ``irq`` may come back
+   * - 4
+     - 45
+     - a clearing write lands on exactly the ``aclk`` edge that takes the event. The bit stays set and ``irq``
+       rises one cycle later
+   * - end
+     -
+     - a core reset alone keeps the bit and ``irq``, a read while ``rst_n`` is low included. A bus reset alone
+       clears both
+
+The first dropped maximum lies in an odd row in frame 2 and in an even row in frames 3 and 4, so the event reaches
+the bus side in both ``aclk`` phases. On the released RTL the run fails at once (``ID reads 4a520102``), and with
+only the version changed it fails at frame 2 (``IRQ_STATUS reads 00000000, expected 00000008``).
+
+No mutant of the sign-off command's default draw falls in the new logic. Its second seed drew one, the drop flag's
+set condition stuck at 1, and the bench caught it. Six changes of our own were each caught by
+``detections_dropped``: no at-most-once flag, a clearing write that wins over an event in the same cycle, an event
+of one cycle, a full list at 15, a flag never cleared at ``pass_start``, and ``irq`` built from three bits. They
+were run on the bench one edit before its final form, which added one response check and changed message texts.
+
+What the bench does not cover:
+
+- In ``framing`` the checkpoint before frame 5 falls 300 cycles into a search with more than 16 maxima, and there
+  the bench accepts either value of the bit.
+- The other runs leave ``IRQ_ENABLE[3]`` at 0, so their ``irq`` expectations do not involve the new bit.
+- A clearing write in the event's cycle that also clears other bits is not tested. The write in frame 4 names
+  only bit 3.
+- A search cut short by a core reset is not tested.
+
 Operand hold
 ------------
 
