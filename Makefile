@@ -316,7 +316,9 @@ eco1_signoff: eco1
 	cat $(ECO1)/own_checks.log; \
 	exit $$status
 
+# The floorplan check reads the specification's limits from the copy's signoff folder.
 eco1_own_checks: $(ECO1_TREE)/applied
+	cp -r signoff $(ECO1_TREE)/
 	$(MAKE) -C $(ECO1_TREE) own_checks SIGNED=$(ECO1_RESULTS) CHECK_DB=$(ECO1_DB)
 
 clean:
