@@ -17,3 +17,21 @@ jute_rsp,snapshot_lane_cycles,16384
 jute_rsp,synth_cells,46949
 jute_rsp,timed_endpoints,25584
 jute_rsp,wire_length_um,2.37054e+06
+jute_rsp-eco1,bench_clutter_latency,6
+jute_rsp-eco1,bench_gap_cycles,3424
+jute_rsp-eco1,bench_lanes,2
+jute_rsp-eco1,bench_snapshot_cycles,8192
+jute_rsp-eco1,cell_area_um2,794379
+jute_rsp-eco1,core_area_um2,2.15476e+06
+jute_rsp-eco1,die_area_um2,2.22078e+06
+jute_rsp-eco1,excepted_endpoints,20
+jute_rsp-eco1,exceptions,7
+jute_rsp-eco1,hold_slack_ns,0.071643
+jute_rsp-eco1,max_delays_ns,8.695
+jute_rsp-eco1,period_ns,8.695
+jute_rsp-eco1,power_mw,15.1742
+jute_rsp-eco1,setup_slack_ns,0.018581
+jute_rsp-eco1,snapshot_lane_cycles,16384
+jute_rsp-eco1,synth_cells,47351
+jute_rsp-eco1,timed_endpoints,25612
+jute_rsp-eco1,wire_length_um,2.38014e+06
