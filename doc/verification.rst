@@ -151,7 +151,10 @@ The first dropped maximum lies in an odd row in frame 2 and in an even row in fr
 the bus side in both ``aclk`` phases. On the released RTL the run fails at once (``ID reads 4a520102``), and with
 only the version changed it fails at frame 2 (``IRQ_STATUS reads 00000000, expected 00000008``).
 
-No mutant of the sign-off command's default draw falls in the new logic. Its second seed drew one, the drop flag's
+On the patched copy the sign-off command measured 100% of lines (1,205) and 98.7% of branches (442 of 448), the
+six branches not reached being those of 1.0, and the bench caught 28 of 30 mutants over all modules and 18 of 20 in
+control logic (runs 13 and 14). The four survivors are the four listed above. No mutant of the sign-off command's
+default draw falls in the new logic. Its second seed drew one, the drop flag's
 set condition stuck at 1, and the bench caught it. Six changes of our own were each caught by
 ``detections_dropped``: no at-most-once flag, a clearing write that wins over an event in the same cycle, an event
 of one cycle, a full list at 15, a flag never cleared at ``pass_start``, and ``irq`` built from three bits. They

@@ -139,3 +139,23 @@ excluded. Records of each run are beside this file.
      - 0 (router and decks)
      - 793,600
      - 12_release.rst
+   * - 13
+     - 709b51e
+     - release 1.1 ECO on run 12's signed-off database; ``jute_rsp-eco1`` recorded (SIGNOFF PASS)
+     - +0.019
+     - 0
+     - +0.072
+     - 0
+     - 0 (router and decks)
+     - 794,379
+     - 13_eco1_record.rst
+   * - 14
+     - ba55f3d, f737dda
+     - from an empty build: 1.0 ``make signoff --release`` (SIGNOFF PASS), then the 1.1 ECO and ``make eco1_signoff --release`` (SIGNOFF PASS)
+     - +0.019
+     - 0
+     - +0.072
+     - 0
+     - 0 (router and decks)
+     - 794,379
+     - 14_clean_releases.rst

@@ -3,15 +3,64 @@
 Jute-RSP is the UWB radar range-angle imager and tracker of an in-cabin sensing SoC, hardened as one flat IHP SG13G2
 macro, `jute_rsp`, at 115 MHz. It removes the static background from 12-bit I/Q samples of eight antennas, forms
 16 or 32 beams for each of 64 range bins with two beamformer lanes, accumulates a range-angle power map over 8 to 64
-snapshots, and in the receiver's idle gap runs a 2D CFAR, keeps the 16 strongest local maxima and updates eight
-Kalman tracks. Clutter-removed samples leave east exactly 6 cycles after entry, detection and track records leave
+snapshots, and in the receiver's idle gap runs a 2D CFAR, keeps the 16 strongest local maxima, flags a frame that
+had more, and updates eight Kalman tracks. Clutter-removed samples leave east exactly 6 cycles after entry, detection and track records leave
 east on a valid/ready stream, and the host programs the block over AXI4-Lite from the north.
 
 ![Signed-off design, cells coloured by unit](runs/layout.png)
 
 Run 12's signed-off database (the ECO's, 1883 by 1179 um), fill left out: SRAMs hatched, flops coloured by unit
 (beamformer blue, clutter green, map purple, CFAR red, detection list orange, tracker olive, records pink, bus side
-indigo), other cells grey.
+indigo), other cells grey. Release 1.1 adds 50 cells to this database and moves none, which does not show at this
+scale.
+
+## Release 1.1
+
+Release 1.1 is commit **f737dda**. It raises a new interrupt event, `DETECTIONS_DROPPED` (`IRQ_STATUS[3]`,
+enabled by `IRQ_ENABLE[3]`), when a frame's search offers a local maximum to a detection list that already holds
+16, at most once a frame, and `ID` reads version 2 (0x4A52_0202). Nothing else changes. The interface document
+describes the bit, its resets and its collision with a clearing write, and the plan's section Release 1.1 gives the
+change and its size.
+
+The change was made as an ECO on the signed-off 1.0 database, so the released RTL, bench and scripts stay as they
+are and `make signoff` still builds and signs off 1.0. `eco/eco1` holds the change as patches (RTL, model, bench,
+design file, the region check's run list) that make applies to a copy in `build/eco1/tree`. The copy's synthesis is
+the equivalence reference, and its model gives the bench cases, with a new run, `detections_dropped`. The ECO
+script `eco/eco1/eco.tcl` inserts the change's own synthesized logic (`eco/eco1/logic.v`, 37 cells) and five scan
+flops into the 1.0 database: each flop on an existing leaf of its clock, stitched into the chain beside its
+neighbour, every new cell in fill next to its logic, and only the touched nets routed again.
+`signoff/jute_rsp_eco1.toml` is its sign-off configuration, `jute_rsp-eco1`, with the same limits, a `[frozen]`
+table on the 1.0 database (pins, pin order, outline, placement and clock tree, the five new flops excepted as new
+clock sinks) and goals that bound what the change may cost.
+
+| figure | release 1.0 (run 12) | release 1.1 (run 13) | bar |
+|---|---|---|---|
+| worst setup slack, slow corner | +0.021 ns | +0.019 ns, the same tracker path | 0 |
+| worst hold slack, fast corner | +0.072 ns | +0.072 ns | 0 |
+| cells added, removed, resized, moved | | 50, 0, 0, 0 (and 8 diodes, 232 fill cells replaced) | 86, 0, 0, 0 |
+| nets rerouted | | 438 (112 touched by the change, the rest neighbours' pieces) | 1,100 |
+| placed cells, cell area | 51,860, 793,600 um2 | 51,918, 794,379 um2 | |
+| idle power, 16 beams, of full load | 8.5%, 57.8% | 8.6% (1.085 of 12.548 mW), 57.9% | 15%, 60% |
+| flops behind clock gates | 98.7% (5,574 of 5,646) | 98.7% (5,576 of 5,651) | 85% |
+| utilization less SRAMs and keep-outs | 56.41% | 56.46% | 70% |
+| `clk` mean arrival, slow corner | 2.996 ns | 3.004 ns | 4.0 ns |
+| scan chains | 764, 763 (six), 304 | 764, 763, 763, 763, 764, 765, 763, 306 | 8 chains |
+| power at the sign-off workload | 15.157 mW | 15.174 mW (SRAMs 4.451 mW, an estimate) | |
+| IR drop | 0.374 mV | 0.374 mV (0.031%) | 3% |
+| DRC, LVS | clean (862 rules) | clean (862 rules, 6,258 s) | clean |
+| mutants (all, control), coverage (lines, branches) | 28/30, 18/20; 100%, 98.6% | 28/30, 18/20; 100%, 98.7% | 85%, 70%; 90%, 90% |
+
+Run 13 built the ECO database from run 12's signed-off database and gave **SIGNOFF PASS** for `jute_rsp-eco1` (31
+checks passed; levels, faults and record not applicable) with `--record`; its record is
+[runs/13_eco1_record.rst](runs/13_eco1_record.rst). Run 14 then did it all from an empty build folder: a clean
+clone built and signed off 1.0, `make eco1` (at d9c5932, the same ECO script and patches) gave an ECO database with
+the same MD5 sum as run 13's, and after a fast-forward to f737dda `make eco1_signoff SIGNOFF_FLAGS=--release` gave
+**SIGNOFF PASS** with the release bars (31 passed, record 20 of 20; lock not applicable in that folder) and
+`own checks: status 0`. Its record is [runs/14_clean_releases.rst](runs/14_clean_releases.rst).
+
+The views of 1.1 are its LEF, byte-equal to 1.0's, and the Liberty models in `views/eco1`. `make eco1` builds the ECO database from a clean checkout, building the 1.0
+database first, and `make eco1_signoff` runs the views, the sign-off command on `jute_rsp-eco1` and our own scripts
+on the patched copy.
 
 ## Release 1.0
 
@@ -23,6 +72,13 @@ no file that the flow or the views read, apart from the layout picture's make ta
 signed-off databases up to date (it merged the routed GDS again, which sign-off does not read) and rebuilt the
 views, ran the sign-off command and ran our own scripts, the region check now with all ten bench runs. The release
 run is recorded in [runs/12_release.rst](runs/12_release.rst); the layout, views and figures below are run 12's.
+
+Run 14 repeated the release run from an empty build folder: a clean clone of ba55f3d (the 1.0 flow, views and
+scripts of adac671) and `make signoff SIGNOFF_FLAGS=--release` gave **SIGNOFF PASS** (30 passed, record 20 of 20)
+and `own checks: status 0`. Its signed-off database had the same MD5 sum as run 12's, and its figures equal run
+12's. Release 1.0 is rebuilt the same way from any later commit: the release 1.1 commits change no file that 1.0's
+flow, views and checks read, apart from the Makefile, which gains the 1.1 targets and a variable that names the
+floorplan check's database (by default the placed one, as before). `make signoff` builds and signs off 1.0 alone.
 
 ## Targets and results
 
@@ -68,14 +124,18 @@ check).
 
 ## What is closed and what is open
 
-Closed, with run 12's figures: the specification and interface documents, the bit-exact model and its cases, the
+Release 1.1 is closed with runs 13 and 14: the change as patches with its model, cases and bench run, the ECO
+script, its sign-off configuration with the frozen table and goals, SIGNOFF PASS recorded and with the release
+bars, our own scripts on the ECO database and the patched copy, and the 1.1 timing models.
+
+Release 1.0 is closed, with run 12's figures: the specification and interface documents, the bit-exact model and its cases, the
 RTL of every unit at full size with two levels of clock gating, the testbench (ten runs, all passing), coverage,
 mutants, the operand hold checks, the region check of the clock gates, the constraints of both modes, the flow to
 GDS with a designed floorplan, grid, clock tree and scan chains, the incremental ECO stage as part of `make signoff`,
 the hand-off views and our own scripts (floorplan and scan check, netlist simulations, power, clock and utilization
 report, region check, operand hold), each with a bad case that fails. Run 12's `make signoff` on a clean checkout
 of 43b1269 gave **SIGNOFF PASS** (29 checks passed; lock, frozen, levels, faults and record not applicable there) and
-`own checks: status 0`.
+`own checks: status 0`, and run 14 repeated the release run of 1.0 from an empty build folder.
 
 Open, none of them a sign-off item:
 - the surviving mutants, each listed with what was tried and why no port shows it in
@@ -83,23 +143,23 @@ Open, none of them a sign-off item:
 - Metal5 straps over the standard cells, which the plan asked for and the grid generator could not connect
   (the cells are fed from TopMetal1 alone; see the plan's Power grid section);
 - about 5,300 tie cells that hold the reset pins of flops without a reset, one tie each;
-- DRC density rules, which the sign-off command does not check (its note); fill is inserted by the flow.
-- a `make signoff SIGNOFF_FLAGS=--release` of the release commit from an empty build folder. The release run reused
-  run 12's build, which a clean clone of 43b1269 had made (see Release 1.0); runs 08 and 11 from empty folders gave
-  byte-equal placed databases, as did run 12 and CI's placement of the same commit, and runs 11 and 12 gave
-  byte-equal views, so a fresh run is expected to repeat it, but it has not been made.
+- DRC density rules, which the sign-off command does not check (its note); fill is inserted by the flow and, for
+  release 1.1, put back beside the new cells by the ECO script.
+- release 1.1's bench leaves some cases untested, listed in [doc/verification.rst](doc/verification.rst), section
+  Release 1.1: a clearing write in the event's cycle that also clears other bits, a search cut short by a core
+  reset, and one checkpoint of `framing` that accepts either value of the new bit.
 
 ## Hand-off
 
-`make signoff` leaves the hand-off views of the signed-off database in `build/views`; `make views VIEWS_DB=...`
-rebuilds them from any routed database. [doc/integration.rst](doc/integration.rst) says what each holds and how it
+`make signoff` leaves the hand-off views of the signed-off 1.0 database in `build/views`, and `make eco1_signoff`
+those of release 1.1 in `build/eco1/views`; `make views VIEWS_DB=...` rebuilds them from any routed database. [doc/integration.rst](doc/integration.rst) says what each holds and how it
 was checked.
 
 | view | file | committed |
 |---|---|---|
 | layout, SRAMs merged | `jute_rsp.gds` | no |
-| abstract | `jute_rsp.lef` | `views/` |
-| timing models, slow, typical and fast | `jute_rsp_<corner>.lib` | `views/` |
+| abstract | `jute_rsp.lef` | `views/` (1.0 and 1.1 alike) |
+| timing models, slow, typical and fast | `jute_rsp_<corner>.lib` | `views/` (1.0), `views/eco1/` (1.1) |
 | scan-inserted netlist | `jute_rsp.v` | no |
 | parasitics of each corner | `jute_rsp_<corner>.spef` | no |
 | constraints of each mode and corner as the SoC reads them | `jute_rsp_<mode>_<corner>.sdc` | no |
@@ -124,7 +184,7 @@ model. The flow runs with 8 threads.
 
 | command | does |
 |---|---|
-| `make ci` | the test command: front-end sign-off (lock, design, bench, mutants, coverage) beside the flow through placement, then the floorplan check and its bad case, and early sign-off on the placed database |
+| `make ci` | the test command: front-end sign-off of 1.0 (lock, design, bench, mutants, coverage) and of the 1.1 copy (lock, design, bench) beside the flow through placement, then the floorplan check and its bad case, and early sign-off on the placed database |
 | `make place` | synthesis, floorplan, grid, scan and placement into `build/flow` |
 | `make model` | regenerates the bench cases in `tests/cases` from the model |
 | `make picture` | the layout picture of the signed-off database in `runs/` |
@@ -138,10 +198,14 @@ model. The flow runs with 8 threads.
 | `make operand_hold` | the operand hold checks on the RTL and on copies that reload each operand group |
 | `make clock_report` | utilization, clock insertion delay and port-register skew of the routed design at each corner |
 | `make power` | gate-level runs of workload, beams16 and idle on a database (`POWER_DB`, `POWER_SPEF`), the power ratios and the gated-flop share |
+| `make eco1_tree`, `make eco1_synth` | release 1.1: the patched copy in `build/eco1/tree` with its cases, and its synthesis (the equivalence reference) |
+| `make eco1` | release 1.1's ECO database from the signed-off 1.0 database (built first if missing), into `build/flow/results/ihp-sg13g2/jute_rsp/eco1` |
+| `make eco1_signoff` | its views into `build/eco1/views`, the sign-off command on `jute_rsp-eco1` and our own scripts run by the patched copy (`make eco1_own_checks`); `SIGNOFF_FLAGS` as for `make signoff` |
 
 `build/` may be a link to a cache folder; everything in it is rebuilt from committed files.
 
-`.ci/run` (`make ci`) passed in 15.1 minutes on a clean clone of the release commit with an empty `HOME`, at low
-priority beside the release run, and in 13.3 minutes on commit 43b1269 beside run 12's flow. Run 07's checkout had
-taken about 32 minutes with the front-end checks and placement one after the other; the mutants (about 5 to 9
-minutes) now run beside placement.
+`.ci/run` (`make ci`), with the 1.1 copy's front end added, passed in 19.5 minutes on a clean clone of f737dda with
+an empty `HOME`, at low priority beside run 14's sign-off. Before that it passed in 15.1 minutes on a clean clone of
+the 1.0 release commit, at low priority beside the release run, and in 13.3 minutes on commit 43b1269 beside run
+12's flow. Run 07's checkout had taken about 32 minutes with the front-end checks and placement one after the other;
+the mutants (about 5 to 9 minutes) now run beside placement.
