@@ -7,7 +7,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
   WORK_HOME=$(BUILD)
 OPENROAD = openroad -exit -no_init -threads 8
 
-.PHONY: synth floorplan place cts route final eco check_floorplan check_floorplan_case picture model ci power power_case clock_report clock_report_case netsim netsim_cases views views_cases region_check region_check_case operand_hold signed signoff own_checks eco1_tree eco1_synth eco1 eco1_signoff eco1_own_checks clean
+.PHONY: synth floorplan place cts route final eco check_floorplan check_floorplan_case picture model ci power power_case clock_report clock_report_case netsim netsim_cases views views_cases region_check region_check_case operand_hold signed signoff own_checks clean
 
 synth:
 	$(ORFS) synth
@@ -65,20 +65,17 @@ check_floorplan_case:
 	! CHECK_ODB=$(BUILD)/moved_pin.odb $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/moved_pin.log 2>&1
 	grep "FAIL.*rx_valid (east, not west)" $(BUILD)/moved_pin.log
 
-# Checks of every landing: front-end sign-off of 1.0 and of the release 1.1 copy, the flow through placement, the
-# floorplan check with its bad case, and early sign-off of the constraints on the placed database
+# Checks of every landing: front-end sign-off, the flow through placement, the floorplan check with its bad case,
+# and early sign-off of the constraints on the placed database
 # The front-end checks and the flow run side by side, since the mutants take as long as placement.
 ci:
 	mkdir -p build
 	signoff run signoff/jute_rsp.toml --only lock,design,bench,mutants,coverage --out build/signoff/front \
 	  > build/ci_front.log 2>&1 & front=$$!; \
-	{ $(MAKE) eco1_tree && signoff run signoff/jute_rsp_eco1.toml --only lock,design,bench \
-	  --out build/signoff/eco1_front; } > build/ci_eco1.log 2>&1 & eco1=$$!; \
 	$(MAKE) place; place=$$?; \
 	wait $$front; front_status=$$?; \
-	wait $$eco1; eco1_status=$$?; \
-	cat build/ci_front.log build/ci_eco1.log; \
-	test $$place -eq 0 && test $$front_status -eq 0 && test $$eco1_status -eq 0
+	cat build/ci_front.log; \
+	test $$place -eq 0 && test $$front_status -eq 0
 	$(MAKE) check_floorplan
 	$(MAKE) check_floorplan_case
 	signoff run signoff/jute_rsp.toml --early $(RESULTS)/3_place.odb
@@ -254,72 +251,6 @@ picture:
 	mkdir -p $(BUILD)/picture
 	BOX_ODB=$(SIGNED)/6_final.odb BOX_OUT=$(BUILD)/picture/final.boxes $(OPENROAD) scripts/dump_boxes.tcl
 	klayout -zz -r scripts/layout_picture.py -rd boxes=$(BUILD)/picture/final.boxes -rd output=runs/layout.png
-
-# Release 1.1: the functional ECO on the released database
-# The change is a set of patches in eco/eco1 that make applies to a copy of the released sources. The copy's
-# synthesis is the equivalence reference, its model gives the bench cases, and the ECO script inserts the change
-# into the signed-off 1.0 database.
-ECO1 := $(CURDIR)/build/eco1
-ECO1_TREE := $(ECO1)/tree
-ECO1_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
-ECO1_SOURCES := rtl tb model tests constraints flow scripts doc design.json Makefile
-
-eco1_tree: $(ECO1_TREE)/applied
-
-$(ECO1_TREE)/applied: $(ECO1_PATCHES) eco/eco1/design.py
-	rm -rf $(ECO1_TREE) && mkdir -p $(ECO1_TREE)
-	cp -rp $(ECO1_SOURCES) $(ECO1_TREE)/
-	for patch in $(ECO1_PATCHES); do patch -d $(ECO1_TREE) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
-	python3 $(ECO1_TREE)/model/gen_cases.py --out $(ECO1_TREE)/tests/cases
-	python3 eco/eco1/design.py build/eco1/tree $(ECO1)/design.json
-	touch $@
-
-# Synthesis of the patched copy, the same way as the base
-ECO1_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ECO1_TREE)/flow/config.mk \
-  WORK_HOME=$(BUILD)
-ECO1_SYNTH := $(BUILD)/results/ihp-sg13g2/jute_rsp/eco1_synth/1_2_yosys.v
-eco1_synth: $(ECO1_SYNTH)
-
-$(ECO1_SYNTH): $(ECO1_TREE)/applied
-	$(ECO1_ORFS) FLOW_VARIANT=eco1_synth synth
-
-# The change's own logic, mapped to the kit's cells for the ECO script
-ECO1_LOGIC := $(ECO1)/logic.v
-SLOW_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-$(ECO1_LOGIC): eco/eco1/logic.v eco/eco1/synth.ys
-	mkdir -p $(ECO1)
-	sed -e 's|%LIBERTY%|$(SLOW_LIBERTY)|g' -e 's|%OUTPUT%|$@|' eco/eco1/synth.ys > $(ECO1)/logic.ys
-	yosys -q -l $(ECO1)/logic.log -s $(ECO1)/logic.ys
-
-# The ECO database, from the signed-off 1.0 database, finished as flow variant eco1
-ECO1_RESULTS := $(BUILD)/results/ihp-sg13g2/jute_rsp/eco1
-ECO1_DB := $(ECO1_RESULTS)/6_final.odb
-eco1: signed
-	$(MAKE) $(ECO1_DB)
-
-$(ECO1_DB): $(SIGNED)/source.txt $(ECO1_SYNTH) $(ECO1_LOGIC) eco/eco1/eco.tcl
-	mkdir -p $(ECO1_RESULTS)
-	$(ORFS) FLOW_VARIANT=eco1 run RUN_SCRIPT=$(CURDIR)/eco/eco1/eco.tcl RUN_LOG_NAME_STEM=6_0_eco1 \
-	  ECO1_ODB=$(SIGNED)/6_final.odb ECO1_SPEF=$(SIGNED)/6_final.spef ECO1_LOGIC=$(ECO1_LOGIC)
-	cp $(ECO1_RESULTS)/6_1_fill.sdc $(ECO1_RESULTS)/6_final.sdc
-	$(ORFS) FLOW_VARIANT=eco1 do-6_report do-gds
-
-# Sign-off of release 1.1: its views, the sign-off command on the ECO configuration, and our own scripts run by the
-# patched copy's Makefile, so that they use its RTL, bench, cases and checks
-ECO1_VIEWS := $(ECO1)/views
-eco1_signoff: eco1
-	status=0; \
-	$(MAKE) views views_cases VIEWS_DB=$(ECO1_DB) VIEWS_OUT=$(ECO1_VIEWS) VIEWS_BAD=$(ECO1)/views_bad || status=1; \
-	$(MAKE) eco1_own_checks > $(ECO1)/own_checks.log 2>&1 & own=$$!; \
-	signoff run signoff/jute_rsp_eco1.toml $(SIGNOFF_FLAGS) || status=1; \
-	wait $$own || status=1; \
-	cat $(ECO1)/own_checks.log; \
-	exit $$status
-
-# The floorplan check reads the specification's limits from the copy's signoff folder.
-eco1_own_checks: $(ECO1_TREE)/applied
-	cp -r signoff $(ECO1_TREE)/
-	$(MAKE) -C $(ECO1_TREE) own_checks SIGNED=$(ECO1_RESULTS) CHECK_DB=$(ECO1_DB)
 
 clean:
 	rm -rf $(BUILD)

@@ -364,7 +364,9 @@ class JuteRsp:
         self.predictions = 0
         config = frame.config
 
-        self.detections = self._search(config)
+        self.detections, offered = self._search(config)
+        if len(offered) > LIST_LENGTH:
+            self.events.append(("detections_dropped", index, frame.number))
         power_map = self.map.copy()
         info = self._tracker(config, predictions)
         self._records(frame, predictions)
@@ -374,6 +376,7 @@ class JuteRsp:
             skipped=False,
             detections=len(self.detections),
             predictions=predictions,
+            offered=offered,
             map=power_map,
             stats=dict(self.stats),
         )
@@ -381,10 +384,12 @@ class JuteRsp:
         self.events.append(("frame_done", index, frame.number))
 
     def _search(self, config):
+        """The detection list and every local maximum offered to it, as (range, beam) in search order."""
         beams = config.beams
         scale = config.scale
         cells = self.map.tolist()
         detections = []
+        offered = []
         for a in range(1, beams - 1):
             for r in range(5, BINS - 5):
                 power = cells[r][a]
@@ -405,8 +410,9 @@ class JuteRsp:
                     if all(power >= other for other in earlier):
                         self.stats["cfar_tie_rejects"] += 1
                     continue
+                offered.append((r, a))
                 self._insert(detections, Detection(r, a, power))
-        return detections
+        return detections, offered
 
     def _insert(self, detections, detection):
         if len(detections) == LIST_LENGTH and detection.power <= detections[-1].power:

@@ -93,6 +93,8 @@ module jute_rsp #(
   logic        event_frame_done;
   logic        event_frame_error;
   logic        event_overrun;
+  logic        event_detections_dropped;
+  logic        list_dropped;
 
   // Input side
   logic        frame_accept;
@@ -226,6 +228,7 @@ module jute_rsp #(
     .results_pending     (results_pending),
     .results_done        (results_done),
     .tracker_done        (tracker_done),
+    .list_dropped        (list_dropped),
     .core_up             (core_up),
     .status_frame_active (status_frame_active),
     .engine_busy         (engine_busy),
@@ -233,6 +236,7 @@ module jute_rsp #(
     .event_frame_done    (event_frame_done),
     .event_frame_error   (event_frame_error),
     .event_overrun       (event_overrun),
+    .event_detections_dropped (event_detections_dropped),
     .clutter_clock_enable (clutter_clock_enable),
     .image_clock_enable  (image_clock_enable),
     .map_clock_enable    (map_clock_enable),
@@ -536,6 +540,7 @@ module jute_rsp #(
     .detection_range (detection_range),
     .detection_beam  (detection_beam),
     .list_count      (list_count),
+    .list_dropped    (list_dropped),
     .assoc_index     (assoc_index),
     .assoc_range     (assoc_range),
     .assoc_beam      (assoc_beam),
@@ -722,6 +727,7 @@ module jute_rsp #(
     .event_frame_done       (event_frame_done),
     .event_frame_error      (event_frame_error),
     .event_overrun          (event_overrun),
+    .event_detections_dropped (event_detections_dropped),
     .cfg_enable             (cfg_enable),
     .cfg_snapshots          (cfg_snapshots),
     .cfg_beams32            (cfg_beams32),

@@ -17,6 +17,7 @@ module rsp_detlist (
   input  logic [4:0]  detection_beam,
 
   output logic [4:0]  list_count,
+  output logic        list_dropped,
 
   input  logic [3:0]  assoc_index,
   output logic [5:0]  assoc_range,
@@ -79,6 +80,22 @@ module rsp_detlist (
       list_count <= list_count + 5'd1;
     end
   end
+
+  // A maximum offered to a full list displaces the weakest entry or is dropped itself. Either way the first one of
+  // a pass is reported, and the flag keeps later ones quiet until the next pass_start.
+  logic dropped;
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dropped <= 1'b0;
+    end else if (pass_start) begin
+      dropped <= 1'b0;
+    end else if (insert_valid && list_count == 5'd16) begin
+      dropped <= 1'b1;
+    end
+  end
+
+  assign list_dropped = insert_valid && list_count == 5'd16 && !dropped;
 
   // insertion
   always_ff @(posedge gated_clk) begin

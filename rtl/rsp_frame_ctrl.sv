@@ -53,6 +53,7 @@ module rsp_frame_ctrl (
   input  logic        results_pending,
   input  logic        results_done,
   input  logic        tracker_done,
+  input  logic        list_dropped,
 
   output logic        core_up,
   output logic        status_frame_active,
@@ -61,6 +62,7 @@ module rsp_frame_ctrl (
   output logic        event_frame_done,
   output logic        event_frame_error,
   output logic        event_overrun,
+  output logic        event_detections_dropped,
 
   output logic        clutter_clock_enable,
   output logic        image_clock_enable,
@@ -271,22 +273,27 @@ module rsp_frame_ctrl (
   logic frame_done_hold;
   logic frame_error_hold;
   logic overrun_hold;
+  logic dropped_hold;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_done_hold <= 1'b0;
       frame_error_hold <= 1'b0;
       overrun_hold <= 1'b0;
+      dropped_hold <= 1'b0;
       event_frame_done <= 1'b0;
       event_frame_error <= 1'b0;
       event_overrun <= 1'b0;
+      event_detections_dropped <= 1'b0;
     end else begin
       frame_done_hold <= results_done;
       frame_error_hold <= frame_error;
       overrun_hold <= overrun;
+      dropped_hold <= list_dropped;
       event_frame_done <= results_done || frame_done_hold;
       event_frame_error <= frame_error || frame_error_hold;
       event_overrun <= overrun || overrun_hold;
+      event_detections_dropped <= list_dropped || dropped_hold;
     end
   end
 

@@ -25,6 +25,7 @@ module rsp_regs #(
   input  logic        event_frame_done,
   input  logic        event_frame_error,
   input  logic        event_overrun,
+  input  logic        event_detections_dropped,
 
   output logic        cfg_enable,
   output logic [6:0]  cfg_snapshots,
@@ -55,7 +56,7 @@ module rsp_regs #(
   localparam logic [15:2] TRK_MISS    = 14'd11;
   localparam logic [15:2] FRAME_COUNT = 14'd12;
 
-  localparam logic [31:0] ID_VALUE = {16'h4A52, 8'd1, 4'd0, 4'(LANES)};
+  localparam logic [31:0] ID_VALUE = {16'h4A52, 8'd2, 4'd0, 4'(LANES)};
 
   // Write decode
   logic ctrl_hit;
@@ -95,8 +96,8 @@ module rsp_regs #(
 
   // Next values
   logic        enable_next;
-  logic [2:0]  irq_enable;
-  logic [2:0]  irq_enable_next;
+  logic [3:0]  irq_enable;
+  logic [3:0]  irq_enable_next;
   logic [6:0]  snapshots_next;
   logic        beams32_next;
   logic [3:0]  clutter_shift_next;
@@ -108,7 +109,7 @@ module rsp_regs #(
   logic [3:0]  max_misses_next;
 
   assign enable_next        = (ctrl_hit && register_write_strobe[0]) ? register_write_data[0] : cfg_enable;
-  assign irq_enable_next    = (irq_enable_hit && register_write_strobe[0]) ? register_write_data[2:0] : irq_enable;
+  assign irq_enable_next    = (irq_enable_hit && register_write_strobe[0]) ? register_write_data[3:0] : irq_enable;
   assign snapshots_next     = (frame_cfg_hit && register_write_strobe[0]) ? snapshots_written : cfg_snapshots;
   assign beams32_next       = (frame_cfg_hit && register_write_strobe[1]) ? register_write_data[8] : cfg_beams32;
   assign clutter_shift_next = (frame_cfg_hit && register_write_strobe[2]) ? register_write_data[19:16] : cfg_clutter_shift;
@@ -142,7 +143,7 @@ module rsp_regs #(
   always_ff @(posedge config_clk) begin
     if (!rst_n) begin
       cfg_enable        <= 1'b0;
-      irq_enable        <= 3'd0;
+      irq_enable        <= 4'd0;
       cfg_snapshots     <= 7'd8;
       cfg_beams32       <= 1'b1;
       cfg_clutter_shift <= 4'd4;
@@ -168,22 +169,22 @@ module rsp_regs #(
   end
 
   // Interrupt status; an event in the cycle of a clearing write keeps its bit
-  logic [2:0] irq_status;
-  logic [2:0] irq_status_next;
-  logic [2:0] irq_events;
-  logic [2:0] irq_clear;
+  logic [3:0] irq_status;
+  logic [3:0] irq_status_next;
+  logic [3:0] irq_events;
+  logic [3:0] irq_clear;
 
-  assign irq_events      = {event_overrun, event_frame_error, event_frame_done};
-  assign irq_clear       = (irq_status_hit && register_write_strobe[0]) ? register_write_data[2:0] : 3'd0;
+  assign irq_events      = {event_detections_dropped, event_overrun, event_frame_error, event_frame_done};
+  assign irq_clear       = (irq_status_hit && register_write_strobe[0]) ? register_write_data[3:0] : 4'd0;
   assign irq_status_next = irq_events | (irq_status & ~irq_clear);
 
   always_ff @(posedge aclk or negedge rst_n) begin
     if (!rst_n) begin
-      irq_status <= 3'd0;
+      irq_status <= 4'd0;
       irq       <= 1'b0;
     end else begin
       irq_status <= irq_status_next;
-      irq        <= (irq_status & irq_enable) != 3'd0;
+      irq        <= (irq_status & irq_enable) != 4'd0;
     end
   end
 
@@ -199,8 +200,8 @@ module rsp_regs #(
       ID:          register_read_data = ID_VALUE;
       CTRL:        register_read_data = {31'd0, enable_next};
       STATUS:      register_read_data = {27'd0, status_bits};
-      IRQ_STATUS:  register_read_data = {29'd0, irq_status_next};
-      IRQ_ENABLE:  register_read_data = {29'd0, irq_enable_next};
+      IRQ_STATUS:  register_read_data = {28'd0, irq_status_next};
+      IRQ_ENABLE:  register_read_data = {28'd0, irq_enable_next};
       FRAME_CFG:   register_read_data = {12'd0, clutter_shift_next, 7'd0, beams32_next, 1'b0, snapshots_next};
       CFAR_CFG:    register_read_data = {24'd0, scale_next};
       TRK_GATE:    register_read_data = {16'd0, gate_next};
