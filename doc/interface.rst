@@ -3,8 +3,8 @@ Jute-RSP interface
 
 This document gives everything that can be seen at the ports of ``jute_rsp``: the signals, the register map, the
 table windows, the record formats, what each reset does and what happens when two requests meet. A testbench can be
-written from it together with the arithmetic in the plan. It describes release 1.1. Release 1.0 differs only in the
-version in ``ID`` and in bit 3 of ``IRQ_STATUS`` and ``IRQ_ENABLE``, as the register map notes.
+written from it together with the arithmetic in the plan. Section Release history gives what each release
+changed.
 
 Ports
 -----
@@ -272,7 +272,7 @@ up.
      - ``ID``
      - RO
      - 0x4A52_0202 (two lanes)
-     - [31:16] 0x4A52, [15:8] version 2 (1 in release 1.0, which reads 0x4A52_0102), [3:0] ``LANES``
+     - [31:16] 0x4A52, [15:8] version 2, [3:0] ``LANES``
    * - 0x0004
      - ``CTRL``
      - RW
@@ -290,12 +290,12 @@ up.
      - W1C
      - 0
      - [0] ``FRAME_DONE``: the last record of a frame was taken. [1] ``FRAME_ERR``. [2] ``RESULT_OVERRUN``.
-       [3] ``DETECTIONS_DROPPED``: a search found more than 16 detections (reads 0 and ignores writes in release 1.0)
+       [3] ``DETECTIONS_DROPPED``: a search found more than 16 detections
    * - 0x0010
      - ``IRQ_ENABLE``
      - RW
      - 0
-     - [3:0], one bit for each ``IRQ_STATUS`` bit (bit 3 reads 0 and ignores writes in release 1.0)
+     - [3:0], one bit for each ``IRQ_STATUS`` bit
    * - 0x0014
      - ``FRAME_CFG``
      - RW
@@ -349,6 +349,14 @@ with 40. Either frame still sends 16 detection records, the strongest 16 (plan, 
 set before the frame's header record is offered, and so before that frame's ``FRAME_DONE``. Frames that are skipped
 or bad are not searched and never set it.
 
+The bit is set at a fixed time after the frame's last sample, because the search visits one cell per cycle in the
+order of the plan (section CFAR). Count the rising ``clk`` edges from the one that takes the last sample of the
+frame's last snapshot as edge 0. With two lanes, the 17th maximum offered to the list, at beam ``a`` and range bin
+``r``, reaches the list at edge ``164 + 64*(a-1) + r`` with 32 beams, or ``100 + 64*(a-1) + r`` with 16 beams.
+``IRQ_STATUS[3]`` is set at the first rising edge of ``aclk`` after that edge, one or two ``clk`` cycles later, and
+``irq`` follows one ``aclk`` cycle after that. For example, a 17th maximum at beam 9, bin 50 reaches the list at edge
+726 and the bit is set at edge 727 or 728, whichever is an ``aclk`` edge.
+
 Tables
 ------
 
@@ -391,8 +399,16 @@ the background is reseeded until one complete snapshot of 512 samples has been w
 side stays up: registers keep their values, ``STATUS.CORE_UP`` reads 0, and every table access answers SLVERR. An
 access in progress when ``rst_n`` is asserted answers SLVERR too, but may already have been carried out.
 ``IRQ_STATUS`` keeps its bits, so a ``DETECTIONS_DROPPED`` set before the reset stays set until software clears it.
-A search cut short by the reset sets nothing more, and an event that arises in the last two ``clk`` cycles before
-``rst_n`` falls may be lost.
+An event reaches ``IRQ_STATUS`` at the first ``aclk`` edge after the core raises it, and ``rst_n`` clears the core's
+event flops as it falls. An event is therefore set if, and only if, its ``aclk`` edge comes before ``rst_n`` falls.
+For a search with more than 16 maxima that the reset cuts short, this gives three outcomes:
+
+- ``rst_n`` falls before the 17th maximum reaches the list: the search stops, and ``DETECTIONS_DROPPED`` is not set.
+- ``rst_n`` falls after the 17th maximum has reached the list but before the ``aclk`` edge that would set the bit
+  (one or two ``clk`` cycles, see section Register map): the event is lost, and the bit is not set.
+- ``rst_n`` falls after that ``aclk`` edge: the bit is set and stays set.
+
+In each case the frame sends no records and sets no ``FRAME_DONE``. The same rule holds for the other three events.
 
 With ``aresetn`` alone asserted, the AXI slave holds every ready and valid output low, the registers return to their
 reset values at the next ``aclk`` edge and ``irq`` falls. A table access in progress may or may not have been carried
@@ -463,3 +479,21 @@ Where requests meet
      - all tracks are dropped before association, and the header says so
 
 Every accepted frame counts towards the next tracker run's prediction, whether it was searched, skipped or bad.
+
+Release history
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - ``ID``
+     - change
+   * - 1.0
+     - 0x4A52_0102
+     - first release. ``IRQ_STATUS`` and ``IRQ_ENABLE`` have bits [2:0], and bit 3 of each reads 0 and ignores
+       writes
+   * - 1.1
+     - 0x4A52_0202
+     - ``DETECTIONS_DROPPED`` (``IRQ_STATUS[3]``) and its enable ``IRQ_ENABLE[3]``. The records, the tables and every
+       other register are unchanged
