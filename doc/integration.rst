@@ -252,11 +252,12 @@ them from ``build/views`` and commit them with that run. The sign-off command's 
 committed files with the built ones, so a stale copy fails. The GDS, netlist, SPEF and SDC files are handed over
 from ``build/views`` and are not committed.
 
-Release 1.1 is built by ``make eco1_signoff`` into ``build/eco1/views`` with the same scripts. Its pins and outline
-are those of 1.0, and its LEF came out byte for byte equal to the one in ``views/``, which its ``rebuilt`` check
-holds it to. Its three Liberty models differ from 1.0's and are committed in ``views/eco1``. The SoC integrates 1.1
-exactly as 1.0, with the 1.1 GDS, netlist, SPEF and Liberty models. Software tells the two apart by ``ID[15:8]``
-(version 1 or 2).
+The committed copies are those of release 1.1 (commit f737dda), whose views were built by ``make eco1_signoff``
+from its ECO database with the same scripts. Its pins and outline are those of 1.0 and its LEF is byte for byte
+equal to 1.0's, so the SoC integrates either release the same way, with that release's GDS, netlist, SPEF and
+Liberty models. Software tells them apart by ``ID[15:8]`` (version 1 or 2). The source at the head has no layout of
+its own yet, so its first ``make signoff`` rebuilds these views from a new implementation and the ``rebuilt`` check
+will hold them against 1.1's until that run's copies are committed.
 
 How the views are made
 ~~~~~~~~~~~~~~~~~~~~~~

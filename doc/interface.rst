@@ -248,7 +248,9 @@ AXI4-Lite slave
 The slave handles one write and one read at a time. It raises ``s_axi_awready`` and ``s_axi_wready`` together, in a
 cycle in which both ``s_axi_awvalid`` and ``s_axi_wvalid`` are high and no write is in progress, so the address and
 data are always taken in the same cycle. ``s_axi_arready`` is raised in a cycle with ``s_axi_arvalid`` high and no
-read in progress. Register accesses answer in the next cycle. Table accesses answer after the core has served them,
+read in progress. A register write takes effect at the ``aclk`` edge that completes its handshake, the edge at which
+valid and ready are both high. A register read returns the value that the register takes at its own handshake edge,
+so it sees a write or an event taken at that same edge. Register accesses answer in the next cycle. Table accesses answer after the core has served them,
 typically 4 to 12 ``aclk`` cycles later. ``s_axi_wstrb`` selects the bytes written, in registers and tables alike.
 ``s_axi_awprot`` and ``s_axi_arprot`` are not used. ``bresp`` and ``rresp`` are OKAY (0) or SLVERR (2), and
 ``s_axi_rdata`` is 0 with SLVERR.
@@ -351,11 +353,12 @@ or bad are not searched and never set it.
 
 The bit is set at a fixed time after the frame's last sample, because the search visits one cell per cycle in the
 order of the plan (section CFAR). Count the rising ``clk`` edges from the one that takes the last sample of the
-frame's last snapshot as edge 0. With two lanes, the 17th maximum offered to the list, at beam ``a`` and range bin
-``r``, reaches the list at edge ``164 + 64*(a-1) + r`` with 32 beams, or ``100 + 64*(a-1) + r`` with 16 beams.
-``IRQ_STATUS[3]`` is set at the first rising edge of ``aclk`` after that edge, one or two ``clk`` cycles later, and
-``irq`` follows one ``aclk`` cycle after that. For example, a 17th maximum at beam 9, bin 50 reaches the list at edge
-726 and the bit is set at edge 727 or 728, whichever is an ``aclk`` edge.
+frame's last snapshot as edge 0. The 17th detection offered to the list, at beam ``a`` and range bin ``r``, reaches
+the list at edge ``164 + 64*(a-1) + r`` with 32 beams, or ``100 + 64*(a-1) + r`` with 16 beams. These counts hold
+for the block as built, with two lanes. ``IRQ_STATUS[3]`` is set at the first rising edge of ``aclk`` after that
+edge, one or two ``clk`` cycles later, and ``irq`` follows one ``aclk`` cycle after that. For example, a 17th
+detection at beam 9, bin 50 reaches the list at edge 726 and the bit is set at edge 727 or 728, whichever is an
+``aclk`` edge.
 
 Tables
 ------
@@ -400,12 +403,16 @@ side stays up: registers keep their values, ``STATUS.CORE_UP`` reads 0, and ever
 access in progress when ``rst_n`` is asserted answers SLVERR too, but may already have been carried out.
 ``IRQ_STATUS`` keeps its bits, so a ``DETECTIONS_DROPPED`` set before the reset stays set until software clears it.
 An event reaches ``IRQ_STATUS`` at the first ``aclk`` edge after the core raises it, and ``rst_n`` clears the core's
-event flops as it falls. An event is therefore set if, and only if, its ``aclk`` edge comes before ``rst_n`` falls.
-For a search with more than 16 maxima that the reset cuts short, this gives three outcomes:
+event flops as it falls. An event is therefore set if its ``aclk`` edge comes before ``rst_n`` falls, and lost if
+``rst_n`` falls at least one ``clk`` period before that edge. When ``rst_n`` falls less than one ``clk`` period
+before the edge, either outcome is correct, because the reset reaches the event flops through the synchronizer and
+the reset tree. For a search with more than 16 detections that the reset cuts short, this gives three outcomes:
 
-- ``rst_n`` falls before the 17th maximum reaches the list: the search stops, and ``DETECTIONS_DROPPED`` is not set.
-- ``rst_n`` falls after the 17th maximum has reached the list but before the ``aclk`` edge that would set the bit
-  (one or two ``clk`` cycles, see section Register map): the event is lost, and the bit is not set.
+- ``rst_n`` falls before the 17th detection reaches the list: the search stops, and ``DETECTIONS_DROPPED`` is not
+  set.
+- ``rst_n`` falls after the 17th detection has reached the list and at least one ``clk`` period before the ``aclk``
+  edge that would set the bit (see section Register map): the event is lost, and the bit is not set. This can
+  happen only when that edge is the second ``clk`` edge after the detection reached the list.
 - ``rst_n`` falls after that ``aclk`` edge: the bit is set and stays set.
 
 In each case the frame sends no records and sets no ``FRAME_DONE``. The same rule holds for the other three events.
@@ -413,8 +420,9 @@ In each case the frame sends no records and sets no ``FRAME_DONE``. The same rul
 With ``aresetn`` alone asserted, the AXI slave holds every ready and valid output low, the registers return to their
 reset values at the next ``aclk`` edge and ``irq`` falls. A table access in progress may or may not have been carried
 out in the core. The core finishes a frame in progress, including its search and records, with its own copy of the
-configuration. It then accepts no frame, because ``CTRL.ENABLE`` has reset to 0. Events that occur while ``aresetn`` is
-asserted are lost. The detection list keeps its drop flag through a bus reset, so a search whose ``DETECTIONS_DROPPED``
+configuration. It then accepts no frame, because ``CTRL.ENABLE`` has reset to 0. ``IRQ_STATUS`` is held in reset from
+the fall of ``aresetn`` up to and including the second rising ``aclk`` edge after it rises, so an event whose ``aclk``
+edge falls in that time is lost. The detection list keeps its drop flag through a bus reset, so a search whose ``DETECTIONS_DROPPED``
 was lost this way does not set the bit after ``aresetn`` rises, however many more detections meet the full list.
 
 Where requests meet
@@ -452,13 +460,18 @@ Where requests meet
      - read and write accepted in the same cycle
      - the write is served first, then the read
    * - ``IRQ_STATUS``
+     - a read whose handshake edge is the ``aclk`` edge that sets an event bit
+     - the read returns the bit set
+   * - ``IRQ_STATUS``
      - write-one-to-clear and a new event in the same cycle
      - the event bit stays set, and the other bits written with 1 are cleared. For example, a write of 0x8 in the
        ``aclk`` cycle in which ``DETECTIONS_DROPPED`` is set leaves that bit set
    * - record stream
      - frame k's records still pending when frame k+1's search would start
      - frame k+1 is skipped as a whole (no search, no list or track change, no records), ``RESULT_OVERRUN`` is set,
-       and its prediction is made up at the next tracker run
+       and its prediction is made up at the next tracker run. Counting the edge that takes frame k+1's last sample
+       as edge 0, frame k+1 is searched if frame k's last record is taken (``rec_valid`` and ``rec_ready`` high) at
+       edge 143 or earlier, and skipped if it is taken later. With 16 beams the edge is 79
    * - input
      - samples of an accepted frame closer than ``32/LANES`` cycles, an ``rx_sos`` at any sample but the first of a
        snapshot, or a sample after 512 that has no ``rx_sos``
@@ -473,7 +486,10 @@ Where requests meet
        feeds the clutter stream
    * - map banks
      - an accepted ``rx_sof`` before the search of the previous frame has finished reading the map
-     - the new frame is bad, it is not imaged and ``FRAME_ERR`` is set; the clutter stream continues
+     - the new frame is bad, it is not imaged and ``FRAME_ERR`` is set; the clutter stream continues. Counting the
+       edge that takes the previous frame's last sample as edge 0, an ``rx_sof`` taken by the input flops at edge
+       2,071 or earlier makes the new frame bad, and one taken at edge 2,072 or later starts it normally. With 16
+       beams the edge is 984, and after a skipped frame it is 145 (81 with 16 beams)
    * - tracks
      - more than 8 frames accepted since the previous tracker run (records held back by ``rec_ready``)
      - all tracks are dropped before association, and the header says so
@@ -495,5 +511,5 @@ Release history
        writes
    * - 1.1
      - 0x4A52_0202
-     - ``DETECTIONS_DROPPED`` (``IRQ_STATUS[3]``) and its enable ``IRQ_ENABLE[3]``. The records, the tables and every
-       other register are unchanged
+     - ``DETECTIONS_DROPPED`` (``IRQ_STATUS[3]``) and its enable ``IRQ_ENABLE[3]``, and version 2 in ``ID``. The
+       records, the tables and every other register are unchanged

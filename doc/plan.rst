@@ -5,13 +5,14 @@ Jute-RSP is the UWB radar range-angle imager and tracker of the in-cabin sensing
 SG13G2 macro, ``jute_rsp``, clocked at 115 MHz. It takes 12-bit I/Q samples from the receiver baseband at its west edge,
 removes the static background, forms 16 or 32 beams for each of 64 range bins, and accumulates a range-angle power map
 over a frame of 8 to 64 snapshots. In the receiver's idle gap after each frame it runs a 2D cell-averaging CFAR over the
-map, keeps the 16 strongest 3x3 local maxima, flags a frame that had more, and updates eight tracks. Clutter-removed
+map, keeps the 16 strongest detections (3x3 local maxima above the threshold), flags a frame that had more, and
+updates eight tracks. Clutter-removed
 samples leave east at a fixed latency of 6 cycles, and detection and track records leave east on a valid/ready stream.
 The host programs the block over AXI4-Lite from the north.
 
 This document is the specification. Ports, registers, records and the outcome of colliding requests are in the
-interface document. The Python model in ``model/`` follows this document bit for bit. The document describes release
-1.1, and section Release 1.1 gives what changed from release 1.0.
+interface document. The Python model in ``model/`` follows this document bit for bit. Section Release history gives
+what each release changed.
 
 Notation
 --------
@@ -142,7 +143,8 @@ the records of the previous searched frame have not all been taken by then, this
 ``RESULT_OVERRUN`` is set.
 
 The gap work of a frame runs in this order: search (CFAR and detection list), tracker run, records. The map is free
-for the next frame once the search has read it. The next search waits for this frame's records.
+for the next frame once the search has read it. A later frame whose search would start while this frame's records are still pending is skipped (the interface
+document gives the edge, section Where requests meet).
 
 Frame timing
 ~~~~~~~~~~~~
@@ -156,7 +158,9 @@ The search streams its 30 columns back to back, 64 rows each, and with the 15-st
 32 beams (913 at 16). The tracker takes about 1,300 cycles with eight tracks, sixteen detections and one prediction,
 and each further prediction adds 6 cycles a track. The 25 records leave in about 75 cycles with ``rec_ready`` high.
 The workload run measures 3,424 cycles from a frame's last sample to its last record, against the receiver's idle
-time of 16,384 cycles (``FIGURE gap_cycles``).
+time of 16,384 cycles (``FIGURE gap_cycles``). Because the search never stalls, the edge at which each detection
+reaches the list is a fixed count from the frame's last sample, which the interface document gives (section Register
+map) so that the testbench can time ``DETECTIONS_DROPPED`` exactly.
 
 Unit boundaries
 ---------------
@@ -404,8 +408,7 @@ region stops until the next sample arrives, so the tree of the lanes and the pow
 
 With the clock running and no frame, every region gate is shut and every SRAM is disabled with its clock stopped. The
 flops that must see every edge stay on ``clk``: the west input flops and the framing state of the input side, the frame
-controller, the table port's ``clk`` half, the reset and level synchronizers. That is 52 flops and 7 unit gates in
-release 1.0, and release 1.1 adds two flops (section Release 1.1). The ``rx_i`` and ``rx_q`` flops take their gate's
+controller, the table port's ``clk`` half, the reset and level synchronizers. That is 54 flops (52 in release 1.0) and 7 unit gates. The ``rx_i`` and ``rx_q`` flops take their gate's
 enable straight from ``rx_valid``, because they are read only one cycle after a valid. The bus side's address and data
 copies load only with the ready that takes them.
 
@@ -418,7 +421,7 @@ The bus side drew another 0.27 mW in every run, because its copies loaded in eve
 Full load F and 16 beams P split into a part X that does not scale with the beams and a part V that does, with
 X = 2P - F = 4.24 mW and V = 10.29 mW. The ratio P/F = (X + V/2)/(X + V) is at most 60% only with X at most V/4. The
 region gates take the clock tree that runs in every cycle down to the pin, the four region gates beside it and the
-52 flops, which we estimate at 0.35 mW. In the measured windows (one snapshot of a frame) the search region is off,
+52 flops of release 1.0, which we estimate at 0.35 mW. In the measured windows (one snapshot of a frame) the search region is off,
 the image and map regions run about 0.8 mW of their trees fully at 32 beams and about 55% of the cycles at 16 beams,
 and the clutter region runs 7 of every 16 cycles at two lanes. The estimate is then F = 13.1 mW, P = 7.6 mW (58%).
 Idle loses the trunk, the bus side and the ``rx_`` data flops (0.25 mW) and the clocks of the 80 flops that move into
@@ -546,41 +549,38 @@ Scan
 
 Run 04 has 5,539 flops and 62 clock gates. Chains 0 to 6 hold the ``clk`` flops, 747 or 748 each, stitched by
 location after global placement, and chain 7 holds the 304 ``aclk`` flops. The two flops of each synchronizer stay
-next to each other in their chain, and no chain ends on a synchronizer's first stage.
+next to each other in their chain, and no chain ends on a synchronizer's first stage. Release 1.1 stitched its
+three new ``clk`` flops into chains 0 to 6 beside their neighbours and its two new ``aclk`` flops into chain 7, which
+gave chains of 764, 763, 763, 763, 764, 765, 763 and 306 flops (run 14).
 
-Release 1.1
------------
+Release history
+---------------
 
-Release 1.1 is a functional change, made as an ECO on the signed-off layout database of release 1.0. The detection
-list keeps the 16 strongest local maxima of a frame, and with release 1.0 software could not tell when a scene had
-more, so a crowded cabin lost targets without notice. Release 1.1 raises ``DETECTIONS_DROPPED`` in that case (section
-Detection list), as bit 3 of ``IRQ_STATUS`` and ``IRQ_ENABLE``. The event reaches the bus side as the other three
-do, and it resets, clears and meets a clearing write as they do (interface document, sections Resets and Where
-requests meet). ``ID[15:8]`` reads version 2, so that software can tell the releases apart. Release 1.0 reads
-version 1 (0x4A52_0102 with two lanes), and its bit 3 of ``IRQ_STATUS`` and ``IRQ_ENABLE`` reads 0 and ignores
-writes. The list itself, the records and the rest of the block are unchanged.
+.. list-table::
+   :header-rows: 1
 
-The change adds five flops: the drop flag in the detection list, two event flops in the frame controller, and bit 3
-of ``IRQ_STATUS`` and of ``IRQ_ENABLE``. The two event flops are on ``clk`` and see every edge.
+   * - release
+     - commit
+     - change
+     - how it was built
+   * - 1.0
+     - adac671
+     - first release
+     - full flow from RTL, signed off in run 12
+   * - 1.1
+     - f737dda
+     - ``DETECTIONS_DROPPED`` (section Detection list), ``IRQ_STATUS[3]`` and ``IRQ_ENABLE[3]``, ``ID`` version 2
+     - functional ECO on 1.0's signed-off database, signed off in runs 13 and 14
 
-Size of the change
-~~~~~~~~~~~~~~~~~~
+Release 1.0 left software no way to tell when a scene had more than 16 detections, so a crowded cabin lost targets
+without notice. Release 1.1 adds the drop flag in the detection list, two event flops in the frame controller and
+bit 3 of ``IRQ_STATUS`` and ``IRQ_ENABLE``, five flops in all. Its ``ID`` reads version 2 (0x4A52_0202 with two
+lanes), where 1.0 reads 0x4A52_0102, and bit 3 of both registers reads 0 and ignores writes in 1.0. The list, the
+records and the rest of the block are unchanged.
 
-The change is written as a small module of its own (``eco/eco1/logic.v``) whose inputs are outputs of released
-flops and the present inputs of the flops whose next state changes, and whose outputs are the new next states.
-Yosys maps it to the kit's cells against the slow Liberty, which gives 37 cells of 350 um2, most of them the
-address compares of the two new register bits and of the version (7 ``nor4``, 4 ``nor3``, 4 inverters). With the
-five flops as scan flops and one tie cell for the reset pin of ``IRQ_ENABLE[3]``, which is reset synchronously like
-its neighbours, the change is 43 cells. That is 0.08% of the block's 51,860 placed cells, so the ECO can take free
-rows next to the logic and leave every released cell where it is.
-
-What placement and routing add on top follows from the released netlist rather than the change. Many of the tapped
-flop outputs already drive eight loads through every copy of the signal, the kit's fanout limit, and each such tap
-needs one buffer that takes over a scan data input from the full copy (six on run 12's database). The path from
-``event_detections_dropped`` to ``IRQ_STATUS[3]`` crosses from ``clk`` to ``aclk``, whose tree arrives about 0.5 ns
-later, so it needs a hold delay cell, as the other three events have. Diodes go where a rerouted net breaks the
-antenna rule. The sign-off configuration of the ECO bounds the added cells at twice the 43 and the rerouted nets
-at 1,100, about ten times the roughly 110 nets that the change touches, since the router also reroutes pieces of
-neighbouring nets. A full synthesis of the patched RTL, which is the equivalence reference, gives 47,351 cells
-against the released 46,949, because ABC maps the whole block afresh. Implementing that netlist again would move
-every cell, which is why the change is an ECO.
+The change was small enough for an ECO. Synthesized alone against the slow Liberty it is 37 cells, and with the five
+scan flops and one tie cell 43, which is 0.08% of 1.0's 51,860 placed cells. The ECO placed the new cells in free
+rows next to the logic and moved no released cell, and the layout added 50 cells in all (run 13). A full synthesis of
+the 1.1 RTL gives 47,351 cells against 1.0's 46,949, because ABC maps the whole block afresh, so an implementation of
+the source as it now is will differ from 1.1's layout in every cell. Since 1.1 the source holds 1.1's RTL, and the
+next releases are new implementations from it.
