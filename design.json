@@ -47,7 +47,8 @@
       "+test=tables",
       "+test=association",
       "+test=predictions",
-      "+test=detections_dropped"
+      "+test=detections_dropped",
+      "+test=reset_search"
     ]
   },
   "spec": "doc/plan.rst",

@@ -217,7 +217,11 @@ class Case:
 
 
 def searched(model):
-    return [search for search in model.searches if not search["skipped"]]
+    return [search for search in model.searches if not search["skipped"] and not search["cut"]]
+
+
+def cut_short(model):
+    return [search for search in model.searches if search["cut"]]
 
 
 def record_index_of_header(model, frame_number):
@@ -700,6 +704,45 @@ def check_detections_dropped(case):
     assert (stream.times[ends[3]] - stream.times[ends[2]]) % 2 == 0
 
 
+def build_reset_search(lanes):
+    stream = Stream(lanes)
+    # Five frames of more than 16 maxima each. A core reset cuts the searches of frames 1, 2 and 4 short, and the
+    # bench times each reset from the 17th maximum. Frame 3 starts tracks that the reset in frame 4's search must
+    # clear, and frame 5 is the first searched frame after it.
+    scene = default_scene(21)
+    frames = []
+    for number in range(5):
+        if number:
+            stream.idle()
+        frames.append(stream.frame(scene))
+    stream.scenario.cut.update((frames[0], frames[1], frames[3]))
+    return Case("reset_search", stream, registers={"IRQ_ENABLE": 0xF}, meta={4: frames[0], 5: frames[1], 6: frames[3]})
+
+
+def list_edge(cell):
+    """Edge, counted from the frame's last sample, at which a maximum at 32 beams reaches the list."""
+    range_bin, beam = cell
+    return 164 + 64 * (beam - 1) + range_bin
+
+
+def check_reset_search(case):
+    model, stream = case.model, case.stream
+    cuts, searches = cut_short(model), searched(model)
+    assert [search["complete_index"] for search in cuts] == [case.meta[index] + 4095 for index in (4, 5, 6)]
+    assert all(len(search["offered"]) > 16 for search in cuts + searches)
+    assert [search["frame"] for search in cuts] == [0, 0, 1]
+    assert [search["frame"] for search in searches] == [0, 0] and not frame_errors(model)
+    first, last = searches
+    assert first["live_after"] > 0 and last["predictions"] == 1 and last["live_before"] == 0
+    seeding_ends = [event[1] for event in model.events if event[0] == "seeding_done"]
+    assert seeding_ends == [case.meta[4] + 511, case.meta[5] + 511, case.meta[5] + 4096 + 511, case.meta[6] + 4096 + 511]
+    assert len(stream.samples) == case.meta[6] + 2 * 4096
+    # The 16th maximum of frame 1 reaches the list well before the 17th, so that an event raised one maximum early
+    # falls before a reset timed just ahead of the 17th
+    offered = cuts[0]["offered"]
+    assert list_edge(offered[16]) - list_edge(offered[15]) > 8
+
+
 TESTS = (
     (build_workload, check_workload),
     (build_beams16, check_beams16),
@@ -712,6 +755,7 @@ TESTS = (
     (build_association, check_association),
     (build_predictions, check_predictions),
     (build_detections_dropped, check_detections_dropped),
+    (build_reset_search, check_reset_search),
 )
 
 
@@ -776,12 +820,15 @@ def write_case(case, out, lanes, coefficients):
     if case.map_after is not None:
         write_hex(folder / "map.hex", map_words(searched(model)[case.map_after]["map"]), 8)
 
-    # one line for each searched frame: its last sample, the maxima offered and the first offered to a full list
+    # One line for each search, searched or cut short by a core reset (bit 15): its last sample, the maxima offered
+    # and the first offered to a full list
     drops = []
-    for search in searched(model):
+    for search in model.searches:
+        if search["skipped"]:
+            continue
         offered = search["offered"]
         first = offered[16][0] << 5 | offered[16][1] if len(offered) > 16 else 0
-        drops.append(search["complete_index"] << 32 | len(offered) << 16 | first)
+        drops.append(search["complete_index"] << 32 | len(offered) << 16 | search["cut"] << 15 | first)
     write_hex(folder / "drops.hex", drops, 12)
 
 
@@ -794,6 +841,9 @@ def summary(case):
     for search in model.searches:
         if search["skipped"]:
             lines.append(f"  frame {search['frame']}: skipped (overrun)")
+            continue
+        if search["cut"]:
+            lines.append(f"  frame {search['frame']}: search cut short by a core reset, maxima {len(search['offered'])}")
             continue
         lines.append(
             f"  frame {search['frame']}: predictions {search['predictions']}"

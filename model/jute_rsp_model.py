@@ -88,6 +88,7 @@ class Frame:
     number: int
     config: FrameConfig
     skip: bool = False
+    cut: bool = False
     bad: bool = False
     complete: bool = False
     snapshot: int = 0
@@ -124,7 +125,8 @@ class Scenario:
     ``rx_sof`` sample: a frame that arrives while the previous search still reads the map, and a frame whose search
     would start while the previous searched frame's records are still pending. ``in_reset`` names samples that the
     input flops take while the core is still held in reset after ``rst_n`` rises, which leave no trace at all.
-    ``in_flight`` names samples that a core reset meets on their way to ``cr_``, after they were imaged.
+    ``in_flight`` names samples that a core reset meets on their way to ``cr_``, after they were imaged. ``cut``
+    names frames whose search a core reset cuts short, after the last sample and before the next one.
     """
 
     reset_before: set = field(default_factory=set)
@@ -133,6 +135,7 @@ class Scenario:
     enable_off_from: int = None
     map_busy: set = field(default_factory=set)
     skipped: set = field(default_factory=set)
+    cut: set = field(default_factory=set)
 
 
 class JuteRsp:
@@ -210,7 +213,7 @@ class JuteRsp:
                 self._end_unfinished_frame(index)
                 self.stream_active = False
                 return
-            self._accept(index, index in scenario.map_busy, index in scenario.skipped)
+            self._accept(index, index in scenario.map_busy, index in scenario.skipped, index in scenario.cut)
         if not self.stream_active:
             return
 
@@ -270,10 +273,10 @@ class JuteRsp:
 
     # frame sequencing
 
-    def _accept(self, index, map_busy, skipped):
+    def _accept(self, index, map_busy, skipped, cut=False):
         self._end_unfinished_frame(index)
         config = FrameConfig.from_registers(self.registers)
-        self.frame = Frame(self.frame_count, config, skip=skipped)
+        self.frame = Frame(self.frame_count, config, skip=skipped, cut=cut)
         self.frame_count = (self.frame_count + 1) & 0xFFFF
         self.predictions = min(self.predictions + 1, 15)
         self.clutter_shift = config.clutter_shift
@@ -358,7 +361,17 @@ class JuteRsp:
     def _frame_complete(self, frame, index):
         if frame.skip:
             self.events.append(("overrun", index, frame.number))
-            self.searches.append({"frame": frame.number, "complete_index": index, "skipped": True})
+            self.searches.append({"frame": frame.number, "complete_index": index, "skipped": True, "cut": False})
+            return
+
+        # The maxima are those the whole search would offer. The reset leaves no list, tracks or records behind.
+        if frame.cut:
+            _, offered = self._search(frame.config)
+            self.searches.append(
+                {"frame": frame.number, "complete_index": index, "skipped": False, "cut": True, "offered": offered}
+            )
+            self.core_reset()
+            self.events.append(("core_reset", index))
             return
         predictions = self.predictions
         self.predictions = 0
@@ -374,6 +387,7 @@ class JuteRsp:
             frame=frame.number,
             complete_index=index,
             skipped=False,
+            cut=False,
             detections=len(self.detections),
             predictions=predictions,
             offered=offered,

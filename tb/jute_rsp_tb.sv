@@ -14,6 +14,11 @@ module jute_rsp_tb;
   localparam int POWER_ON_RELEASE = 20;
   localparam int SYNC_EDGES = 2;
   localparam int RECEIVER_IDLE = 16384;
+  // Edge at which a maximum at beam 1, bin 0 would reach the detection list, counted from the edge that takes the
+  // frame's last sample, with two lanes
+  localparam int LIST_EDGE_32 = 164;
+  localparam int LIST_EDGE_16 = 100;
+  localparam int NO_EVENT = 32'h7FFF_FFFF;
   // A bin whose last sample is driven in cycle t waits for the lanes in cycle t + 3
   localparam int BIN_WAIT_LAG = 3;
 
@@ -36,6 +41,11 @@ module jute_rsp_tb;
   localparam int IRQ_LOW = 0;
   localparam int IRQ_HIGH = 1;
   localparam int IRQ_ANY = 2;
+
+  // Where rst_n falls in a search that it cuts short
+  localparam int CUT_BEFORE_LIST = 0;
+  localparam int CUT_BEFORE_EDGE = 1;
+  localparam int CUT_AFTER_EDGE = 2;
 
   // Clocks
   logic clk = 1'b0;
@@ -165,7 +175,9 @@ module jute_rsp_tb;
   int rec_total = 0;
   int regs_total = 0;
   int sof_index [0:SOF_DEPTH-1];
+  bit sof_beams32 [0:SOF_DEPTH-1];
   int sof_total = 0;
+  int sof_count = 0;
   int group_first [0:GROUP_DEPTH-1];
   int group_last [0:GROUP_DEPTH-1];
   int group_offer_cycle [0:GROUP_DEPTH-1];
@@ -175,6 +187,11 @@ module jute_rsp_tb;
   int group_maxima [0:GROUP_DEPTH-1];
   logic [10:0] group_first_drop [0:GROUP_DEPTH-1];
   int group_total = 0;
+  int cut_end_sample [0:GROUP_DEPTH-1];
+  int cut_maxima [0:GROUP_DEPTH-1];
+  logic [10:0] cut_first_drop [0:GROUP_DEPTH-1];
+  int cut_set_edge [0:GROUP_DEPTH-1];
+  int cut_total = 0;
   int lanes = 0;
   int stream_start = 0;
 
@@ -210,6 +227,7 @@ module jute_rsp_tb;
   int rec_hold_until = 0;
   int rec_stop_index = -1;
   int rec_release_cycle = 0;
+  int rec_offer_cycle = -1;
   bit rec_random = 1'b0;
   logic [31:0] lfsr = 32'h1234_5679;
 
@@ -229,17 +247,17 @@ module jute_rsp_tb;
   int irq_rise_edge = -1;
   int irq_fall_edge = -1;
 
-  // DETECTIONS_DROPPED since it was last cleared, by a write or the bus reset: set by a search that began after
-  // the clear, or unsure when the search began before it
-  bit drop_set = 1'b0;
-  bit drop_unsure = 1'b0;
+  // Last aclk edge that cleared DETECTIONS_DROPPED, by a write or the bus reset
   int drop_clear_edge = -1;
+  int drop_windows = 0;
+  int clear_accept_lag = -1;
 
   // Expected irq level
   int irq_mode_before = IRQ_ANY;
   int irq_mode_next = IRQ_ANY;
   int irq_mode_from = 0;
   bit irq_follow = 1'b0;
+  string irq_what = "";
 
   // Register model
   logic [31:0] shadow [0:12];
@@ -299,6 +317,8 @@ module jute_rsp_tb;
 
   function automatic void load_case();
     int position;
+    int searches;
+    int group;
     check_file("meta.hex", 16, 16);
     if (failed) return;
     $readmemh({case_dir, "/meta.hex"}, meta);
@@ -373,23 +393,43 @@ module jute_rsp_tb;
       position += 1 + detections + tracks;
     end
 
-    // searches: last sample of the frame, local maxima offered to the list, first one offered to a full list
+    // Searches: last sample of the frame, local maxima offered to the list, first one offered to a full list. Bit 15
+    // marks a search that a core reset cuts short, which has no record group.
     if (failed) return;
-    check_file("drops.hex", group_total, GROUP_DEPTH);
-    if (failed || group_total == 0) return;
-    $readmemh({case_dir, "/drops.hex"}, drop_words, 0, group_total - 1);
-    for (int group = 0; group < group_total; group++) begin
-      group_end_sample[group] = int'(drop_words[group][47:32]);
-      group_maxima[group] = int'(drop_words[group][31:16]);
-      group_first_drop[group] = drop_words[group][10:0];
-      if (group_end_sample[group] >= rx_total) case_fail($sformatf("search %0d ends after the last sample", group));
-      else if (int'(group_header(group)[43:39]) != (group_maxima[group] > 16 ? 16 : group_maxima[group])) begin
-        case_fail($sformatf("search %0d offers %0d maxima to the list, its header has %0d detections", group,
-                            group_maxima[group], group_header(group)[43:39]));
-      end else if ((group_maxima[group] > 16) != (group_first_drop[group] != 0)) begin
-        case_fail($sformatf("search %0d has a first drop that does not match its %0d maxima", group, group_maxima[group]));
+    searches = count_lines({case_dir, "/drops.hex"});
+    check_file("drops.hex", searches, GROUP_DEPTH);
+    if (failed || searches == 0) return;
+    $readmemh({case_dir, "/drops.hex"}, drop_words, 0, searches - 1);
+    group = 0;
+    for (int line = 0; line < searches && !failed; line++) begin
+      int end_sample;
+      int maxima;
+      end_sample = int'(drop_words[line][47:32]);
+      maxima = int'(drop_words[line][31:16]);
+      if (end_sample >= rx_total) case_fail($sformatf("search %0d ends after the last sample", line));
+      else if ((maxima > 16) != (drop_words[line][10:0] != 0)) begin
+        case_fail($sformatf("search %0d has a first drop that does not match its %0d maxima", line, maxima));
+      end else if (drop_words[line][15]) begin
+        cut_end_sample[cut_total] = end_sample;
+        cut_maxima[cut_total] = maxima;
+        cut_first_drop[cut_total] = drop_words[line][10:0];
+        cut_set_edge[cut_total] = NO_EVENT;
+        cut_total++;
+      end else if (group == group_total) begin
+        case_fail("drops.hex has more searches than rec.hex has headers");
+      end else begin
+        group_end_sample[group] = end_sample;
+        group_maxima[group] = maxima;
+        group_first_drop[group] = drop_words[line][10:0];
+        if (int'(group_header(group)[43:39]) != (maxima > 16 ? 16 : maxima)) begin
+          case_fail($sformatf("search %0d offers %0d maxima to the list, its header has %0d detections", line,
+                              maxima, group_header(group)[43:39]));
+        end
+        group++;
       end
     end
+    if (!failed && group != group_total) case_fail($sformatf("drops.hex has %0d searches with records, rec.hex %0d", group, group_total));
+    if (!failed && cut_total > 0 && test_name != "reset_search") case_fail("only reset_search may cut a search short");
   endfunction
 
   function automatic logic [63:0] group_header(input int group);
@@ -457,27 +497,67 @@ module jute_rsp_tb;
     irq_mode_from = from;
   endfunction
 
+  // DETECTIONS_DROPPED timing
+  function automatic int aclk_edge_after(input int edge_cycle);
+    return (edge_cycle + 1) % 2 == 1 ? edge_cycle + 1 : edge_cycle + 2;
+  endfunction
+
+  // Cycle of the clk edge at which the 17th maximum reaches the list: edge 0 takes the last sample, driven in the
+  // cycle before it. NO_EVENT while the frame has not started, since its BEAMS32 is copied at its rx_sof.
+  function automatic int frame_of(input int sample);
+    int frame;
+    frame = 0;
+    for (int k = 0; k < sof_total; k++) if (sof_index[k] <= sample) frame = k;
+    return frame;
+  endfunction
+
+  function automatic int list_edge(input int end_sample, input logic [10:0] first_drop);
+    int frame;
+    int beam;
+    int range_bin;
+    frame = frame_of(end_sample);
+    if (frame >= sof_count) return NO_EVENT;
+    if (lanes != 2) begin
+      case_fail($sformatf("the DETECTIONS_DROPPED timing is known for two lanes, the design has %0d", lanes));
+      return NO_EVENT;
+    end
+    beam = int'(first_drop[4:0]);
+    range_bin = int'(first_drop[10:5]);
+    return rx_time[end_sample] + 1 + (sof_beams32[frame] ? LIST_EDGE_32 : LIST_EDGE_16) + 64 * (beam - 1) + range_bin;
+  endfunction
+
+  // aclk edge that sets IRQ_STATUS[3] for a searched frame, NO_EVENT for 16 maxima or fewer
+  function automatic int group_set_edge(input int group);
+    int edge_cycle;
+    if (group_maxima[group] <= 16) return NO_EVENT;
+    edge_cycle = list_edge(group_end_sample[group], group_first_drop[group]);
+    return edge_cycle == NO_EVENT ? NO_EVENT : aclk_edge_after(edge_cycle);
+  endfunction
+
   function automatic void drop_cleared(input int edge_cycle);
-    drop_set = 1'b0;
-    drop_unsure = 1'b0;
     drop_clear_edge = edge_cycle;
   endfunction
 
-  // The bit as read once every search so far has ended
-  function automatic void drop_settled(input bit value);
-    drop_set = value;
-    drop_unsure = 1'b0;
+  // The bit after the aclk edge of a read. An event at the edge of a clearing write keeps the bit set.
+  function automatic bit drop_expected(input int edge_cycle);
+    int set_edge;
+    for (int search = 0; search < group_total + cut_total; search++) begin
+      set_edge = search < group_total ? group_set_edge(search) : cut_set_edge[search - group_total];
+      if (set_edge != NO_EVENT && set_edge >= drop_clear_edge && set_edge <= edge_cycle) return 1'b1;
+    end
+    return 1'b0;
   endfunction
 
-  // 0 or 1, or 2 where either is right: a search with more than 16 maxima is still running, or began before the
-  // last clear and so may have raised its event before or after it
-  function automatic int drop_expected();
-    if (drop_set) return 1;
-    if (drop_unsure) return 2;
-    for (int group = 0; group < group_total; group++) begin
-      if (group_maxima[group] > 16 && group_offer_cycle[group] < 0 && cycle > rx_time[group_end_sample[group]]) return 2;
+  // Events and the last clear, for messages
+  function automatic string drop_story();
+    string events;
+    int set_edge;
+    events = "";
+    for (int search = 0; search < group_total + cut_total; search++) begin
+      set_edge = search < group_total ? group_set_edge(search) : cut_set_edge[search - group_total];
+      if (set_edge != NO_EVENT) events = {events, events == "" ? "" : ", ", $sformatf("%0d", set_edge)};
     end
-    return 0;
+    return $sformatf("events at cycles %s, last cleared at cycle %0d", events == "" ? "none" : events, drop_clear_edge);
   endfunction
 
   // Both resets fall before the first clock edge, so that flops with an asynchronous reset see an edge whatever
@@ -566,13 +646,10 @@ module jute_rsp_tb;
       rec_offered = rec_valid === 1'b1;
       rec_waiting = 1'b0;
       if (rec_valid === 1'b1) begin
+        rec_offer_cycle = cycle;
         if (rec_group < group_total && rec_index == group_first[rec_group] && group_offer_cycle[rec_group] < 0) begin
           group_offer_cycle[rec_group] = cycle;
           group_last_rx[rec_group] = last_rx_cycle;
-          if (group_maxima[rec_group] > 16) begin
-            if (rx_time[group_end_sample[rec_group]] > drop_clear_edge) drop_set = 1'b1;
-            else drop_unsure = 1'b1;
-          end
         end
         if (ready) begin
           if (rec_index >= rec_total) begin
@@ -612,6 +689,10 @@ module jute_rsp_tb;
       history_valid[slot] = 1'b1;
       history_markers[slot] = word[25:24];
       if (word[25] && shadow[1][0] && core_taking) frames_accepted++;
+      if (word[25] && sof_count < SOF_DEPTH) begin
+        sof_beams32[sof_count] = shadow[5][8];
+        sof_count++;
+      end
       if (word[24] && !word[25] && last_snapshot_cycle >= 0 && cycle - last_snapshot_cycle > snapshot_interval_max) begin
         snapshot_interval_max = cycle - last_snapshot_cycle;
       end
@@ -656,6 +737,11 @@ module jute_rsp_tb;
         end
       end
       if (bus_low >= 1) begin
+        for (int group = 0; group < group_total; group++) begin
+          if (group_set_edge(group) >= cycle - 2 && group_set_edge(group) <= cycle + 2 * SYNC_EDGES + 2) begin
+            case_fail($sformatf("DETECTIONS_DROPPED of search %0d meets the bus reset", group));
+          end
+        end
         drop_cleared(cycle + 2 * SYNC_EDGES);
         write_outstanding = 1'b0;
         read_outstanding = 1'b0;
@@ -701,8 +787,8 @@ module jute_rsp_tb;
         irq_last = irq;
       end
       mode = cycle >= irq_mode_from ? irq_mode_next : irq_mode_before;
-      if (bus_low == 0 && mode == IRQ_LOW && irq) fail("irq is high although no enabled status bit is set");
-      if (bus_low == 0 && mode == IRQ_HIGH && !irq) fail("irq is low although an enabled status bit is set");
+      if (bus_low == 0 && mode == IRQ_LOW && irq) fail({"irq is high although no enabled status bit is set", irq_what});
+      if (bus_low == 0 && mode == IRQ_HIGH && !irq) fail({"irq is low although an enabled status bit is set", irq_what});
     end
   end
 
@@ -782,6 +868,7 @@ module jute_rsp_tb;
       end else if (write_state == 1 && s_axi_awready === 1'b1 && s_axi_wready === 1'b1) begin
         write_edge = cycle + 1;
         write_state = 2;
+        if (write_address == ADDR_IRQ_STATUS && write_strobe[0] && write_data[3]) drop_cleared(write_edge);
       end
       if (write_state == 3 && s_axi_bvalid === 1'b1) begin
         if (write_latency < 0) write_latency = (cycle - 1 - write_edge) / 2;
@@ -831,6 +918,13 @@ module jute_rsp_tb;
         end
       end
     end
+
+    // Every read of IRQ_STATUS is held to the DETECTIONS_DROPPED that the searches and clears give
+    if (!failed && do_read && read_address == ADDR_IRQ_STATUS && read_response === OKAY
+        && read_data[3] !== drop_expected(read_edge)) begin
+      fail($sformatf("IRQ_STATUS taken at cycle %0d reads %h, DETECTIONS_DROPPED should be %0d (%s)%s", read_edge,
+                     read_data, drop_expected(read_edge), drop_story(), irq_what));
+    end
   endtask
 
   task automatic bus_write(
@@ -855,7 +949,6 @@ module jute_rsp_tb;
     if (!table_address(address) && write_latency != 0) fail($sformatf("write to %h answered %0d cycles late", address, write_latency));
     if (table_address(address) && write_latency > 24) fail($sformatf("table write to %h answered after %0d cycles", address, write_latency));
     if (write_response === OKAY) shadow_write(address, data, strobe);
-    if (write_response === OKAY && address == ADDR_IRQ_STATUS && strobe[0] && data[3]) drop_cleared(write_edge);
   endtask
 
   task automatic bus_read(
@@ -917,26 +1010,30 @@ module jute_rsp_tb;
                write_edge, read_edge, write_latency, read_latency);
     if (failed) return;
     if (write_response !== OKAY || write_latency != 0) fail("clearing IRQ_STATUS was not answered OKAY in the next cycle");
-    if (bits[3]) drop_cleared(write_edge);
     if (irq_follow) irq_expect(IRQ_ANY, IRQ_LOW, write_edge + 4);
   endtask
 
   // IRQ_STATUS against FRAME_DONE, FRAME_ERR and RESULT_OVERRUN as given, and DETECTIONS_DROPPED from the searches
   task automatic irq_status_expect(input logic [2:0] bits, input string what, input bit start_now,
                                    output logic [31:0] value);
-    int drop;
-    bus_read(ADDR_IRQ_STATUS, OKAY, value, start_now);
+    logic [1:0] write_response;
+    logic [1:0] read_response;
+    int write_edge;
+    int read_edge;
+    int write_latency;
+    int read_latency;
+    logic [3:0] expected;
+    axi_access(1'b0, 16'h0, 32'h0, 4'h0, 1'b1, ADDR_IRQ_STATUS, start_now, 0, write_response, read_response, value,
+               write_edge, read_edge, write_latency, read_latency);
     if (failed) return;
-    drop = drop_expected();
-    if (value[31:4] !== 28'h0 || value[2:0] !== bits || (drop < 2 ? value[3] !== drop[0] : $isunknown(value[3]))) begin
-      fail($sformatf("%s: IRQ_STATUS reads %h, expected %s", what, value,
-                     drop == 2 ? $sformatf("%h or %h", bits, {1'b1, bits}) : $sformatf("%h", {drop[0], bits})));
-    end
+    if (read_response !== OKAY || read_latency != 0) fail($sformatf("%s: reading IRQ_STATUS was not answered OKAY in the next cycle", what));
+    expected = {drop_expected(read_edge), bits};
+    if (!failed && value !== 32'(expected)) fail($sformatf("%s: IRQ_STATUS reads %h, expected %h", what, value, expected));
   endtask
 
-  // Status, counters and interrupts between frames; the bits found are cleared
+  // Status, counters and interrupts between frames; the bits found are cleared unless kept
   task automatic checkpoint(input string what, input logic [2:0] irq_expected, input int status_expected,
-                            input int status_other);
+                            input int status_other, input bit keep = 1'b0);
     logic [31:0] value;
     logic irq_seen;
     if (status_expected >= 0) begin
@@ -951,14 +1048,14 @@ module jute_rsp_tb;
     irq_status_expect(irq_expected, what, 1'b1, value);
     if (failed) return;
     if (irq_seen !== |(value[3:0] & shadow[4][3:0])) fail($sformatf("%s: irq is %0d with IRQ_STATUS %h", what, irq_seen, value));
-    if (value != 0) begin
+    if (value != 0 && !keep) begin
       irq_clear(value);
       reg_expect(ADDR_IRQ_STATUS, 32'h0, {what, ": IRQ_STATUS after clearing"});
     end
   endtask
 
   task automatic checkpoint_before(input int frame, input logic [2:0] irq_expected, input int status_expected,
-                                   input int status_other = -1);
+                                   input int status_other = -1, input bit keep = 1'b0);
     int target;
     string what;
     what = $sformatf("before frame %0d", frame + 1);
@@ -972,7 +1069,7 @@ module jute_rsp_tb;
       return;
     end
     wait_cycle(target);
-    checkpoint(what, irq_expected, status_expected, status_other);
+    checkpoint(what, irq_expected, status_expected, status_other, keep);
     if (!failed && cycle >= rx_time[sof_index[frame]]) fail($sformatf("checkpoint %s overran the frame start", what));
   endtask
 
@@ -1067,6 +1164,105 @@ module jute_rsp_tb;
     return group_done_cycle[group] - group_last_rx[group];
   endfunction
 
+  // DETECTIONS_DROPPED of a search on irq: low until one aclk cycle after the edge that the interface gives, high
+  // until one aclk cycle after the clearing write. No other enabled bit may be set meanwhile.
+  task automatic drop_window(input int group, input logic [31:0] enable);
+    logic [1:0] write_response;
+    logic [1:0] read_response;
+    logic [31:0] value;
+    int write_edge;
+    int read_edge;
+    int write_latency;
+    int read_latency;
+    int set_edge;
+    int point;
+    if (group >= group_total || group_maxima[group] <= 16 || !enable[3]) begin
+      case_fail($sformatf("no DETECTIONS_DROPPED of search %0d to show with IRQ_ENABLE %h", group, enable));
+      return;
+    end
+    if (shadow[4] != enable) reg_write(ADDR_IRQ_ENABLE, enable);
+    wait_cycle(rx_time[sof_index[frame_of(group_end_sample[group])]] + 1);
+    set_edge = group_set_edge(group);
+    if (failed) return;
+    if (cycle >= set_edge - 8) begin
+      fail($sformatf("no time left before DETECTIONS_DROPPED of search %0d at cycle %0d", group, set_edge));
+      return;
+    end
+    irq_what = $sformatf(" (DETECTIONS_DROPPED of search %0d due at cycle %0d)", group, set_edge);
+    irq_expect(IRQ_LOW, IRQ_HIGH, set_edge + 4);
+    wait_cycle(set_edge + 4);
+    axi_point();
+    point = cycle;
+    axi_access(1'b1, ADDR_IRQ_STATUS, 32'h8, 4'hF, 1'b0, 16'h0, 1'b1, 0, write_response, read_response, value,
+               write_edge, read_edge, write_latency, read_latency);
+    if (failed) return;
+    if (write_response !== OKAY) fail("clearing DETECTIONS_DROPPED was not answered OKAY");
+    irq_expect(IRQ_HIGH, IRQ_LOW, write_edge + 4);
+    clear_accept_lag = write_edge - point;
+    wait_cycle(write_edge + 8);
+    if (!failed && irq_rise_edge != set_edge + 2) begin
+      fail($sformatf("irq rose at cycle %0d, one aclk cycle after DETECTIONS_DROPPED of search %0d it is %0d",
+                     irq_rise_edge, group, set_edge + 2));
+    end
+    if (!failed && irq_fall_edge != write_edge + 2) fail("irq did not fall one aclk cycle after DETECTIONS_DROPPED was cleared");
+    irq_what = "";
+    drop_windows++;
+  endtask
+
+  // A core reset alone in the search of a frame with more than 16 maxima, timed from its 17th maximum. The event is
+  // set only if its aclk edge comes before rst_n falls, and the frame leaves no records and no FRAME_DONE.
+  task automatic search_cut(input int cut, input int kind);
+    logic [31:0] value;
+    int end_sample;
+    int entry_edge;
+    int set_edge;
+    int fall;
+    bit kept;
+    string outcome;
+    string what;
+    end_sample = cut_end_sample[cut];
+    wait_cycle(rx_time[sof_index[frame_of(end_sample)]] + 1);
+    entry_edge = list_edge(end_sample, cut_first_drop[cut]);
+    set_edge = aclk_edge_after(entry_edge);
+    case (kind)
+      CUT_BEFORE_LIST: fall = entry_edge - 1;
+      CUT_BEFORE_EDGE: fall = entry_edge;
+      default: fall = set_edge;
+    endcase
+    kept = set_edge <= fall;
+    outcome = kept ? "set" : "lost";
+    what = $sformatf("frame %0d's search cut short by rst_n at cycle %0d", frame_of(end_sample) + 1, fall);
+    if (failed) return;
+    if (cut_maxima[cut] <= 16 || entry_edge == NO_EVENT || cycle >= fall - 8) begin
+      case_fail({"no time left before the core reset of ", what});
+      return;
+    end
+
+    // rst_n falls at the falling clk edge in cycle fall, after the rising edges up to fall
+    core_reset_from = fall;
+    core_reset_to = fall + 20;
+    cut_set_edge[cut] = kept ? set_edge : NO_EVENT;
+    irq_what = {" (", what, ")"};
+    irq_expect(IRQ_LOW, kept && shadow[4][3] ? IRQ_HIGH : IRQ_LOW, set_edge + 4);
+    $display("%s: the 17th maximum reaches the list at cycle %0d, its aclk edge is cycle %0d, DETECTIONS_DROPPED %s",
+             what, entry_edge, set_edge, outcome);
+    axi_point_at(fall + 4);
+    irq_status_expect(3'b000, {what, ", while rst_n is asserted"}, 1'b1, value);
+    reg_expect(ADDR_STATUS, 32'h0, {what, ", STATUS while rst_n is asserted"});
+    if (!failed && cycle >= core_reset_to) fail({what, ": the checks in reset ran past the release"});
+
+    // The core restarts with the background to reseed, and the frame sends nothing
+    wait_cycle(core_reset_to + 20);
+    reg_expect(ADDR_STATUS, 32'h11, {what, ", STATUS after the release"});
+    reg_expect(ADDR_FRAME_COUNT, 32'h0, {what, ", FRAME_COUNT after the release"});
+    irq_status_expect(3'b000, {what, ", after the release"}, 1'b0, value);
+    wait_cycle(rx_time[end_sample] + RECEIVER_IDLE / 2);
+    if (!failed && rec_offer_cycle > rx_time[end_sample]) fail($sformatf("%s: a record was offered at cycle %0d", what, rec_offer_cycle));
+    irq_status_expect(3'b000, {what, ", when its records would have been taken"}, 1'b0, value);
+    if (!failed && irq !== (kept && shadow[4][3])) fail($sformatf("%s: irq is %0d", what, irq));
+    irq_what = "";
+  endtask
+
   // Tests
   task automatic run_workload(input int frames);
     if (sof_total != frames || group_total != frames) case_fail($sformatf("%0d frames and %0d headers, expected %0d", sof_total, group_total, frames));
@@ -1092,6 +1288,9 @@ module jute_rsp_tb;
       checkpoint_before(frame, 3'b001, 32'h01);
       status_at(sof_index[frame] + 256, 32'h07, $sformatf("STATUS in frame %0d", frame + 1));
     end
+
+    // The last frame's DETECTIONS_DROPPED on irq, with every event enabled
+    if (group_maxima[frames - 1] > 16) drop_window(frames - 1, 32'hF);
     finish_run(3'b001, 32'h01);
   endtask
 
@@ -1165,6 +1364,10 @@ module jute_rsp_tb;
     core_reset_from = release_cycle - 20;
     core_reset_to = release_cycle;
     irq_follow = 1'b1;
+
+    // Frame 1's DETECTIONS_DROPPED on irq; the later frame's event then leaves irq low
+    drop_window(0, 32'hF);
+    reg_write(ADDR_IRQ_ENABLE, 32'h7);
     checkpoint_before(1, 3'b001, 32'h01);
     status_at(sof_index[1] + 256, 32'h07, "STATUS in frame 2");
 
@@ -1381,6 +1584,7 @@ module jute_rsp_tb;
     rec_stop_index = group_first[1];
     rec_release_cycle = rx_time[sof_index[last]];
     rx_noise = 1'b1;
+    drop_window(0, 32'hF);
     irq_expect(IRQ_ANY, IRQ_ANY, 0);
     checkpoint_before(1, 3'b000, 32'h09);
     checkpoint_before(2, 3'b100, 32'h09);
@@ -1441,6 +1645,8 @@ module jute_rsp_tb;
     checkpoint_before(4, 3'b000, 32'h0D, 32'h05);
     error_once(busy_sample, 1'b0, "frame 5 met frame 4's search");
     checkpoint_before(5, 3'b001, -1);
+    drop_window(2, 32'hF);
+    irq_expect(IRQ_ANY, IRQ_ANY, 0);
     finish_run(3'b001, 32'h01);
   endtask
 
@@ -1576,6 +1782,10 @@ module jute_rsp_tb;
     bus_read(16'(COEF_BASE + 8 * 17), SLVERR, value);
     bus_read(16'(MAP_BASE + 16'h0004), SLVERR, value);
 
+    // Frame 1's DETECTIONS_DROPPED on irq, before its last record sets FRAME_DONE
+    drop_window(0, 32'hF);
+    reg_write(ADDR_IRQ_ENABLE, 32'h7);
+
     // irq delays seen from the last record of frame 1 and from clearing FRAME_DONE
     deadline = rx_time[sof_index[1] - 1] + RECORD_TIMEOUT;
     while (!(rec_index == group_last[0] && rec_offered) && cycle < deadline && !failed) @(negedge clk);
@@ -1710,8 +1920,8 @@ module jute_rsp_tb;
   endtask
 
   // Frame 1 offers 16 maxima to the list, frame 2 offers 17 and frames 3 and 4 offer 45, with the first one offered
-  // to the full list at the same cell in both. Frame 3 shows the event's edge on irq, and frame 4 has a clearing
-  // write taken at that same edge after its own last sample.
+  // to the full list at the same cell in both. Frame 3 shows the event on irq, and frame 4 has a clearing write of
+  // every bit taken at the event's edge while FRAME_DONE of frame 3 is still set.
   task automatic run_detections_dropped();
     logic [31:0] value;
     logic [1:0] write_response;
@@ -1720,11 +1930,6 @@ module jute_rsp_tb;
     int read_edge;
     int write_latency;
     int read_latency;
-    int deadline;
-    int point;
-    int accept_lag;
-    int event_edge;
-    int event_lag;
     int planned_edge;
     int planned_point;
 
@@ -1753,56 +1958,43 @@ module jute_rsp_tb;
 
     // Frame 3: the bit is cleared as soon as irq shows it, and the 28 maxima offered to the full list after the
     // first must not set it again
-    irq_expect(IRQ_LOW, IRQ_ANY, rx_time[group_end_sample[2]] + 1);
-    deadline = rx_time[group_end_sample[2]] + RECORD_TIMEOUT;
-    while (irq_rise_edge <= rx_time[group_end_sample[2]] && group_done_cycle[2] < 0 && cycle < deadline && !failed) begin
-      @(negedge clk);
+    drop_window(2, 32'h8);
+    if (!failed && drop_clear_edge - group_set_edge(2) > 64) begin
+      fail($sformatf("DETECTIONS_DROPPED was cleared %0d cycles after its event, too late for the later maxima",
+                     drop_clear_edge - group_set_edge(2)));
     end
-    if (!failed && irq_rise_edge <= rx_time[group_end_sample[2]]) fail("DETECTIONS_DROPPED did not raise irq in the search of frame 3");
-    if (failed) return;
-    event_edge = irq_rise_edge - 2;
-    event_lag = event_edge - rx_time[group_end_sample[2]];
-    axi_point();
-    point = cycle;
-    axi_access(1'b1, ADDR_IRQ_STATUS, 32'h8, 4'hF, 1'b0, 16'h0, 1'b1, 0, write_response, read_response, value,
-               write_edge, read_edge, write_latency, read_latency);
-    if (failed) return;
-    if (write_response !== OKAY) fail("clearing DETECTIONS_DROPPED was not answered OKAY");
-    drop_cleared(write_edge);
-    irq_expect(IRQ_ANY, IRQ_LOW, write_edge + 4);
-    accept_lag = write_edge - point;
-    if (write_edge - event_edge > 64) fail($sformatf("DETECTIONS_DROPPED was cleared %0d cycles after its event, too late for the later maxima", write_edge - event_edge));
-    wait_cycle(write_edge + 8);
-    if (!failed && irq_fall_edge != write_edge + 2) fail("irq did not fall one aclk cycle after DETECTIONS_DROPPED was cleared");
     wait_group(2);
     wait_cycle(cycle + 16);
     reg_expect(ADDR_IRQ_STATUS, 32'h1, "IRQ_STATUS after the later maxima of frame 3");
-    drop_settled(1'b0);
-    checkpoint_before(3, 3'b001, 32'h01);
+    checkpoint_before(3, 3'b001, 32'h01, -1, 1'b1);
     if (failed) return;
 
-    // Frame 4: a clearing write in the aclk cycle of the event leaves the bit set
-    planned_edge = rx_time[group_end_sample[3]] + event_lag;
-    planned_point = planned_edge - accept_lag;
+    // Frame 4: a write of F at the event's edge clears FRAME_DONE and leaves DETECTIONS_DROPPED set, so irq rises
+    // with IRQ_ENABLE 8 and stays low with 7
+    wait_cycle(rx_time[sof_index[3]] + 1);
+    planned_edge = group_set_edge(3);
+    planned_point = planned_edge - clear_accept_lag;
+    irq_what = $sformatf(" (a write of F at cycle %0d, the edge of DETECTIONS_DROPPED)", planned_edge);
     irq_expect(IRQ_LOW, IRQ_HIGH, planned_edge + 4);
     if (cycle >= planned_point) begin
       fail("no time left before the planned clearing write in frame 4");
       return;
     end
     axi_point_at(planned_point);
-    axi_access(1'b1, ADDR_IRQ_STATUS, 32'h8, 4'hF, 1'b0, 16'h0, 1'b1, 0, write_response, read_response, value,
+    axi_access(1'b1, ADDR_IRQ_STATUS, 32'hF, 4'hF, 1'b0, 16'h0, 1'b1, 0, write_response, read_response, value,
                write_edge, read_edge, write_latency, read_latency);
     if (failed) return;
-    if (write_response !== OKAY) fail("clearing DETECTIONS_DROPPED in frame 4 was not answered OKAY");
-    drop_cleared(write_edge);
+    if (write_response !== OKAY) fail("the write of F to IRQ_STATUS in frame 4 was not answered OKAY");
     if (write_edge != planned_edge) fail($sformatf("the clearing write was taken at cycle %0d, planned %0d", write_edge, planned_edge));
     wait_cycle(write_edge + 8);
-    reg_expect(ADDR_IRQ_STATUS, 32'h8, "DETECTIONS_DROPPED cleared in the cycle of its event");
+    reg_expect(ADDR_IRQ_STATUS, 32'h8, "IRQ_STATUS after a write of F at the edge of DETECTIONS_DROPPED, FRAME_DONE set before");
     if (!failed && irq_rise_edge != planned_edge + 2) fail("irq did not rise one aclk cycle after DETECTIONS_DROPPED was set and cleared together");
+    irq_what = "";
+    irq_enable_step(32'h7, 1'b0);
+    irq_enable_step(32'h8, 1'b1);
     wait_group(3);
     wait_cycle(cycle + 16);
     reg_expect(ADDR_IRQ_STATUS, 32'h9, "IRQ_STATUS after frame 4");
-    drop_settled(1'b1);
     reg_write(ADDR_IRQ_STATUS, 32'h1);
     if (failed) return;
 
@@ -1826,7 +2018,38 @@ module jute_rsp_tb;
     reg_expect(ADDR_IRQ_STATUS, 32'h0, "DETECTIONS_DROPPED after a bus reset alone");
     registers_expect("register after the bus reset");
     finish_run(3'b000, 32'h11);
-    if (!failed) $display("DETECTIONS_DROPPED of frame 3 reached IRQ_STATUS %0d cycles after its last sample", event_lag);
+    if (!failed) $display("DETECTIONS_DROPPED of frame 3 reached IRQ_STATUS %0d cycles after its last sample",
+                          group_set_edge(2) - rx_time[group_end_sample[2]]);
+  endtask
+
+  // A core reset cuts the search of frame 1 short just before its 17th maximum reaches the list, that of frame 2
+  // just after, before the aclk edge that would take the event, and that of frame 4 just after that edge. Frame 3
+  // starts tracks, and frame 5 is searched after the reset has cleared them.
+  task automatic run_reset_search();
+    if (sof_total != 5 || group_total != 2 || cut_total != 3) begin
+      case_fail($sformatf("%0d frames, %0d headers and %0d searches cut short, expected 5, 2 and 3", sof_total, group_total, cut_total));
+    end else if (cut_end_sample[0] != sof_index[1] - 1 || cut_end_sample[1] != sof_index[2] - 1 || cut_end_sample[2] != sof_index[4] - 1) begin
+      case_fail("the searches of frames 1, 2 and 4 should be cut short");
+    end else if (group_end_sample[0] != sof_index[3] - 1 || group_header(0)[38:35] == 4'd0) case_fail("frame 3 should start tracks");
+    else if (group_header(1)[34:31] != 4'd1) case_fail("frame 5 should predict once");
+    else if (shadow[4] != 32'hF) case_fail("IRQ_ENABLE does not start at F");
+    if (failed) return;
+    irq_follow = 1'b1;
+
+    search_cut(0, CUT_BEFORE_LIST);
+    checkpoint_before(1, 3'b000, 32'h11);
+    status_at(sof_index[1] + 256, 32'h17, "STATUS while frame 2 reseeds the background");
+    search_cut(1, CUT_BEFORE_EDGE);
+    checkpoint_before(2, 3'b000, 32'h11);
+    status_at(sof_index[2] + 256, 32'h17, "STATUS while frame 3 reseeds the background");
+    drop_window(0, 32'hF);
+    checkpoint_before(3, 3'b001, 32'h01);
+    status_at(sof_index[3] + 256, 32'h07, "STATUS in frame 4");
+    search_cut(2, CUT_AFTER_EDGE);
+    checkpoint_before(4, 3'b000, 32'h11);
+    status_at(sof_index[4] + 256, 32'h17, "STATUS while frame 5 reseeds the background");
+    drop_window(1, 32'hF);
+    finish_run(3'b001, 32'h01);
   endtask
 
   // Main sequence
@@ -1856,8 +2079,17 @@ module jute_rsp_tb;
         "association": run_association(4);
         "predictions": run_predictions();
         "detections_dropped": run_detections_dropped();
+        "reset_search": run_reset_search();
         default: fail({"unknown test ", test_name});
       endcase
+    end
+    if (!failed && drop_windows == 0) begin
+      for (int group = 0; group < group_total; group++) begin
+        if (group_maxima[group] > 16) begin
+          case_fail("DETECTIONS_DROPPED was never checked on irq in a run with more than 16 maxima");
+          break;
+        end
+      end
     end
     if (!failed && test_name == "workload") begin
       int gap;
