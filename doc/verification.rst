@@ -50,8 +50,12 @@ Runs
        in slot 7 must start from position 7. Seven short frames then fail, and the last frame predicts all eight
        tracks eight times, the most before they are dropped, with 16 detections. Prints ``FIGURE gap_cycles`` for
        that frame and fails above 16,384 cycles
+   * - ``detections_dropped``
+     - frames of 16, 17, 45 and 45 local maxima against ``DETECTIONS_DROPPED`` and ``irq`` (section Release 1.1)
+   * - ``reset_search``
+     - a core reset that cuts a search short on either side of the event's two edges (section Release 1.1)
 
-All ten runs take about 17 seconds of simulation together. The sign-off command's gate-level check ran every run
+All twelve runs take about 20 seconds of simulation together. The sign-off command's gate-level check ran every run
 on the synthesized and the final netlist of run 12 (the ECO's) from three random starts and from all ones, and all
 passed. An
 early version of the search tested cells in the pipeline's first steps, whose window flops have no reset, and so
@@ -64,7 +68,7 @@ of the eight tracks.
 Coverage and mutants
 --------------------
 
-The sign-off command measures line and branch coverage over the ten runs and draws mutants from the RTL. On the
+The sign-off command measures line and branch coverage over the runs and draws mutants from the RTL. On the
 frozen RTL (commit 4615570) coverage was 100% of lines (1,190) and 98.6% of branches (438 of 444), and the bench
 caught 28 of 30 mutants drawn over all modules (93%) and 18 of 20 in control logic (90%), against bars of 85% and
 70%. Six branches are not reached: the prediction count saturating at 15 on an overrun, a miss count reaching 15,
@@ -112,14 +116,81 @@ Four mutants survive. We keep them listed rather than change the design:
 Release 1.1
 -----------
 
-Release 1.1 is checked on the patched copy that ``make eco1_tree`` builds in ``build/eco1/tree``, never on the
-released files, which stay as they are. ``eco/eco1/model.patch`` gives the model the event: each search returns
-the local maxima it offers to the list in order, and a search that offers more than 16 raises
-``DETECTIONS_DROPPED``. The generator writes ``drops.hex`` into every case folder, one line for each searched frame
-with its last sample, the number of maxima offered and the cell of the first one that met a full list. The other
-case files are unchanged. ``eco/eco1/tb.patch`` expects version 2, checks the fourth bit wherever the bench checks
-``IRQ_STATUS`` and ``irq``, and takes the expected bit from ``drops.hex`` and the timing of each search and clearing
-write. It adds the run ``detections_dropped``:
+Release 1.1 adds ``DETECTIONS_DROPPED`` (``IRQ_STATUS[3]``), which a search raises when it offers a 17th local
+maximum to the full detection list. The model returns, for each search, the maxima it offers to the list in search
+order, and the generator writes ``drops.hex`` into every case folder with one line for each search:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [47:32]
+     - the frame's last sample
+   * - [31:16]
+     - local maxima offered to the list
+   * - [15]
+     - 1 if a core reset cuts the search short, so that it has no records
+   * - [10:0]
+     - cell of the 17th maximum, ``range << 5 | beam``, or 0 with 16 maxima or fewer
+
+The bench does not wait for the event to show. It takes the ``aclk`` edge that sets the bit from the interface's
+rule (Jute-RSP interface, section Register map): with two lanes and 32 beams the 17th maximum at beam ``a`` and bin
+``r`` reaches the list at ``clk`` edge ``164 + 64*(a-1) + r``, counted from the edge that takes the last sample, and
+the bit is set at the next ``aclk`` edge. In frame 3 of ``detections_dropped``, for example, the 17th maximum sits at
+beam 9, bin 50, reaches the list at edge 726 and sets the bit at edge 728, 729 cycles after the cycle in which the
+bench drives the last sample. ``BEAMS32`` is taken as written when the frame's ``rx_sof`` is driven.
+
+Every read of ``IRQ_STATUS`` in every run is held to that prediction at the edge that takes the read. The bit reads
+1 when an event edge lies at or after the last edge that cleared the bit and at or before the read's edge. A write
+with bit 3 set clears it, and so does the bus reset, but an event at the clearing write's own edge keeps it. The
+bench takes a read at the event's own edge to return the bit set, as a read taken with a write returns the written
+value. No read accepts either value of the bit. The checkpoint before frame 5 of ``framing``, for example, reads
+``IRQ_STATUS`` about 300 cycles after frame 4's last sample, in a search of 24 maxima whose 17th reaches the list at
+edge 1,429, and expects the bit clear.
+
+Every run that offers more than 16 maxima in a frame sets ``IRQ_ENABLE[3]`` and follows one event on ``irq``: low
+from the enable write on, high exactly one ``aclk`` cycle after the predicted edge, and low again exactly one
+``aclk`` cycle after a write of 8 to ``IRQ_STATUS``. A run with such a frame fails if it made no such check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - frame
+     - ``IRQ_ENABLE``
+     - notes
+   * - ``workload``
+     - 3
+     - F, kept
+     - written after the checkpoint before frame 3, so the sample stream, its timing and the power window in frame
+       1 are unchanged
+   * - ``reset_core``
+     - 1
+     - F, then 7
+     - before the reset in frame 2
+   * - ``overrun``
+     - 1
+     - F, kept
+     - frame 1's records are held, so ``FRAME_DONE`` stays clear
+   * - ``framing``
+     - 6
+     - F, kept
+     - after frame 5's ``FRAME_ERR`` has been cleared
+   * - ``tables``
+     - 1
+     - F, then 7
+     - before frame 1's last record is released
+   * - ``detections_dropped``
+     - 3
+     - 8
+     - the clear comes within 64 cycles of the event, before the 28 later maxima
+   * - ``reset_search``
+     - 3 and 5
+     - F
+     - after the resets that cut frames 1, 2 and 4 short
+
+``detections_dropped`` covers the event itself:
 
 .. list-table::
    :header-rows: 1
@@ -136,38 +207,126 @@ write. It adds the run ``detections_dropped``:
        stays low, and ``irq`` then follows enable writes of F, 7 and 8, each one ``aclk`` cycle after its write
    * - 3
      - 45
-     - the first maximum that meets the full list displaces the weakest entry. The bench times the event's edge
-       on ``irq`` and clears the bit. 27 more maxima follow, and neither the bit nor ``irq`` may come back
+     - the first maximum that meets the full list displaces the weakest entry. ``irq`` shows the event at its
+       predicted edge and the bit is cleared. 27 more maxima follow, and neither the bit nor ``irq`` may come back
    * - 4
      - 45
-     - a clearing write lands on exactly the ``aclk`` edge that takes the event. The bit stays set and ``irq``
-       rises one cycle later
+     - ``FRAME_DONE`` of frame 3 is left set, and a write of F is taken at exactly the event's edge. Afterwards
+       ``IRQ_STATUS`` reads 8: ``FRAME_DONE`` is cleared and ``DETECTIONS_DROPPED`` is kept. ``irq`` rises one
+       ``aclk`` cycle after that edge with ``IRQ_ENABLE`` at 8, falls when it is written with 7 and rises with 8
    * - end
      -
      - a core reset alone keeps the bit and ``irq``, a read while ``rst_n`` is low included. A bus reset alone
        clears both
 
 The first dropped maximum lies in an odd row in frame 2 and in an even row in frames 3 and 4, so the event reaches
-the bus side in both ``aclk`` phases. On the released RTL the run fails at once (``ID reads 4a520102``), and with
-only the version changed it fails at frame 2 (``IRQ_STATUS reads 00000000, expected 00000008``).
+the bus side in both ``aclk`` phases.
 
-On the patched copy the sign-off command measured 100% of lines (1,205) and 98.7% of branches (442 of 448), the
-six branches not reached being those of 1.0, and the bench caught 28 of 30 mutants over all modules and 18 of 20 in
-control logic (runs 13 and 14). The four survivors are the four listed above. No mutant of the sign-off command's
-default draw falls in the new logic. Its second seed drew one, the drop flag's
-set condition stuck at 1, and the bench caught it. Six changes of our own were each caught by
-``detections_dropped``: no at-most-once flag, a clearing write that wins over an event in the same cycle, an event
-of one cycle, a full list at 15, a flag never cleared at ``pass_start``, and ``irq`` built from three bits. They
-were run on the bench one edit before its final form, which added one response check and changed message texts.
+``reset_search`` cuts three searches short with ``rst_n`` alone, at the three outcomes of the interface (section
+Resets). The bench drives ``rst_n`` at a falling ``clk`` edge and times each fall from the 17th maximum of
+``drops.hex`` and the rule above. Each search has more than 16 maxima.
 
-What the bench does not cover:
+.. list-table::
+   :header-rows: 1
 
-- In ``framing`` the checkpoint before frame 5 falls 300 cycles into a search with more than 16 maxima, and there
-  the bench accepts either value of the bit.
-- The other runs leave ``IRQ_ENABLE[3]`` at 0, so their ``irq`` expectations do not involve the new bit.
-- A clearing write in the event's cycle that also clears other bits is not tested. The write in frame 4 names
-  only bit 3.
-- A search cut short by a core reset is not tested.
+   * - frame
+     - ``rst_n`` falls
+     - expected
+   * - 1
+     - half a cycle before the edge that enters the 17th maximum
+     - the search stops, the bit stays clear and ``irq`` stays low
+   * - 2
+     - half a cycle after that edge, a cycle and a half before the ``aclk`` edge that would take the event
+     - the event is lost, the bit stays clear and ``irq`` stays low
+   * - 3
+     - no reset
+     - searched as usual, ``irq`` shows the event, tracks start
+   * - 4
+     - half a cycle after the ``aclk`` edge that takes the event
+     - the bit is set and stays set through the reset, ``irq`` rises one ``aclk`` cycle after that edge
+   * - 5
+     - no reset
+     - searched after the reset of frame 4, as frame 0 with one prediction and no tracks before it
+
+After each cut ``STATUS`` reads 0 while ``rst_n`` is low and 0x11 once the core is up (``CORE_UP`` and ``SEEDING``,
+nothing pending or busy), ``FRAME_COUNT`` reads 0, no record is offered and ``FRAME_DONE`` stays clear, and the next
+frame reseeds the background (``STATUS`` 0x17 in its first snapshot). The model gives a cut search the maxima that
+the whole search would offer, for ``drops.hex``, and then resets its core, so that the frame has no list, tracks or
+records and the frame and prediction counts restart. The generator keeps the 16th maximum of frame 1 more than 8
+edges ahead of the 17th, so that an event raised one maximum early falls before the reset.
+
+Seen to fail
+~~~~~~~~~~~~
+
+Each of these checks failed once on a copy of the RTL or the model with one deliberate change, run with the bench
+as it is now:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - change
+     - run
+     - failure
+   * - exact bit at every read
+     - ``drops.hex`` names bin 5 of beam 1, the first cell the search tests, as every 17th maximum
+     - ``framing``
+     - ``BENCH FAIL before frame 5: IRQ_STATUS taken at cycle 324243 reads 00000000, DETECTIONS_DROPPED should be 1
+       (events at cycles 152063, 324095, last cleared at cycle 176313) (cycle 324246)``
+   * - ``irq`` on the event
+     - ``irq`` built from bits [2:0] of ``IRQ_STATUS`` and ``IRQ_ENABLE``
+     - ``workload`` (and the six other runs in the table above)
+     - ``BENCH FAIL irq is low although an enabled status bit is set (DETECTIONS_DROPPED of search 2 due at cycle
+       235605) (cycle 235609)``
+   * - write of F at the event's edge
+     - a clearing write in a cycle with any event keeps every bit
+     - ``detections_dropped``
+     - ``BENCH FAIL IRQ_STATUS after a write of F at the edge of DETECTIONS_DROPPED, FRAME_DONE set before: 000c
+       reads 00000009, expected 00000008 (cycle 316492)``
+   * - reset before the 17th maximum
+     - the drop flag and ``list_dropped`` fire at ``list_count == 15``, the 16th maximum
+     - ``reset_search``
+     - ``BENCH FAIL irq is high although no enabled status bit is set (frame 1's search cut short by rst_n at cycle
+       71764) (cycle 71361)``
+   * - reset before the event's ``aclk`` edge
+     - the frame controller's two ``DETECTIONS_DROPPED`` event flops have no reset
+     - ``reset_search``
+     - ``BENCH FAIL irq is high although no enabled status bit is set (frame 2's search cut short by rst_n at cycle
+       153679) (cycle 153685)``
+   * - reset after the event's ``aclk`` edge
+     - the drop flag is not cleared at ``pass_start``, so frame 4 finds it still set from frame 3
+     - ``reset_search``
+     - ``BENCH FAIL irq is low although an enabled status bit is set (frame 4's search cut short by rst_n at cycle
+       317493) (cycle 317497)``
+
+With the 16th maximum the event comes 403 cycles before the reset of frame 1, and the other runs with more than 16
+maxima fail on it as well, as do ``predictions`` and ``association`` at their frames of exactly 16. Only
+``reset_search`` sees the event flops without reset. Three more changes fail too: a list that raises the event for
+every maximum after the 16th (``irq`` high again after the clear in six of the seven runs above, and the bit set
+at the end of ``framing``), a clearing write that wins over an event in the same cycle (``tables`` and
+``detections_dropped``), and an event of one ``clk`` cycle, which an ``aclk`` edge can miss (``workload``,
+``reset_core``, ``overrun``, ``framing`` and ``detections_dropped``). The release 1.0 RTL fails at once with
+``ID reads 4a520102``.
+
+On the 1.1 RTL the sign-off command measured 100% of lines (1,205) and 98.7% of branches (442 of 448), the six
+branches not reached being those listed above, and the bench caught 28 of 30 mutants over all modules and 18 of 20 in
+control logic (runs 13 and 14, before ``reset_search`` and the exact timing were added). The four survivors are the
+four listed above. No mutant of the default draw falls in the event's logic. The second seed drew one, the drop
+flag's set condition stuck at 1, and the bench caught it.
+
+What the bench does not cover
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The 16-beam timing of the event (``100 + 64*(a-1) + r``). No run has more than 16 maxima at 16 beams.
+- Four lanes. The interface gives the event's timing for two lanes only, and the bench fails a run with more than
+  16 maxima on a four-lane design.
+- A read taken at exactly the event's edge. The bench expects the bit set there, but the interface does not say so
+  and no run makes such a read.
+- An event that meets a bus reset, and the drop flag kept through a bus reset. The bench refuses a case whose event
+  falls within a few cycles of a bus reset.
+- In ``reset_search`` the window between the 17th maximum and the ``aclk`` edge is two cycles long, and ``rst_n``
+  falls in its first cycle only.
+- The other three events under a core reset that meets them.
 
 Operand hold
 ------------

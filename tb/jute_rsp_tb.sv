@@ -502,8 +502,6 @@ module jute_rsp_tb;
     return (edge_cycle + 1) % 2 == 1 ? edge_cycle + 1 : edge_cycle + 2;
   endfunction
 
-  // Cycle of the clk edge at which the 17th maximum reaches the list: edge 0 takes the last sample, driven in the
-  // cycle before it. NO_EVENT while the frame has not started, since its BEAMS32 is copied at its rx_sof.
   function automatic int frame_of(input int sample);
     int frame;
     frame = 0;
@@ -511,6 +509,8 @@ module jute_rsp_tb;
     return frame;
   endfunction
 
+  // Cycle of the clk edge at which the 17th maximum reaches the list. Edge 0 takes the last sample, which is driven
+  // in the cycle before it. NO_EVENT while the frame has not started, since its BEAMS32 is copied at its rx_sof.
   function automatic int list_edge(input int end_sample, input logic [10:0] first_drop);
     int frame;
     int beam;
@@ -823,7 +823,8 @@ module jute_rsp_tb;
     output int          write_edge,
     output int          read_edge,
     output int          write_latency,
-    output int          read_latency
+    output int          read_latency,
+    input  string       what = ""
   );
     int write_state;
     int read_state;
@@ -922,8 +923,9 @@ module jute_rsp_tb;
     // Every read of IRQ_STATUS is held to the DETECTIONS_DROPPED that the searches and clears give
     if (!failed && do_read && read_address == ADDR_IRQ_STATUS && read_response === OKAY
         && read_data[3] !== drop_expected(read_edge)) begin
-      fail($sformatf("IRQ_STATUS taken at cycle %0d reads %h, DETECTIONS_DROPPED should be %0d (%s)%s", read_edge,
-                     read_data, drop_expected(read_edge), drop_story(), irq_what));
+      fail($sformatf("%sIRQ_STATUS taken at cycle %0d reads %h, DETECTIONS_DROPPED should be %0d (%s)%s",
+                     what == "" ? "" : {what, ": "}, read_edge, read_data, drop_expected(read_edge), drop_story(),
+                     irq_what));
     end
   endtask
 
@@ -956,7 +958,8 @@ module jute_rsp_tb;
     input  logic [1:0]  expected,
     output logic [31:0] data,
     input  bit          start_now = 1'b0,
-    input  int          response_delay = 0
+    input  int          response_delay = 0,
+    input  string       what = ""
   );
     logic [1:0] write_response;
     logic [1:0] read_response;
@@ -965,7 +968,7 @@ module jute_rsp_tb;
     int write_latency;
     int read_latency;
     axi_access(1'b0, 16'h0, 32'h0, 4'h0, 1'b1, address, start_now, response_delay, write_response, read_response,
-               data, write_edge, read_edge, write_latency, read_latency);
+               data, write_edge, read_edge, write_latency, read_latency, what);
     if (failed) return;
     if (read_response !== expected) fail($sformatf("read of %h answered %0d, expected %0d", address, read_response, expected));
     if (!table_address(address) && read_latency != 0) fail($sformatf("read of %h answered %0d cycles late", address, read_latency));
@@ -978,7 +981,7 @@ module jute_rsp_tb;
 
   task automatic reg_expect(input logic [15:0] address, input logic [31:0] expected, input string what);
     logic [31:0] data;
-    bus_read(address, OKAY, data);
+    bus_read(address, OKAY, data, 1'b0, 0, what);
     if (!failed && data !== expected) fail($sformatf("%s: %h reads %h, expected %h", what, address, data, expected));
   endtask
 
@@ -1024,7 +1027,7 @@ module jute_rsp_tb;
     int read_latency;
     logic [3:0] expected;
     axi_access(1'b0, 16'h0, 32'h0, 4'h0, 1'b1, ADDR_IRQ_STATUS, start_now, 0, write_response, read_response, value,
-               write_edge, read_edge, write_latency, read_latency);
+               write_edge, read_edge, write_latency, read_latency, what);
     if (failed) return;
     if (read_response !== OKAY || read_latency != 0) fail($sformatf("%s: reading IRQ_STATUS was not answered OKAY in the next cycle", what));
     expected = {drop_expected(read_edge), bits};
@@ -1598,14 +1601,14 @@ module jute_rsp_tb;
   task automatic error_once(input int sample, input bit closed, input string what);
     logic [31:0] value;
     wait_cycle(rx_time[sample + 64]);
-    bus_read(ADDR_IRQ_STATUS, OKAY, value);
+    bus_read(ADDR_IRQ_STATUS, OKAY, value, 1'b0, 0, {"FRAME_ERR after ", what});
     if (!failed && !value[1]) fail($sformatf("FRAME_ERR is not set after %s", what));
     if (closed) begin
       bus_read(ADDR_STATUS, OKAY, value);
       if (!failed && value[1:0] != 2'b01) fail($sformatf("STATUS reads %h after %s", value, what));
     end
     reg_write(ADDR_IRQ_STATUS, 32'h2);
-    bus_read(ADDR_IRQ_STATUS, OKAY, value);
+    bus_read(ADDR_IRQ_STATUS, OKAY, value, 1'b0, 0, {"FRAME_ERR cleared after ", what});
     if (!failed && value[1]) fail($sformatf("FRAME_ERR was set again by the bad frame after %s", what));
   endtask
 
@@ -1636,7 +1639,7 @@ module jute_rsp_tb;
     wait_cycle(rx_time[tail_sample + 64]);
     reg_write(ADDR_IRQ_STATUS, 32'h2);
     wait_cycle(rx_time[tail_sample + 128]);
-    bus_read(ADDR_IRQ_STATUS, OKAY, value);
+    bus_read(ADDR_IRQ_STATUS, OKAY, value, 1'b0, 0, "FRAME_ERR after frame 2's last snapshot");
     if (!failed && !value[1]) fail("FRAME_ERR stayed clear although samples still follow frame 2's last snapshot");
     checkpoint_before(2, 3'b011, 32'h01);
 
