@@ -55,7 +55,7 @@ Runs
    * - ``reset_search``
      - a core reset that cuts a search short on either side of the event's two edges (section Release 1.1)
 
-All twelve runs take about 20 seconds of simulation together. The sign-off command's gate-level check ran every run
+All twelve runs take about 16 seconds of simulation together. The sign-off command's gate-level check ran every run
 on the synthesized and the final netlist of run 12 (the ECO's) from three random starts and from all ones, and all
 passed. An
 early version of the search tested cells in the pipeline's first steps, whose window flops have no reset, and so
@@ -135,7 +135,7 @@ order, and the generator writes ``drops.hex`` into every case folder with one li
      - cell of the 17th maximum, ``range << 5 | beam``, or 0 with 16 maxima or fewer
 
 The bench does not wait for the event to show. It takes the ``aclk`` edge that sets the bit from the interface's
-rule (Jute-RSP interface, section Register map): with two lanes and 32 beams the 17th maximum at beam ``a`` and bin
+rule (Jute-RSP interface, section Register map). With two lanes and 32 beams the 17th maximum at beam ``a`` and bin
 ``r`` reaches the list at ``clk`` edge ``164 + 64*(a-1) + r``, counted from the edge that takes the last sample, and
 the bit is set at the next ``aclk`` edge. In frame 3 of ``detections_dropped``, for example, the 17th maximum sits at
 beam 9, bin 50, reaches the list at edge 726 and sets the bit at edge 728, 729 cycles after the cycle in which the
@@ -149,9 +149,9 @@ value. No read accepts either value of the bit. The checkpoint before frame 5 of
 ``IRQ_STATUS`` about 300 cycles after frame 4's last sample, in a search of 24 maxima whose 17th reaches the list at
 edge 1,429, and expects the bit clear.
 
-Every run that offers more than 16 maxima in a frame sets ``IRQ_ENABLE[3]`` and follows one event on ``irq``: low
-from the enable write on, high exactly one ``aclk`` cycle after the predicted edge, and low again exactly one
-``aclk`` cycle after a write of 8 to ``IRQ_STATUS``. A run with such a frame fails if it made no such check.
+Every run that offers more than 16 maxima in a frame sets ``IRQ_ENABLE[3]`` and follows one event on ``irq``, which
+must be low from the enable write on, high exactly one ``aclk`` cycle after the predicted edge, and low again exactly
+one ``aclk`` cycle after a write of 8 to ``IRQ_STATUS``. A run with such a frame fails if it made no such check.
 
 .. list-table::
    :header-rows: 1
@@ -212,7 +212,7 @@ from the enable write on, high exactly one ``aclk`` cycle after the predicted ed
    * - 4
      - 45
      - ``FRAME_DONE`` of frame 3 is left set, and a write of F is taken at exactly the event's edge. Afterwards
-       ``IRQ_STATUS`` reads 8: ``FRAME_DONE`` is cleared and ``DETECTIONS_DROPPED`` is kept. ``irq`` rises one
+       ``IRQ_STATUS`` reads 8, so ``FRAME_DONE`` is cleared and ``DETECTIONS_DROPPED`` is kept. ``irq`` rises one
        ``aclk`` cycle after that edge with ``IRQ_ENABLE`` at 8, falls when it is written with 7 and rises with 8
    * - end
      -

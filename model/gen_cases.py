@@ -716,7 +716,8 @@ def build_reset_search(lanes):
             stream.idle()
         frames.append(stream.frame(scene))
     stream.scenario.cut.update((frames[0], frames[1], frames[3]))
-    return Case("reset_search", stream, registers={"IRQ_ENABLE": 0xF}, meta={4: frames[0], 5: frames[1], 6: frames[3]})
+    meta = {4: frames[0], 5: frames[1], 6: frames[3]}
+    return Case("reset_search", stream, registers={"IRQ_ENABLE": 0xF}, meta=meta)
 
 
 def list_edge(cell):
@@ -735,7 +736,8 @@ def check_reset_search(case):
     first, last = searches
     assert first["live_after"] > 0 and last["predictions"] == 1 and last["live_before"] == 0
     seeding_ends = [event[1] for event in model.events if event[0] == "seeding_done"]
-    assert seeding_ends == [case.meta[4] + 511, case.meta[5] + 511, case.meta[5] + 4096 + 511, case.meta[6] + 4096 + 511]
+    starts = (case.meta[4], case.meta[5], case.meta[5] + 4096, case.meta[6] + 4096)
+    assert seeding_ends == [start + 511 for start in starts]
     assert len(stream.samples) == case.meta[6] + 2 * 4096
     # The 16th maximum of frame 1 reaches the list well before the 17th, so that an event raised one maximum early
     # falls before a reset timed just ahead of the 17th
@@ -843,7 +845,7 @@ def summary(case):
             lines.append(f"  frame {search['frame']}: skipped (overrun)")
             continue
         if search["cut"]:
-            lines.append(f"  frame {search['frame']}: search cut short by a core reset, maxima {len(search['offered'])}")
+            lines.append(f"  frame {search['frame']}: cut short by a core reset, maxima {len(search['offered'])}")
             continue
         lines.append(
             f"  frame {search['frame']}: predictions {search['predictions']}"

@@ -1204,8 +1204,8 @@ module jute_rsp_tb;
     clear_accept_lag = write_edge - point;
     wait_cycle(write_edge + 8);
     if (!failed && irq_rise_edge != set_edge + 2) begin
-      fail($sformatf("irq rose at cycle %0d, one aclk cycle after DETECTIONS_DROPPED of search %0d it is %0d",
-                     irq_rise_edge, group, set_edge + 2));
+      fail($sformatf("irq rose at cycle %0d, expected at cycle %0d, one aclk cycle after DETECTIONS_DROPPED of search %0d",
+                     irq_rise_edge, set_edge + 2, group));
     end
     if (!failed && irq_fall_edge != write_edge + 2) fail("irq did not fall one aclk cycle after DETECTIONS_DROPPED was cleared");
     irq_what = "";
