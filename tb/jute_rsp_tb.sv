@@ -1241,6 +1241,13 @@ module jute_rsp_tb;
       return;
     end
 
+    // The interface leaves the outcome free when rst_n falls less than one clk period before the aclk edge, so
+    // the lost event is checked only where that edge is the second after the list entry.
+    if (kind == CUT_BEFORE_EDGE && set_edge != entry_edge + 2) begin
+      case_fail({"the aclk edge is less than one clk period after the reset in ", what});
+      return;
+    end
+
     // rst_n falls at the falling clk edge in cycle fall, after the rising edges up to fall
     core_reset_from = fall;
     core_reset_to = fall + 20;
