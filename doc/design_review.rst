@@ -5,7 +5,9 @@ The plan was reviewed before any design work by reviewers who had no part in it 
 it by hand. A second reading of the plan and the requirements added cases S1 to S5, and work on the RTL found S6.
 The region clock gates added after run 07 changed the architecture, so the new Clock gating and Clock tree sections
 of the plan were reviewed the same way, with only the requirements and the plan, before their RTL was taken
-further. That review gave C1 to C9.
+further. That review gave C1 to C9. Release 1.1's event ``DETECTIONS_DROPPED`` was reviewed the same way, with the
+requirements, the plan and the interface document only, once the event had become part of the source. That review
+gave D1 to D10.
 Each finding below held for the plan as written. The table gives the failing case, its severity, the fix and the
 test or run that covers it.
 
@@ -169,3 +171,73 @@ test or run that covers it.
      - minor
      - The term is a copy of ``core_up`` in a flop without reset, so it changes only at clock edges.
      - region check, bench runs ``reset_core`` and ``reset_bus``
+   * - D1
+     - ``rst_n`` falling 0.5 ns before the ``aclk`` edge that would take an event was said to lose it. The clear
+       reaches the event flops through the reset synchronizer and the reset tree, several ns, so the ``aclk`` flop
+       can still take the event, or see its input change at the edge.
+     - moderate
+     - The interface now gives the outcome only where it is certain: lost when ``rst_n`` falls at least one
+       ``clk`` period before the edge, kept when it falls after, either within the last period. The RTL is the
+       locked 1.1 RTL and stays as it is. The other three events have the same window, as they had in 1.0. A
+       ``clk``-synchronous clear of the event flops would remove it and is left to the next implementation.
+     - bench run ``reset_search``, whose lost and kept events each lie more than one ``clk`` period from the
+       ``aclk`` edge; a fall inside the window has no expected outcome
+   * - D2
+     - A bus reset was said to lose events that "occur while ``aresetn`` is asserted". An event whose ``aclk``
+       edge comes after ``aresetn`` rises but no later than the bus side's release is lost too, and one that rose
+       in the core just before ``aresetn`` fell is lost although it occurred before.
+     - moderate
+     - The interface states the rule by the event's ``aclk`` edge: lost from the fall of ``aresetn`` up to and
+       including the second rising ``aclk`` edge after it rises.
+     - bench runs ``reset_bus`` and ``detections_dropped`` (a bus reset clears the bit); the edges at the
+       boundary are not tested
+   * - D3
+     - The interface did not say at which ``aclk`` edge a register write takes effect or what a read returns when
+       it meets an event, so the collision of a clearing write with an event could not be placed from the ports.
+     - moderate
+     - A write takes effect at its handshake edge, and a read returns the value that the register takes at its own
+       handshake edge, including an event taken there. The table of colliding requests has a row for the read.
+     - every bench read and clearing write of ``IRQ_STATUS`` is judged at its handshake edge, and
+       ``detections_dropped`` takes a write of F at the event's edge; no run reads at the event's edge
+   * - D4
+     - Whether a frame is searched or skipped, and whether an early ``rx_sof`` makes its frame bad, depends on
+       edges that no document gave.
+     - moderate
+     - The interface gives both edges, counted from the edge that takes the last sample: records taken by edge
+       143 (79 at 16 beams) let the frame be searched, and an ``rx_sof`` taken from edge 2,072 (984 at 16 beams,
+       145 after a skipped frame) starts a good frame.
+     - bench runs ``overrun`` and ``framing`` on either side of each decision, with margin; the boundary edges
+       themselves are not tested
+   * - D5
+     - The event's timing rule was given for two lanes only, while ``LANES`` is generic.
+     - minor
+     - The interface says that the counts hold for the block as built, with two lanes.
+     - every run checks ``ID[3:0]`` against the lane count of the cases
+   * - D6
+     - The plan said that a frame with more than 16 local maxima raises the event. A local maximum below the
+       threshold is not a detection, so 17 maxima of which one fails give no event.
+     - minor
+     - The plan and interface say detections throughout.
+     - bench: every case's maxima are the model's detections offered to the list
+   * - D7
+     - The plan said that the next search waits for a frame's records, while elsewhere such a frame is skipped.
+     - minor
+     - The plan says skipped.
+     - bench run ``overrun``
+   * - D8
+     - The plan counted 54 flops on the ungated ``clk`` in one place and 52 in its power estimate.
+     - minor
+     - The estimate is 1.0's and now says so; 1.1's two event flops are the difference.
+     - ``make power`` of runs 13 and 14
+   * - D9
+     - The interface's release history said every other register was unchanged, though ``ID`` changed.
+     - minor
+     - The row names ``ID``.
+     - every run checks ``ID``
+   * - D10
+     - The plan gave the scan chains of run 04 and did not say where 1.1's five scan flops went. The two ``aclk``
+       flops must join chain 7.
+     - minor
+     - The plan gives 1.1's chains, with the two ``aclk`` flops in chain 7.
+     - ``make check_floorplan`` of run 14, and of the head's placement in run 15 (chains of 763 or 764 flops,
+       and 306 in chain 7)

@@ -55,11 +55,12 @@ Runs
    * - ``reset_search``
      - a core reset that cuts a search short on either side of the event's two edges (section Release 1.1)
 
-All twelve runs take about 16 seconds of simulation together. The sign-off command's gate-level check ran every run
-on the synthesized and the final netlist of run 12 (the ECO's) from three random starts and from all ones, and all
-passed. An
-early version of the search tested cells in the pipeline's first steps, whose window flops have no reset, and so
-reported a false detection from a random start; the search now skips them.
+All twelve runs take about 16 seconds of simulation together. The sign-off command's gate-level check ran the ten
+runs of release 1.0 on the synthesized and the final netlist of run 12 (the ECO's), and the eleven of release 1.1 on
+its synthesis and run 13's final netlist, each from three random starts and from all ones, and all passed.
+``reset_search`` and the bench's newer checks have run on RTL only, since the head's source has no netlist of its
+own yet. An early version of the search tested cells in the pipeline's first steps, whose window flops have no
+reset, and so reported a false detection from a random start; the search now skips them.
 
 On the frozen RTL the frame of ``predictions`` takes 3,760 cycles from its last sample to its last record, 336 more
 than the worst frame of ``workload`` (3,424). That is six cycles for each of the seven further predictions of each
@@ -116,8 +117,9 @@ Four mutants survive. We keep them listed rather than change the design:
 Release 1.1
 -----------
 
-Release 1.1 adds ``DETECTIONS_DROPPED`` (``IRQ_STATUS[3]``), which a search raises when it offers a 17th local
-maximum to the full detection list. The model returns, for each search, the maxima it offers to the list in search
+Release 1.1 adds ``DETECTIONS_DROPPED`` (``IRQ_STATUS[3]``), which a search raises when it offers a 17th detection
+(a local maximum above the threshold) to the full list. Here, as in the model, the detections offered are called
+maxima. The model returns, for each search, the maxima it offers to the list in search
 order, and the generator writes ``drops.hex`` into every case folder with one line for each search:
 
 .. list-table::
@@ -224,7 +226,9 @@ the bus side in both ``aclk`` phases.
 
 ``reset_search`` cuts three searches short with ``rst_n`` alone, at the three outcomes of the interface (section
 Resets). The bench drives ``rst_n`` at a falling ``clk`` edge and times each fall from the 17th maximum of
-``drops.hex`` and the rule above. Each search has more than 16 maxima.
+``drops.hex`` and the rule above. Each search has more than 16 maxima. The interface leaves the outcome free when
+``rst_n`` falls less than one ``clk`` period before the ``aclk`` edge, so the bench fails the case unless frame 2's
+``aclk`` edge is the second edge after the 17th maximum reaches the list.
 
 .. list-table::
    :header-rows: 1
@@ -258,8 +262,9 @@ edges ahead of the 17th, so that an event raised one maximum early falls before 
 Seen to fail
 ~~~~~~~~~~~~
 
-Each of these checks failed once on a copy of the RTL or the model with one deliberate change, run with the bench
-as it is now:
+Each of these checks failed once on a copy of the RTL, the model or the bench with one deliberate change. The first
+six were run with the bench as it is now less its last check, on the phase of frame 2, which was added after them
+and changes no other check:
 
 .. list-table::
    :header-rows: 1
@@ -298,6 +303,11 @@ as it is now:
      - ``reset_search``
      - ``BENCH FAIL irq is low although an enabled status bit is set (frame 4's search cut short by rst_n at cycle
        317493) (cycle 317497)``
+   * - phase of the lost event's case
+     - the bench asks frame 4, whose ``aclk`` edge is the first after the list entry, for a lost event
+     - ``reset_search``
+     - ``BENCH FAIL case reset_search: the aclk edge is less than one clk period after the reset in frame 4's search
+       cut short by rst_n at cycle 317492 (cycle 254332)``
 
 With the 16th maximum the event comes 403 cycles before the reset of frame 1, and the other runs with more than 16
 maxima fail on it as well, as do ``predictions`` and ``association`` at their frames of exactly 16. Only
@@ -308,11 +318,12 @@ at the end of ``framing``), a clearing write that wins over an event in the same
 ``reset_core``, ``overrun``, ``framing`` and ``detections_dropped``). The release 1.0 RTL fails at once with
 ``ID reads 4a520102``.
 
-On the 1.1 RTL the sign-off command measured 100% of lines (1,205) and 98.7% of branches (442 of 448), the six
-branches not reached being those listed above, and the bench caught 28 of 30 mutants over all modules and 18 of 20 in
-control logic (runs 13 and 14, before ``reset_search`` and the exact timing were added). The four survivors are the
-four listed above. No mutant of the default draw falls in the event's logic. The second seed drew one, the drop
-flag's set condition stuck at 1, and the bench caught it.
+With the bench as it is now, the sign-off command measured 100% of lines (1,205) and 98.7% of branches (442 of 448)
+on the 1.1 RTL, the six branches not reached being those listed above, and the bench caught 28 of 30 mutants over
+all modules and 18 of 20 in control logic (run 15). These equal the figures of runs 13 and 14, made before
+``reset_search`` and the exact timing were added. The four survivors are the four listed above. No mutant of the
+default draw falls in the event's logic. Its second seed drew one in runs 13 and 14, the drop flag's set condition
+stuck at 1, and the bench caught it.
 
 What the bench does not cover
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -320,12 +331,15 @@ What the bench does not cover
 - The 16-beam timing of the event (``100 + 64*(a-1) + r``). No run has more than 16 maxima at 16 beams.
 - Four lanes. The interface gives the event's timing for two lanes only, and the bench fails a run with more than
   16 maxima on a four-lane design.
-- A read taken at exactly the event's edge. The bench expects the bit set there, but the interface does not say so
-  and no run makes such a read.
+- A read taken at exactly the event's edge. The interface gives the bit set there (section Where requests meet) and
+  the bench expects it, but no run makes such a read.
 - An event that meets a bus reset, and the drop flag kept through a bus reset. The bench refuses a case whose event
   falls within a few cycles of a bus reset.
 - In ``reset_search`` the window between the 17th maximum and the ``aclk`` edge is two cycles long, and ``rst_n``
-  falls in its first cycle only.
+  falls in its first cycle only. A fall in the second cycle may go either way (interface, section Resets), so it has
+  no expected outcome to check.
+- The boundary edges of the search decision and of the map release (interface, section Where requests meet).
+  ``overrun`` and ``framing`` meet each decision with a margin of many cycles.
 - The other three events under a core reset that meets them.
 
 Operand hold
