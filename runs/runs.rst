@@ -159,3 +159,13 @@ excluded. Records of each run are beside this file.
      - 0 (router and decks)
      - 794,379
      - 14_clean_releases.rst
+   * - 15
+     - 14b5ee4
+     - no layout: release 1.1 as source, the bench completed; front-end sign-off, RTL checks and CI placement
+     - +0.36
+     - 0
+     - 
+     - 
+     - 
+     - 
+     - 15_source_1_1.rst

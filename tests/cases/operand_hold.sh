@@ -44,12 +44,14 @@ endmodule
 EOF
 
 # Build the bench with the hold checks on the RTL in folder $2
+# The bench's C++ takes over 20 minutes at the default -Os, and the runs last seconds, so it is built unoptimized.
 build() {
   local name=$1 rtl=$2
   local folder=$work/$name
   mkdir -p "$folder"
   if (cd "$rtl/.." && timeout 1200 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
       -Wno-UNOPTFLAT -DFUNCTIONAL -DRSP_HOLD_CHECKS --x-initial unique --x-assign unique -j 1 \
+      --MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0" \
       --Mdir "$folder/obj" --top-module jute_rsp_tb -o bench \
       "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v" \
       "$sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v" "$work/clock_gate.sv" $files "$root/tb/jute_rsp_tb.sv") \

@@ -3,9 +3,9 @@
 Jute-RSP is the UWB radar range-angle imager and tracker of an in-cabin sensing SoC, hardened as one flat IHP SG13G2
 macro, `jute_rsp`, at 115 MHz. It removes the static background from 12-bit I/Q samples of eight antennas, forms
 16 or 32 beams for each of 64 range bins with two beamformer lanes, accumulates a range-angle power map over 8 to 64
-snapshots, and in the receiver's idle gap runs a 2D CFAR, keeps the 16 strongest local maxima, flags a frame that
-had more, and updates eight Kalman tracks. Clutter-removed samples leave east exactly 6 cycles after entry, detection and track records leave
-east on a valid/ready stream, and the host programs the block over AXI4-Lite from the north.
+snapshots, and in the receiver's idle gap runs a 2D CFAR, keeps the 16 strongest detections, flags a frame that had
+more, and updates eight Kalman tracks. Clutter-removed samples leave east exactly 6 cycles after entry, detection and
+track records leave east on a valid/ready stream, and the host programs the block over AXI4-Lite from the north.
 
 ![Signed-off design, cells coloured by unit](runs/layout.png)
 
@@ -14,24 +14,29 @@ Run 12's signed-off database (the ECO's, 1883 by 1179 um), fill left out: SRAMs 
 indigo), other cells grey. Release 1.1 adds 50 cells to this database and moves none, which does not show at this
 scale.
 
-## Release 1.1
+## Source and releases
 
-Release 1.1 is commit **f737dda**. It raises a new interrupt event, `DETECTIONS_DROPPED` (`IRQ_STATUS[3]`,
-enabled by `IRQ_ENABLE[3]`), when a frame's search offers a local maximum to a detection list that already holds
-16, at most once a frame, and `ID` reads version 2 (0x4A52_0202). Nothing else changes. The interface document
-describes the bit, its resets and its collision with a clearing write, and the plan's section Release 1.1 gives the
-change and its size.
+The source at the head holds release 1.1's function. Its RTL is byte for byte the RTL that the specification locks
+for release 1.1, and its model, cases and testbench check the `DETECTIONS_DROPPED` event completely (see
+[doc/verification.rst](doc/verification.rst)). **The head's source has no layout of its own yet.** `make signoff` at
+the head builds and signs off the source as it now is with the released flow, but it has not been run, so every
+layout, timing, power and sign-off figure in this README comes from the release commits below, run by run. At the
+head the source has been taken only through CI: front-end sign-off and the flow through placement (run 15).
 
-The change was made as an ECO on the signed-off 1.0 database, so the released RTL, bench and scripts stay as they
-are and `make signoff` still builds and signs off 1.0. `eco/eco1` holds the change as patches (RTL, model, bench,
-design file, the region check's run list) that make applies to a copy in `build/eco1/tree`. The copy's synthesis is
-the equivalence reference, and its model gives the bench cases, with a new run, `detections_dropped`. The ECO
-script `eco/eco1/eco.tcl` inserts the change's own synthesized logic (`eco/eco1/logic.v`, 37 cells) and five scan
-flops into the 1.0 database: each flop on an existing leaf of its clock, stitched into the chain beside its
-neighbour, every new cell in fill next to its logic, and only the touched nets routed again.
-`signoff/jute_rsp_eco1.toml` is its sign-off configuration, `jute_rsp-eco1`, with the same limits, a `[frozen]`
-table on the 1.0 database (pins, pin order, outline, placement and clock tree, the five new flops excepted as new
-clock sinks) and goals that bound what the change may cost.
+| release | commit | change | rebuild and sign-off from a clean clone | figures |
+|---|---|---|---|---|
+| 1.0 | **adac671** | first release | `make signoff SIGNOFF_FLAGS=--release` | run 12, repeated from an empty build in run 14 |
+| 1.1 | **f737dda** | `DETECTIONS_DROPPED` (`IRQ_STATUS[3]`, `IRQ_ENABLE[3]`), `ID` version 2; a layout ECO on 1.0's signed-off database | `make eco1`, then `make eco1_signoff SIGNOFF_FLAGS=--release` (builds 1.0 first) | run 13, repeated from an empty build in run 14 |
+
+Both commands gave **SIGNOFF PASS** with the release bars and own checks status 0: 1.0's on adac671 itself (run
+12's release run) and, from an empty build folder, on ba55f3d, whose flow, views and scripts are adac671's; 1.1's
+from an empty build folder on d9c5932 (`make eco1`) and f737dda (`make eco1_signoff`), which share the ECO script
+and patches (run 14). Run 14's databases had the same MD5 sums as runs 12 and 13. Run 14 ran in a folder that does not have
+the specification's lock beside it, where the sign-off command's lock check does not apply. Beside the lock as it
+now stands the lock check of both commits fails, because the lock now holds release 1.1's RTL in `rtl/` and both
+commits keep 1.0's RTL there (f737dda carries the 1.1 RTL as a patch in `eco/eco1`). The ECO targets, `eco/eco1`
+and the `jute_rsp-eco1` configuration exist only in the release commits, since they patch 1.0 sources that the head
+no longer has.
 
 | figure | release 1.0 (run 12) | release 1.1 (run 13) | bar |
 |---|---|---|---|
@@ -50,41 +55,21 @@ clock sinks) and goals that bound what the change may cost.
 | DRC, LVS | clean (862 rules) | clean (862 rules, 6,258 s) | clean |
 | mutants (all, control), coverage (lines, branches) | 28/30, 18/20; 100%, 98.6% | 28/30, 18/20; 100%, 98.7% | 85%, 70%; 90%, 90% |
 
-Run 13 built the ECO database from run 12's signed-off database and gave **SIGNOFF PASS** for `jute_rsp-eco1` (31
-checks passed; levels, faults and record not applicable) with `--record`; its record is
-[runs/13_eco1_record.rst](runs/13_eco1_record.rst). Run 14 then did it all from an empty build folder: a clean
-clone built and signed off 1.0, `make eco1` (at d9c5932, the same ECO script and patches) gave an ECO database with
-the same MD5 sum as run 13's, and after a fast-forward to f737dda `make eco1_signoff SIGNOFF_FLAGS=--release` gave
-**SIGNOFF PASS** with the release bars (31 passed, record 20 of 20; lock not applicable in that folder) and
-`own checks: status 0`. Its record is [runs/14_clean_releases.rst](runs/14_clean_releases.rst).
-
-The views of 1.1 are its LEF, byte-equal to 1.0's, and the Liberty models in `views/eco1`. `make eco1` builds the ECO database from a clean checkout, building the 1.0
-database first, and `make eco1_signoff` runs the views, the sign-off command on `jute_rsp-eco1` and our own scripts
-on the patched copy.
-
-## Release 1.0
-
-Release 1.0 is commit **adac671**. `make signoff SIGNOFF_FLAGS=--release` of that commit gave **SIGNOFF PASS**
-(30 checks passed, the record check among them; lock, frozen, levels and faults not applicable) and
-`own checks: status 0`, in 53 minutes. The checkout was the clean clone of commit 43b1269 in which run 12 had just
-run, moved to adac671 by a fast-forward: adac671 adds run 12's record (`runs/signoff.csv`) and documents, and changes
-no file that the flow or the views read, apart from the layout picture's make target. So make found the routed and
-signed-off databases up to date (it merged the routed GDS again, which sign-off does not read) and rebuilt the
-views, ran the sign-off command and ran our own scripts, the region check now with all ten bench runs. The release
-run is recorded in [runs/12_release.rst](runs/12_release.rst); the layout, views and figures below are run 12's.
-
-Run 14 repeated the release run from an empty build folder: a clean clone of ba55f3d (the 1.0 flow, views and
-scripts of adac671) and `make signoff SIGNOFF_FLAGS=--release` gave **SIGNOFF PASS** (30 passed, record 20 of 20)
-and `own checks: status 0`. Its signed-off database had the same MD5 sum as run 12's, and its figures equal run
-12's. Release 1.0 is rebuilt the same way from any later commit: the release 1.1 commits change no file that 1.0's
-flow, views and checks read, apart from the Makefile, which gains the 1.1 targets and a variable that names the
-floorplan check's database (by default the placed one, as before). `make signoff` builds and signs off 1.0 alone.
+Release 1.1 was made as an ECO so that 1.0's layout stayed as signed off: the ECO script placed the change's own
+synthesized logic (37 cells) and five scan flops in fill next to their logic, stitched each flop into the chain
+beside its neighbour, and routed only the touched nets again. Its sign-off configuration had the same limits, a
+`[frozen]` table on the 1.0 database and goals that bounded the change. Run 13 gave **SIGNOFF PASS** for
+`jute_rsp-eco1` (31 checks passed) with `--record` ([runs/13_eco1_record.rst](runs/13_eco1_record.rst)), and run 14
+repeated both releases from an empty build folder ([runs/14_clean_releases.rst](runs/14_clean_releases.rst)).
+Release 1.0's release run is recorded in [runs/12_release.rst](runs/12_release.rst). The layout, views and figures
+below are run 12's.
 
 ## Targets and results
 
-Every figure below comes from run 12, a `make signoff` on a clean checkout of commit 43b1269 (the same RTL, flow
-and views as the release commit, which adds the run record and documents, the picture's make target and the region
-check's tenth run), unless its row names another run.
+These are release 1.0's figures. Every one comes from run 12, a `make signoff` on a clean checkout of commit 43b1269
+(the same RTL, flow and views as the release commit, which adds the run record and documents, the picture's make
+target and the region check's tenth run), unless its row names another run. Release 1.1's differ as the table above
+shows.
 Runs are recorded in [runs/](runs/runs.rst); run 12's record is [runs/12_release.rst](runs/12_release.rst).
 
 | target | specification | measured | from |
@@ -120,46 +105,63 @@ The RTL was frozen at commit 4615570. The outline that 53% starting utilization 
 (2,220,782 um2, core 1862.88 by 1156.68 um), is fixed in `flow/config.mk` from then on. Every RTL change since then
 names its reason in its commit message: the region clock gates and the narrowed CFAR and tracker words (9f7036a, the
 power and RTL-check reports of run 07) and the host read flops of the coefficient table (1fe488a, the operand hold
-check).
+check). Since commit 337ef43 `rtl/` holds release 1.1's RTL, the RTL that the specification now locks. The outline
+stays as fixed.
 
 ## What is closed and what is open
 
+Release 1.1 into the source is closed with run 15: `rtl/` equal to the locked 1.1 RTL, the model, cases and
+bench of 1.1 in the source with the four cases that release 1.1 had left out, coverage and mutants at least 1.1's,
+our own RTL checks with every bench run, and CI on the source.
+Run 15 (14b5ee4) gave PASS for lock, design and bench with twelve runs, 100% of lines and 98.7% of branches, and
+28 of 30 and 18 of 20 mutants; the region check with all twelve runs and the operand hold checks passed with their
+bad cases failing; and CI passed in 15.6 minutes ([runs/15_source_1_1.rst](runs/15_source_1_1.rst)).
+
 Release 1.1 is closed with runs 13 and 14: the change as patches with its model, cases and bench run, the ECO
 script, its sign-off configuration with the frozen table and goals, SIGNOFF PASS recorded and with the release
-bars, our own scripts on the ECO database and the patched copy, and the 1.1 timing models.
+bars, our own scripts on the ECO database and the patched copy, and the 1.1 timing models (now in `views/`).
 
-Release 1.0 is closed, with run 12's figures: the specification and interface documents, the bit-exact model and its cases, the
-RTL of every unit at full size with two levels of clock gating, the testbench (ten runs, all passing), coverage,
-mutants, the operand hold checks, the region check of the clock gates, the constraints of both modes, the flow to
-GDS with a designed floorplan, grid, clock tree and scan chains, the incremental ECO stage as part of `make signoff`,
-the hand-off views and our own scripts (floorplan and scan check, netlist simulations, power, clock and utilization
-report, region check, operand hold), each with a bad case that fails. Run 12's `make signoff` on a clean checkout
-of 43b1269 gave **SIGNOFF PASS** (29 checks passed; lock, frozen, levels, faults and record not applicable there) and
-`own checks: status 0`, and run 14 repeated the release run of 1.0 from an empty build folder.
+Release 1.0 is closed, with run 12's figures: the specification and interface documents, the bit-exact model and its
+cases, the RTL of every unit at full size with two levels of clock gating, the testbench (ten runs, all passing),
+coverage, mutants, the operand hold checks, the region check of the clock gates, the constraints of both modes, the
+flow to GDS with a designed floorplan, grid, clock tree and scan chains, the incremental ECO stage as part of `make
+signoff`, the hand-off views and our own scripts (floorplan and scan check, netlist simulations, power, clock and
+utilization report, region check, operand hold), each with a bad case that fails. Run 12's `make signoff` on a clean
+checkout of 43b1269 gave **SIGNOFF PASS** (29 checks passed; lock, frozen, levels, faults and record not applicable
+there) and `own checks: status 0`, and run 14 repeated the release run of 1.0 from an empty build folder.
 
-Open, none of them a sign-off item:
+Open:
+- the head's source has no layout of its own. Its first `make signoff` is the next layout work, and it will need
+  `--record` and new committed views, since the figures and views on record are 1.0's and 1.1's;
+- the bench leaves some edges of the event untested, listed in [doc/verification.rst](doc/verification.rst)
+  (section Release 1.1, What the bench does not cover): the event's 16-beam timing, a read at the event's own edge,
+  an event or the drop flag meeting a bus reset, the other three events under a core reset, and the exact edges of
+  the search decision and the map release;
+- an event whose `aclk` edge comes less than one `clk` period after `rst_n` falls may be kept or lost, because the
+  core reset clears the event flops asynchronously (design review D1). The interface says so; a `clk`-synchronous
+  clear of the event flops would remove the window and is left to the next implementation, since the RTL is the
+  locked 1.1 RTL;
+- the sign-off command's lock check fails on the release commits adac671 and f737dda beside the lock as it now
+  stands (1.1's RTL), see section Source and releases;
 - the surviving mutants, each listed with what was tried and why no port shows it in
   [doc/verification.rst](doc/verification.rst);
 - Metal5 straps over the standard cells, which the plan asked for and the grid generator could not connect
   (the cells are fed from TopMetal1 alone; see the plan's Power grid section);
 - about 5,300 tie cells that hold the reset pins of flops without a reset, one tie each;
-- DRC density rules, which the sign-off command does not check (its note); fill is inserted by the flow and, for
-  release 1.1, put back beside the new cells by the ECO script.
-- release 1.1's bench leaves some cases untested, listed in [doc/verification.rst](doc/verification.rst), section
-  Release 1.1: a clearing write in the event's cycle that also clears other bits, a search cut short by a core
-  reset, and one checkpoint of `framing` that accepts either value of the new bit.
+- DRC density rules, which the sign-off command does not check (its note); fill is inserted by the flow.
 
 ## Hand-off
 
-`make signoff` leaves the hand-off views of the signed-off 1.0 database in `build/views`, and `make eco1_signoff`
-those of release 1.1 in `build/eco1/views`; `make views VIEWS_DB=...` rebuilds them from any routed database. [doc/integration.rst](doc/integration.rst) says what each holds and how it
-was checked.
+The committed views are release 1.1's (f737dda): its LEF, byte-equal to 1.0's, and its Liberty models. In the
+release commits `make signoff` (1.0) and `make eco1_signoff` (1.1) leave every hand-off view in `build/views` and
+`build/eco1/views`; `make views VIEWS_DB=...` rebuilds them from any routed database.
+[doc/integration.rst](doc/integration.rst) says what each holds and how it was checked.
 
 | view | file | committed |
 |---|---|---|
 | layout, SRAMs merged | `jute_rsp.gds` | no |
 | abstract | `jute_rsp.lef` | `views/` (1.0 and 1.1 alike) |
-| timing models, slow, typical and fast | `jute_rsp_<corner>.lib` | `views/` (1.0), `views/eco1/` (1.1) |
+| timing models, slow, typical and fast | `jute_rsp_<corner>.lib` | `views/` (1.1) |
 | scan-inserted netlist | `jute_rsp.v` | no |
 | parasitics of each corner | `jute_rsp_<corner>.spef` | no |
 | constraints of each mode and corner as the SoC reads them | `jute_rsp_<mode>_<corner>.sdc` | no |
@@ -184,13 +186,13 @@ model. The flow runs with 8 threads.
 
 | command | does |
 |---|---|
-| `make ci` | the test command: front-end sign-off of 1.0 (lock, design, bench, mutants, coverage) and of the 1.1 copy (lock, design, bench) beside the flow through placement, then the floorplan check and its bad case, and early sign-off on the placed database |
+| `make ci` | the test command: front-end sign-off (lock, design, bench, mutants, coverage) beside the flow through placement, then the floorplan check and its bad case, and early sign-off on the placed database |
 | `make place` | synthesis, floorplan, grid, scan and placement into `build/flow` |
 | `make model` | regenerates the bench cases in `tests/cases` from the model |
 | `make picture` | the layout picture of the signed-off database in `runs/` |
 | `make check_floorplan` | holds the placed database to the floorplan and scan targets |
 | `make netsim`, `make netsim_cases` | scan shift, four-state reset and latency simulations of a netlist (`NETLIST`, default the final one), and their bad cases |
-| `make signoff` | the back end to GDS, the views, the sign-off command and our own scripts; every part runs, and it fails if any failed |
+| `make signoff` | the back end of the source as it now is to GDS, the views, the sign-off command and our own scripts; every part runs, and it fails if any failed (not yet run on the head's source) |
 | `make signed` | checks the routed design's timing and electrical bars and runs the ECO if one is missed; the signed-off database goes to `build/flow/results/ihp-sg13g2/jute_rsp/signed` |
 | `make eco` | the incremental ECO on the routed database (repair, then reroute of the changed nets only), finished as flow variant `eco` |
 | `make views`, `make views_cases` | the hand-off views of the routed database (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC of each mode and the SoC's side) into `build/views`, and their bad cases |
@@ -198,14 +200,9 @@ model. The flow runs with 8 threads.
 | `make operand_hold` | the operand hold checks on the RTL and on copies that reload each operand group |
 | `make clock_report` | utilization, clock insertion delay and port-register skew of the routed design at each corner |
 | `make power` | gate-level runs of workload, beams16 and idle on a database (`POWER_DB`, `POWER_SPEF`), the power ratios and the gated-flop share |
-| `make eco1_tree`, `make eco1_synth` | release 1.1: the patched copy in `build/eco1/tree` with its cases, and its synthesis (the equivalence reference) |
-| `make eco1` | release 1.1's ECO database from the signed-off 1.0 database (built first if missing), into `build/flow/results/ihp-sg13g2/jute_rsp/eco1` |
-| `make eco1_signoff` | its views into `build/eco1/views`, the sign-off command on `jute_rsp-eco1` and our own scripts run by the patched copy (`make eco1_own_checks`); `SIGNOFF_FLAGS` as for `make signoff` |
 
 `build/` may be a link to a cache folder; everything in it is rebuilt from committed files.
 
-`.ci/run` (`make ci`), with the 1.1 copy's front end added, passed in 19.5 minutes on a clean clone of f737dda with
-an empty `HOME`, at low priority beside run 14's sign-off. Before that it passed in 15.1 minutes on a clean clone of
-the 1.0 release commit, at low priority beside the release run, and in 13.3 minutes on commit 43b1269 beside run
-12's flow. Run 07's checkout had taken about 32 minutes with the front-end checks and placement one after the other;
-the mutants (about 5 to 9 minutes) now run beside placement.
+`.ci/run` (`make ci`) passed in 15.6 minutes on a clean clone of 14b5ee4 with an empty `HOME`, beside the RTL
+checks of run 15, and in 19.6 minutes on ab76889, with 1.1's RTL and bench. Release 1.1's CI, which also ran the
+patched copy's front end, took 19.5 minutes on f737dda. The mutants (about 5 minutes) run beside placement.
