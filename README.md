@@ -17,26 +17,27 @@ scale.
 ## Source and releases
 
 The source at the head holds release 1.1's function. Its RTL is byte for byte the RTL that the specification locks
-for release 1.1, and its model, cases and testbench check the `DETECTIONS_DROPPED` event completely (see
-[doc/verification.rst](doc/verification.rst)). **The head's source has no layout of its own yet.** `make signoff` at
-the head builds and signs off the source as it now is with the released flow, but it has not been run, so every
-layout, timing, power and sign-off figure in this README comes from the release commits below, run by run. At the
-head the source has been taken only through CI: front-end sign-off and the flow through placement (run 15).
+for release 1.1, and its model, cases and testbench check the `DETECTIONS_DROPPED` event, now with the four cases
+that release 1.1 left out ([doc/verification.rst](doc/verification.rst) lists what stays untested). **The head's
+source has no layout of its own yet.** `make signoff` at the head builds and signs off the source as it now is with
+the released flow, but it has not been run, so every layout, timing, power and sign-off figure in this README comes
+from the release commits below, run by run. At the head the source has been taken only through CI: front-end
+sign-off and the flow through placement (run 15).
 
 | release | commit | change | rebuild and sign-off from a clean clone | figures |
 |---|---|---|---|---|
 | 1.0 | **adac671** | first release | `make signoff SIGNOFF_FLAGS=--release` | run 12, repeated from an empty build in run 14 |
 | 1.1 | **f737dda** | `DETECTIONS_DROPPED` (`IRQ_STATUS[3]`, `IRQ_ENABLE[3]`), `ID` version 2; a layout ECO on 1.0's signed-off database | `make eco1`, then `make eco1_signoff SIGNOFF_FLAGS=--release` (builds 1.0 first) | run 13, repeated from an empty build in run 14 |
 
-Both commands gave **SIGNOFF PASS** with the release bars and own checks status 0: 1.0's on adac671 itself (run
-12's release run) and, from an empty build folder, on ba55f3d, whose flow, views and scripts are adac671's; 1.1's
-from an empty build folder on d9c5932 (`make eco1`) and f737dda (`make eco1_signoff`), which share the ECO script
-and patches (run 14). Run 14's databases had the same MD5 sums as runs 12 and 13. Run 14 ran in a folder that does not have
-the specification's lock beside it, where the sign-off command's lock check does not apply. Beside the lock as it
-now stands the lock check of both commits fails, because the lock now holds release 1.1's RTL in `rtl/` and both
-commits keep 1.0's RTL there (f737dda carries the 1.1 RTL as a patch in `eco/eco1`). The ECO targets, `eco/eco1`
-and the `jute_rsp-eco1` configuration exist only in the release commits, since they patch 1.0 sources that the head
-no longer has.
+Both commands gave **SIGNOFF PASS** with the release bars and own checks status 0: 1.0's on adac671 itself (run 12's
+release run) and, from an empty build folder, on ba55f3d, whose flow, views and scripts are adac671's; 1.1's from an
+empty build folder on d9c5932 (`make eco1`) and f737dda (`make eco1_signoff`), which share the ECO script and
+patches (run 14). Run 14's databases had the same MD5 sums as runs 12 and 13. Run 14 ran in a folder that does not
+have the specification's lock beside it, where the sign-off command's lock check does not apply. Beside the lock as
+it now stands the lock check of both commits fails, because the lock now holds release 1.1's RTL in `rtl/` and both
+commits keep 1.0's RTL there (f737dda carries the 1.1 RTL as a patch in `eco/eco1`). The ECO targets, `eco/eco1` and
+the `jute_rsp-eco1` configuration exist only in the release commits, since they patch 1.0 sources that the head no
+longer has.
 
 | figure | release 1.0 (run 12) | release 1.1 (run 13) | bar |
 |---|---|---|---|
