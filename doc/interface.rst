@@ -250,10 +250,10 @@ cycle in which both ``s_axi_awvalid`` and ``s_axi_wvalid`` are high and no write
 data are always taken in the same cycle. ``s_axi_arready`` is raised in a cycle with ``s_axi_arvalid`` high and no
 read in progress. A register write takes effect at the ``aclk`` edge that completes its handshake, the edge at which
 valid and ready are both high. A register read returns the value that the register takes at its own handshake edge,
-so it sees a write or an event taken at that same edge. Register accesses answer in the next cycle. Table accesses answer after the core has served them,
-typically 4 to 12 ``aclk`` cycles later. ``s_axi_wstrb`` selects the bytes written, in registers and tables alike.
-``s_axi_awprot`` and ``s_axi_arprot`` are not used. ``bresp`` and ``rresp`` are OKAY (0) or SLVERR (2), and
-``s_axi_rdata`` is 0 with SLVERR.
+so it sees a write or an event taken at that same edge. Register accesses answer in the next cycle. Table accesses
+answer after the core has served them, typically 4 to 12 ``aclk`` cycles later. ``s_axi_wstrb`` selects the bytes
+written, in registers and tables alike. ``s_axi_awprot`` and ``s_axi_arprot`` are not used. ``bresp`` and ``rresp``
+are OKAY (0) or SLVERR (2), and ``s_axi_rdata`` is 0 with SLVERR.
 
 Register map
 ------------
@@ -418,12 +418,13 @@ the reset tree. For a search with more than 16 detections that the reset cuts sh
 In each case the frame sends no records and sets no ``FRAME_DONE``. The same rule holds for the other three events.
 
 With ``aresetn`` alone asserted, the AXI slave holds every ready and valid output low, the registers return to their
-reset values at the next ``aclk`` edge and ``irq`` falls. A table access in progress may or may not have been carried
-out in the core. The core finishes a frame in progress, including its search and records, with its own copy of the
-configuration. It then accepts no frame, because ``CTRL.ENABLE`` has reset to 0. ``IRQ_STATUS`` is held in reset from
-the fall of ``aresetn`` up to and including the second rising ``aclk`` edge after it rises, so an event whose ``aclk``
-edge falls in that time is lost. The detection list keeps its drop flag through a bus reset, so a search whose ``DETECTIONS_DROPPED``
-was lost this way does not set the bit after ``aresetn`` rises, however many more detections meet the full list.
+reset values at the next ``aclk`` edge and ``irq`` falls. A table access in progress may or may not have been
+carried out in the core. The core finishes a frame in progress, including its search and records, with its own copy
+of the configuration. It then accepts no frame, because ``CTRL.ENABLE`` has reset to 0. ``IRQ_STATUS`` is held in
+reset from the fall of ``aresetn`` up to and including the second rising ``aclk`` edge after it rises, so an event
+whose ``aclk`` edge falls in that time is lost. The detection list keeps its drop flag through a bus reset, so a
+search whose ``DETECTIONS_DROPPED`` was lost this way does not set the bit after ``aresetn`` rises, however many
+more detections meet the full list.
 
 Where requests meet
 -------------------

@@ -143,8 +143,8 @@ the records of the previous searched frame have not all been taken by then, this
 ``RESULT_OVERRUN`` is set.
 
 The gap work of a frame runs in this order: search (CFAR and detection list), tracker run, records. The map is free
-for the next frame once the search has read it. A later frame whose search would start while this frame's records are still pending is skipped (the interface
-document gives the edge, section Where requests meet).
+for the next frame once the search has read it. A later frame whose search would start while this frame's records
+are still pending is skipped (the interface document gives the edge, section Where requests meet).
 
 Frame timing
 ~~~~~~~~~~~~
@@ -395,22 +395,24 @@ clock.
 The table access term is ``core_table_request`` or the table port's ``engaged`` flop. Every region also runs through
 the core reset, so that its flops see the reset with a running clock. That term is ``reset_run``, a copy of
 ``!core_up`` in a flop without reset, so that it changes only at clock edges. The frame controller forms the four
-enables. Each enable is high from the cycle before the region's first active edge
-until every flop of the region that is not behind a unit gate is back at its rest value, and it covers the enable of
-every unit gate in the region. For example, a sample that the input flops take at edge 0 raises ``in_valid``, so
-``clutter_clk`` passes edge 1, where the clutter's second stage loads it. The sample's valid then walks through the
-second stage, the RAM port and the three relays to ``cr_valid``, which is cleared at edge 7, and ``clutter_busy``
-holds the gate open until then. The beamformer takes each sample one edge after the input side sets ``image_valid``, which
-is part of ``bf_busy``, so the image region opens in time for it. A table request holds the image and map regions
-open from the edge at which the synchronized request is seen, two edges before the RAM access, until its read data
-have been loaded, even if a bus reset withdraws the request on the way. Between bins at 16 beams the lanes finish early, ``bf_busy`` falls, and the image
-region stops until the next sample arrives, so the tree of the lanes and the power unit scales with the beams.
+enables. Each enable is high from the cycle before the region's first active edge until every flop of the region
+that is not behind a unit gate is back at its rest value, and it covers the enable of every unit gate in the region.
+For example, a sample that the input flops take at edge 0 raises ``in_valid``, so ``clutter_clk`` passes edge 1,
+where the clutter's second stage loads it. The sample's valid then walks through the second stage, the RAM port and
+the three relays to ``cr_valid``, which is cleared at edge 7, and ``clutter_busy`` holds the gate open until then.
+The beamformer takes each sample one edge after the input side sets ``image_valid``, which is part of ``bf_busy``,
+so the image region opens in time for it. A table request holds the image and map regions open from the edge at
+which the synchronized request is seen, two edges before the RAM access, until its read data have been loaded, even
+if a bus reset withdraws the request on the way. Between bins at 16 beams the lanes finish early, ``bf_busy`` falls,
+and the image region stops until the next sample arrives, so the tree of the lanes and the power unit scales with
+the beams.
 
-With the clock running and no frame, every region gate is shut and every SRAM is disabled with its clock stopped. The
-flops that must see every edge stay on ``clk``: the west input flops and the framing state of the input side, the frame
-controller, the table port's ``clk`` half, the reset and level synchronizers. That is 54 flops (52 in release 1.0) and 7 unit gates. The ``rx_i`` and ``rx_q`` flops take their gate's
-enable straight from ``rx_valid``, because they are read only one cycle after a valid. The bus side's address and data
-copies load only with the ready that takes them.
+With the clock running and no frame, every region gate is shut and every SRAM is disabled with its clock stopped.
+The flops that must see every edge stay on ``clk``: the west input flops and the framing state of the input side,
+the frame controller, the table port's ``clk`` half, the reset and level synchronizers. That is 54 flops (52 in
+release 1.0) and 7 unit gates. The ``rx_i`` and ``rx_q`` flops take their gate's enable straight from ``rx_valid``,
+because they are read only one cycle after a valid. The bus side's address and data copies load only with the ready
+that takes them.
 
 Run 07, with unit gates alone, measured 14.529 mW at full load, 9.385 mW at 16 beams and 3.738 mW idle (routed,
 typical corner, ``make power``). The tree from the ``clk`` pin to the 62 unit gates, the 132 ungated flops and the
@@ -418,17 +420,18 @@ SRAM clock pins ran in every cycle and drew 2.440 mW in all three: 1.210 mW in t
 which sit in every unit, 0.759 mW in the balancing chains ahead of shallow gates, and the rest in the shared trunk.
 The bus side drew another 0.27 mW in every run, because its copies loaded in every idle ``aclk`` cycle.
 
-Full load F and 16 beams P split into a part X that does not scale with the beams and a part V that does, with
-X = 2P - F = 4.24 mW and V = 10.29 mW. The ratio P/F = (X + V/2)/(X + V) is at most 60% only with X at most V/4. The
+Full load F and 16 beams P split into a part X that does not scale with the beams and a part V that does, with X =
+2P - F = 4.24 mW and V = 10.29 mW. The ratio P/F = (X + V/2)/(X + V) is at most 60% only with X at most V/4. The
 region gates take the clock tree that runs in every cycle down to the pin, the four region gates beside it and the
-52 flops of release 1.0, which we estimate at 0.35 mW. In the measured windows (one snapshot of a frame) the search region is off,
-the image and map regions run about 0.8 mW of their trees fully at 32 beams and about 55% of the cycles at 16 beams,
-and the clutter region runs 7 of every 16 cycles at two lanes. The estimate is then F = 13.1 mW, P = 7.6 mW (58%).
-Idle loses the trunk, the bus side and the ``rx_`` data flops (0.25 mW) and the clocks of the 80 flops that move into
-the regions (about 0.3 mW), which leaves about 0.9 mW (7%). The estimate rests on the part of the tree that still
-runs in every cycle, which includes the trunk to the west input side and the chains to the flops on ``clk``. Every
-0.1 mW there costs about 0.3 points at 16 beams, and 60% holds while it stays below about 0.9 mW. ``make power``
-reports that part on its own, and the routed figures of the run that signs off are the ones that count.
+52 flops of release 1.0, which we estimate at 0.35 mW. In the measured windows (one snapshot of a frame) the search
+region is off, the image and map regions run about 0.8 mW of their trees fully at 32 beams and about 55% of the
+cycles at 16 beams, and the clutter region runs 7 of every 16 cycles at two lanes. The estimate is then F = 13.1 mW,
+P = 7.6 mW (58%). Idle loses the trunk, the bus side and the ``rx_`` data flops (0.25 mW) and the clocks of the 80
+flops that move into the regions (about 0.3 mW), which leaves about 0.9 mW (7%). The estimate rests on the part of
+the tree that still runs in every cycle, which includes the trunk to the west input side and the chains to the flops
+on ``clk``. Every 0.1 mW there costs about 0.3 points at 16 beams, and 60% holds while it stays below about 0.9 mW.
+``make power`` reports that part on its own, and the routed figures of the run that signs off are the ones that
+count.
 
 The multiplier and CFAR window inputs are registers that keep their value when unused.
 

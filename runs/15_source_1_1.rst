@@ -25,15 +25,15 @@ The bench
 
 The four cases were written from the interface document, to which this work added the exact edge at which
 ``IRQ_STATUS[3]`` is set, the outcomes of a core reset that cuts a search short, and the edges that decide a search
-and a map release. We took these edges from the RTL with a throwaway probe (never committed) on every case with
-more than 16 detections: the list takes the 17th detection at edge 164 + 64(a-1) + r after the last sample at 32
-beams and at 100 + 64(a-1) + r at 16 beams (every list entry of ``workload`` and ``beams16`` agreed), the search
-is decided at edge 144 (80) and the map is free from edge 2,072 (984). The bench now predicts the bit exactly at
-every read, follows the event on ``irq`` in every run with more than 16 detections, writes F at the event's edge in
+and a map release. We took these edges from the RTL with a throwaway probe (never committed) on every case with more
+than 16 detections: the list takes the 17th detection at edge 164 + 64(a-1) + r after the last sample at 32 beams
+and at 100 + 64(a-1) + r at 16 beams (every list entry of ``workload`` and ``beams16`` agreed), the search is
+decided at edge 144 (80) and the map is free from edge 2,072 (984). The bench now predicts the bit exactly at every
+read, follows the event on ``irq`` in every run with more than 16 detections, writes F at the event's edge in
 ``detections_dropped``, and has a twelfth run, ``reset_search``. Each new check failed once on a copy of the RTL or
-model with one deliberate change, as the verification notes list (section Release 1.1, Seen to fail). The check that frame 2's ``aclk`` edge is the
-second after the list entry failed as it must on a copy of the bench that asked frame 4 (whose edge is the first)
-for a lost event::
+model with one deliberate change, as the verification notes list (section Release 1.1, Seen to fail). The check that
+frame 2's ``aclk`` edge is the second after the list entry failed as it must on a copy of the bench that asked frame
+4 (whose edge is the first) for a lost event::
 
    BENCH FAIL case reset_search: the aclk edge is less than one clk period after the reset in frame 4's search
    cut short by rst_n at cycle 317492 (cycle 254332)
