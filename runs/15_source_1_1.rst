@@ -94,7 +94,7 @@ CI
 --
 
 ``.ci/run`` on a clean clone of 14b5ee4 with an empty ``HOME`` passed in 933 s (15.6 minutes), beside the RTL
-checks. On ab76889, with the bench of release 1.1 and the same RTL, it had passed in 1,177 s, and the two placed
+checks, and on b1ab82e, whose code is the same, in 1,166 s. On ab76889, with the bench of release 1.1 and the same RTL, it had passed in 1,177 s, and the two placed
 databases have the same MD5 sum (7436b2f0). The front end gave the figures above (bench 150 s, mutants 303 s). The
 head's source through placement::
 

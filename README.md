@@ -205,5 +205,5 @@ model. The flow runs with 8 threads.
 `build/` may be a link to a cache folder; everything in it is rebuilt from committed files.
 
 `.ci/run` (`make ci`) passed in 15.6 minutes on a clean clone of 14b5ee4 with an empty `HOME`, beside the RTL
-checks of run 15, and in 19.6 minutes on ab76889, with 1.1's RTL and bench. Release 1.1's CI, which also ran the
+checks of run 15, in 19.4 minutes on b1ab82e (the same code, with run 15's record), and in 19.6 minutes on ab76889, with 1.1's RTL and bench. Release 1.1's CI, which also ran the
 patched copy's front end, took 19.5 minutes on f737dda. The mutants (about 5 minutes) run beside placement.
