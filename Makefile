@@ -7,7 +7,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
   WORK_HOME=$(BUILD)
 OPENROAD = openroad -exit -no_init -threads 8
 
-.PHONY: synth floorplan place cts route final eco check_floorplan check_floorplan_case picture model ci power power_case clock_report clock_report_case netsim netsim_cases views views_cases region_check region_check_case operand_hold signed signoff own_checks clean
+.PHONY: synth floorplan place cts route final eco check_floorplan check_floorplan_case picture model ci power breakdown power_case clock_report clock_report_case netsim netsim_cases views views_cases region_check region_check_case operand_hold signed signoff own_checks clean
 
 synth:
 	$(ORFS) synth
@@ -88,6 +88,11 @@ power:
 	sh scripts/power_sim.sh $(POWER_DB) $(POWER_OUT)
 	POWER_ODB=$(POWER_DB) POWER_SPEF=$(POWER_SPEF) POWER_WORKLOAD=$(POWER_OUT)/workload.vcd \
 	  POWER_BEAMS16=$(POWER_OUT)/beams16.vcd POWER_IDLE=$(POWER_OUT)/idle.vcd $(OPENROAD) scripts/power.tcl
+
+# Area by cell class and unit, and power by the same groups with the activity that make power simulated
+breakdown:
+	POWER_ODB=$(POWER_DB) POWER_SPEF=$(POWER_SPEF) POWER_WORKLOAD=$(POWER_OUT)/workload.vcd \
+	  POWER_BEAMS16=$(POWER_OUT)/beams16.vcd POWER_IDLE=$(POWER_OUT)/idle.vcd $(OPENROAD) scripts/breakdown.tcl
 
 # The power check must fail on an activity file in which only the clock toggles.
 power_case:
