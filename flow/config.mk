@@ -57,8 +57,9 @@ export PLACE_DENSITY = 0.62
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/region_gates.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/supplies.tcl
-# Run 05 left hold misses of up to 0.045 ns at SRAM inputs and inside chains after extraction with a margin of 0.05.
-export HOLD_SLACK_MARGIN = 0.1
+# Hold is repaired to 0.03 ns at global route and in the routed ECO, which times on the sign-off extraction. Release
+# 1.1 repaired to 0.1 ns at every stage, and half of its 1,611 hold cells were not needed at sign-off (run 16).
+export HOLD_SLACK_MARGIN = 0.03
 # Run 05 left an SRAM address pin 10% over its slew limit and an SRAM output 7% over its load limit after routing.
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20

@@ -105,6 +105,9 @@ estimate_parasitics -placement
 source $::env(PROJECT_DIR)/flow/clock_balance.tcl
 balance_clocks
 
+# Hold after the tree is repaired to 0 ns only. Placement parasitics read the clock-gate nets up to 0.32 ns slow
+# here, and hold cells added now are never taken out again, while global route and the ECO repair what is left.
+set ::env(HOLD_SLACK_MARGIN) 0
 repair_timing_helper
 detailed_placement
 check_placement -verbose

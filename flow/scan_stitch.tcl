@@ -293,3 +293,7 @@ foreach port {rst_n aresetn} {
   $delay setDoNotTouch 1
   puts "Reset $port: delay cell ahead of [join [lmap pin $pins {[$pin getInst] getName}] {, }]"
 }
+
+# Shared tie cells
+# This runs after the synchronizer pairs were found, which looks for a tie-high cell on each first stage's D pin.
+source $::env(PROJECT_DIR)/flow/tie_share.tcl
