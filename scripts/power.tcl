@@ -29,6 +29,10 @@ proc stop {message} {
 set idle_ratio_max 0.15
 set partial_ratio_max 0.60
 set gated_share_min 0.85
+# Release 1.2 goals: full load 5% under release 1.1's 12.548 mW, and neither 16 beams nor idle above 1.1's
+set full_load_max 11.92
+set partial_max 7.27
+set idle_max 1.085
 # A pin left out of the VCD gets the default activity, which would then make up part of the figure, so the bound
 # is tight.
 set unannotated_max 0.02
@@ -331,6 +335,12 @@ check [expr {$idle_ratio <= $idle_ratio_max}] [format "idle is %.1f%% of full lo
   [expr {100.0 * $idle_ratio}] [expr {100.0 * $idle_ratio_max}]]
 check [expr {$partial_ratio <= $partial_ratio_max}] [format "16 beams is %.1f%% of full load, at most %.0f%%" \
   [expr {100.0 * $partial_ratio}] [expr {100.0 * $partial_ratio_max}]]
+check [expr {$full * 1e3 <= $full_load_max}] [format "full load %.3f mW, at most %.2f mW" [expr {$full * 1e3}] \
+  $full_load_max]
+check [expr {[dict get $power beams16] * 1e3 <= $partial_max}] [format "16 beams %.3f mW, at most %.2f mW" \
+  [expr {[dict get $power beams16] * 1e3}] $partial_max]
+check [expr {[dict get $power idle] * 1e3 <= $idle_max}] [format "idle %.3f mW, at most %.3f mW" \
+  [expr {[dict get $power idle] * 1e3}] $idle_max]
 check [expr {$gated_share >= $gated_share_min}] [format "%.1f%% of flops are gated, at least %.0f%%" \
   [expr {100.0 * $gated_share}] [expr {100.0 * $gated_share_min}]]
 

@@ -7,6 +7,16 @@ patience = 4
 # clock domain (with 0.3 ns of pin skew in the uncertainty) rather than synchronized.
 related_clocks = [["aclk", "clk"]]
 
+# Release 1.2 goals: 5% less standard-cell area than release 1.1 (794,379 um2), and 5% less standard-cell power at
+# the sign-off workload with the SRAMs' 4.45 mW unchanged (1.1: 15.174 mW in all).
+[[goal]]
+figure = "cell_area_um2"
+max = 755000
+
+[[goal]]
+figure = "power_mw"
+max = 14.65
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/jute_rsp/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/jute_rsp/signed/6_final.odb"
