@@ -70,6 +70,13 @@ export CTS_BUF_DISTANCE = 100
 # Left to itself the tree builder takes sg13g2_buf_16 throughout, and the tree then drew three quarters of the idle
 # power. On the same placement, buf_8 at the root and sinks cut the tree's power by 46% and gained setup slack.
 export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8
+# A leaf drives at most 8 register clock pins within 50 um, which sg13g2_buf_2 does with about 0.1 ns of slew at
+# the typical corner, and flow/cts.tcl sizes up the leaves that need more. Dummy loads are left out, because they
+# only add switched load. The root and leaf buffers can be given only through CTS_ARGS, which replaces the
+# settings above, so these are repeated there.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+  -distance_between_buffers $(CTS_BUF_DISTANCE) -buf_list "$(CTS_BUF_LIST)" -root_buf sg13g2_buf_8 \
+  -sink_clustering_buffer sg13g2_buf_2 -dont_use_dummy_load
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts.tcl
 export CTS_REPAIRS_TCL = $(PROJECT_DIR)/flow/cts_repairs.tcl

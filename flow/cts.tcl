@@ -101,6 +101,71 @@ source $::env(PROJECT_DIR)/flow/clock_chains.tcl
 move_chains_behind_gates sg13g2_slgcp_1
 estimate_parasitics -placement
 
+# Leaf buffer sizes
+# The tree builder puts sg13g2_buf_2 at every leaf. A leaf whose slew comes out above 0.15 ns at the slow corner is
+# sized up a step at a time, to sg13g2_buf_8 at most. The timer does not bring slews up to date by itself after a
+# resize, so the delays are found again after each round.
+# Buffers higher up keep sg13g2_buf_8. In a trial with smaller ones there, the ungated registers came 0.45 ns late,
+# which the chains did not take back, and the clock gate enables launched from those registers lost their setup
+# slack.
+set leaf_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set leaf_slew_max 0.15
+
+proc leaf_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# A leaf drives register clock pins only.
+proc is_leaf {inst} {
+  if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]] || [string match delaybuf_* [$inst getName]]
+      || [string match aclk_delay_* [$inst getName]] || [[$inst findITerm X] getNet] eq "NULL"} {
+    return 0
+  }
+  set loads [leaf_loads [[$inst findITerm X] getNet]]
+  foreach iterm $loads {
+    if {![regexp {^sg13g2_s?df} [[[$iterm getInst] getMaster] getName]] || [[$iterm getMTerm] getName] ne "CLK"} {
+      return 0
+    }
+  }
+  expr {[llength $loads] > 0}
+}
+
+proc output_slew {name} {
+  set slew 0.0
+  foreach pin [get_pins -of_objects [get_nets -of_objects [sta::find_pin $name/X]]] {
+    set slew [expr {max($slew, [get_property $pin slew_max])}]
+  }
+  return $slew
+}
+
+set leaves {}
+foreach inst [$block getInsts] {
+  if {[is_leaf $inst]} {
+    lappend leaves [$inst getName]
+  }
+}
+set pending $leaves
+for {set step 0} {$step < [llength $leaf_sizes] && [llength $pending] > 0} {incr step} {
+  foreach name $pending {
+    replace_cell $name [lindex $leaf_sizes $step]
+  }
+  estimate_parasitics -placement
+  sta::find_delays
+  set pending [lmap name $pending {expr {[output_slew $name] > $leaf_slew_max ? $name : [continue]}}]
+}
+set counts [dict create]
+foreach name $leaves {
+  dict incr counts [[[$block findInst $name] getMaster] getName]
+}
+puts "Leaf buffer sizes: [llength $leaves] leaves, [join [lmap {master count} $counts {list $count $master}] {, }],\
+  [llength $pending] over [format %.2f $leaf_slew_max] ns"
+
 # Chains cut back to the mean clk arrival, and aclk brought to it
 source $::env(PROJECT_DIR)/flow/clock_balance.tcl
 balance_clocks

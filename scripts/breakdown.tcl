@@ -251,9 +251,9 @@ if {[llength $runs] == 0} {
 
 # Power
 read_sdc [file dirname [file dirname [file normalize [info script]]]]/constraints/func.sdc
+set_propagated_clock [all_clocks]
 if {$spef_file ne ""} {
   read_spef $spef_file
-  set_propagated_clock [all_clocks]
   puts "parasitics from [file tail $spef_file]"
 } else {
   source [setting FLOW_HOME /opt/orfs/flow]/platforms/ihp-sg13g2/setRC.tcl

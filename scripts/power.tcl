@@ -83,6 +83,9 @@ foreach net [$block getNets] {
     break
   }
 }
+# Clocks are propagated first, since the placement estimate leaves out the wires of ideal clock nets (a third of
+# the tree's power at full load on the head's tree-stage database).
+set_propagated_clock [all_clocks]
 if {$spef_file ne ""} {
   read_spef $spef_file
   set parasitics "from [file tail $spef_file]"
@@ -92,9 +95,6 @@ if {$spef_file ne ""} {
   source [setting FLOW_HOME /opt/orfs/flow]/platforms/ihp-sg13g2/setRC.tcl
   estimate_parasitics -placement
   set parasitics "estimated from placement"
-}
-if {$routed} {
-  set_propagated_clock [all_clocks]
 }
 puts "database   $odb_file"
 puts "parasitics $parasitics"
