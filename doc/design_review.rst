@@ -7,7 +7,8 @@ The region clock gates added after run 07 changed the architecture, so the new C
 of the plan were reviewed the same way, with only the requirements and the plan, before their RTL was taken
 further. That review gave C1 to C9. Release 1.1's event ``DETECTIONS_DROPPED`` was reviewed the same way, with the
 requirements, the plan and the interface document only, once the event had become part of the source. That review
-gave D1 to D10.
+gave D1 to D10. Release 1.2's recovery plan was reviewed the same way, with the requirements and the plan only,
+before its first full layout run, and that review gave P1 to P10.
 Each finding below held for the plan as written. The table gives the failing case, its severity, the fix and the
 test or run that covers it.
 
@@ -241,3 +242,71 @@ test or run that covers it.
      - The plan gives 1.1's chains, with the two ``aclk`` flops in chain 7.
      - ``make check_floorplan`` of run 14, and of the head's placement in run 15 (chains of 763 or 764 flops,
        and 306 in chain 7)
+   * - P1
+     - The recovery plan as first written saved almost no power. Tie cells draw none, and all 1,601 hold cells draw
+       0.098 mW, so removing 776 of them saves at most 0.047 mW of the 0.628 mW that the full-load goal needs.
+     - serious
+     - The clock tree, a third of full load and two thirds of idle, became the main power item (plan, section
+       Power and area recovery).
+     - ``make power`` of run 17
+   * - P2
+     - Below 12.11 mW of full load the 60% ratio binds before the 16-beam goal. A 0.628 mW cut only in logic that
+       runs at full load leaves 16 beams at 7.266 of 11.92 mW, 61.0%.
+     - moderate
+     - The plan states the binding figure (at most 7.15 mW at 11.92 mW), and the power script checks the ratio
+       and both absolute goals.
+     - ``make power`` of run 17
+   * - P3
+     - The idle and 16-beam goals equal 1.1's figures, with no item that lowers them, while a new implementation
+       changes every cell. Ten microwatts more in the always-on tree would fail idle.
+     - moderate
+     - The tree item cuts the always-on trunk as well, and the rest of the tree recipe (region gates, chains moved
+       behind the gates, ``aclk`` chain) is kept.
+     - ``make power`` of run 17
+   * - P4
+     - Tie cells and the 403 margin cells alone leave about 2,700 um2 to the area goal, and a fresh synthesis of
+       1.1's RTL is 359 cells larger than 1.0's beyond the change, about 3,200 um2.
+     - moderate
+     - Measured on the head rather than estimated: 744,967 um2 at global route with tie sharing and the new hold
+       margins, before the tree item.
+     - run 17 trial at global route; sign-off ``cell_area_um2`` of run 17
+   * - P5
+     - With 0.03 ns at global route, every path that the global-route view reads more than 0.03 ns too well falls
+       to the routed ECO, whose own routing is not timed again by the flow. At SRAM inputs the slow corner binds,
+       and one more cell costs 0.6 ns of setup.
+     - moderate
+     - The routed ECO times on the sign-off extraction rules at both corners with the test pins free, and the
+       sign-off command times the result. The trial route of run 17 measures what the ECO had to repair.
+     - ``make signed`` check and sign-off ``slack`` of run 17
+   * - P6
+     - The plan held the block's IR drop to the full 3%, while the requirements share the limit between levels.
+       A block at 2.5% with 1% in the SoC grid gives 3.5% at the cells.
+     - moderate
+     - The block keeps half, 1.5% per rail, at its TopMetal1 pins. The locked limit stays at 3%, since the
+       configuration cannot tighten an included bar, so the run record compares the figure with 1.5%.
+     - sign-off ``ir`` of run 17
+   * - P7
+     - The plan said synchronizer first stages are found by the tie-high cell on D, which misses the two level
+       synchronizers.
+     - moderate
+     - The plan now says how scan stitching finds both kinds (a tie-high or another clock's flop on D), as the
+       stitching script does.
+     - ``make check_floorplan`` (chains, no chain ending on a first stage) and sign-off ``crossings`` of run 17
+   * - P8
+     - A group made only of SRAM pins has its middle on the SRAM edge, inside the 40 um keep-out.
+     - minor
+     - Detailed placement legalizes the tie outside the keep-out, and the floorplan check holds every keep-out.
+     - ``make check_floorplan`` of run 17
+   * - P9
+     - The class table added to 794,151 um2 without the antenna diodes, and gave 1,601 hold cells where the text
+       gave 1,611.
+     - minor
+     - The table lists the antenna diodes. The 1,601 are the cells named ``hold*``, and the 1,611 also count the
+       ten delay cells at the scan and reset ports.
+     - run 16
+   * - P10
+     - The new goals were tied to no check or measurement window.
+     - minor
+     - The area and sign-off power goals are in the sign-off configuration and the three loads in the power
+       script, measured as in run 16.
+     - sign-off ``goals`` and ``make power`` of run 17

@@ -556,6 +556,155 @@ next to each other in their chain, and no chain ends on a synchronizer's first s
 three new ``clk`` flops into chains 0 to 6 beside their neighbours and its two new ``aclk`` flops into chain 7, which
 gave chains of 764, 763, 763, 763, 764, 765, 763 and 306 flops (run 14).
 
+Power and area recovery
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 builds the 1.1 source again from RTL on the same outline, pins and SRAM placement, with no constraint or
+exception loosened, and aims at 5% less standard-cell area and power than release 1.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (runs 13, 14)
+     - release 1.2 goal
+     - measured by
+   * - standard-cell area
+     - 794,379 um2
+     - at most 755,000 um2
+     - sign-off ``cell_area_um2``
+   * - power at the sign-off workload
+     - 15.174 mW (SRAMs 4.45 mW, an estimate)
+     - at most 14.65 mW
+     - sign-off ``power_mw``
+   * - standard cells at full load
+     - 12.548 mW
+     - at most 11.92 mW
+     - ``make power``
+   * - standard cells at 16 beams
+     - 7.266 mW (57.9%)
+     - at most 7.27 mW and 60% of full load
+     - ``make power``
+   * - standard cells in idle
+     - 1.085 mW (8.6%)
+     - at most 1.085 mW and 15% of full load
+     - ``make power``
+
+The first two are goals in the sign-off configuration and the last three are checks of the power script, all
+measured as in run 16: typical corner, the signed-off netlist with its SPEF, and the bench's power windows. Below
+12.11 mW of full load the 60% ratio binds before the 16-beam figure does. At 11.92 mW the 16-beam power must be at
+most 7.15 mW, so at least 18% of any full-load saving must also come off at 16 beams. A cut that lands only on logic
+that runs at full load would leave 16 beams at 61%.
+
+Run 16 split 1.1's signed-off database by cell class and unit (``make breakdown``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - cells
+     - area (um2)
+     - full load (mW)
+     - 16 beams (mW)
+     - idle (mW)
+   * - sequential
+     - 5,651
+     - 358,867
+     - 4.849
+     - 2.807
+     - 0.325
+   * - combinational
+     - 31,783
+     - 284,010
+     - 2.705
+     - 1.374
+     - 0.004
+   * - clock tree and gates
+     - 2,028
+     - 40,597
+     - 4.139
+     - 2.630
+     - 0.754
+   * - timing and fanout repair buffers
+     - 5,133
+     - 43,310
+     - 0.756
+     - 0.392
+     - 0.001
+   * - tie cells
+     - 5,680
+     - 41,223
+     - 0
+     - 0
+     - 0
+   * - hold cells
+     - 1,601
+     - 26,144
+     - 0.098
+     - 0.062
+     - 0.001
+   * - antenna diodes
+     - 42
+     - 229
+     - 0
+     - 0
+     - 0
+
+The flops cannot shrink, since each is the kit's one scan flop with a reset at its smallest drive, and 98% of the
+combinational cells are already at the smallest drive. The full-load window is a snapshot of beamforming, so the
+beamformer draws 9.38 of the 12.55 mW, 2.39 mW of it in its clock branches. The area therefore comes from cells
+that the flow added (tie and hold cells, clock buffers), and the power from the clock tree, which is a third of full
+load and two thirds of idle.
+
+Tie cells
+   The floorplan gives each constant pin its own tie cell, and 5,008 of the 5,680 ties hold the reset pins of flops
+   without a reset high. After global placement and scan stitching, the constant pins of each kind are taken in bands
+   40 um high, west to east and back, and cut into groups of at most eight (the fanout limit) whose loads lie within
+   80 um of the group's first, and one tie drives each group from its middle. Detailed placement then legalizes each
+   moved tie, outside the SRAM keep-outs. On the head's placement this leaves 692 tie-high and 86 tie-low cells,
+   35,500 um2 less. The logic is unchanged, so scan, the reset check and the equivalence check see the same
+   constants. Scan stitching keeps each synchronizer pair together by its first stage, a flop whose D comes from a
+   tie-high cell (the reset synchronizers) or from a flop on the other clock (the level synchronizers), and it runs
+   before the ties are shared, so that every reset synchronizer still has its own tie.
+
+Hold cells
+   Release 1.1 repaired hold to 0.1 ns after the tree, at global route and in the routed ECO. On its sign-off
+   extraction, timed one corner and mode at a time, 776 of its 1,611 delay cells could go with 30 ps left at every
+   corner and mode. Of those, 403 came from the 0.1 ns margin itself, 267 from the tree stage's placement parasitics,
+   which read the clock-gate nets up to 0.32 ns slow, and 106 were made redundant by cells added upstream later.
+   Hold is now repaired to 0 ns after the tree and to 0.03 ns at global route and in the routed ECO, whose timing uses
+   the sign-off extraction rules, with the test pins free so that shift paths are repaired too. What the global
+   route view reads too well falls to the ECO, which repairs every miss at both corners and is then judged by the
+   sign-off command. The fast corner binds most hold cells, and the slow corner 145 of those at SRAM inputs, where
+   each cell adds 0.6 ns, so the paths between the two clocks and into the SRAMs keep most of theirs.
+
+Clock tree
+   In release 1.1 the builder drove every leaf of at most eight flops with ``sg13g2_buf_8`` (955 leaves, 470 more
+   ``buf_8`` above them) and added 350 balancing loads, about 1.7 pF of input capacitance that switches in every
+   cycle of its branch. A leaf's load is 4 to 8 clock pins on 63 to 170 um of wire (0.03 to 0.05 pF), which
+   ``sg13g2_buf_2`` drives with about 0.1 ns of slew at the typical corner. The builder now takes ``sg13g2_buf_2``
+   at the leaves and ``sg13g2_buf_8`` at the root, with no balancing loads, and the flow then sizes each leaf whose
+   slew exceeds 0.15 ns at the slow corner up to ``sg13g2_buf_4`` and then ``sg13g2_buf_8``. The buffers above
+   the leaves keep ``sg13g2_buf_8``: with smaller ones the mean arrival at the slow corner came to 4.29 ns, over
+   the 4.0 ns bar. On the head's placement the tree's power fell from 4.16 to 3.25 mW at full load and from 2.67 to
+   2.17 mW at 16 beams, and its area from 39,980 to 24,035 um2 (clocks propagated before the placement estimate).
+   Idle fell only from 0.80 to 0.76 mW, because the part that runs in every cycle is mostly the chains of
+   ``sg13g2_buf_1`` and the ``buf_8`` tree that bring the 75 ungated flops out to the gated branches' 3.5 ns, which
+   this change leaves as they were. The worst ``cr_`` register came 304 ps before the mean on the estimate, 4 ps
+   outside the window, which the routed run decides.
+
+Sizing
+   Power recovery by downsizing on the head's tree-stage database resized 737 cells and saved 2,266 um2 (0.3%), while
+   the worst setup slack fell from +0.065 to +0.039 ns. The gain is too small for the slack that it takes, so sizing
+   stays as the repair leaves it.
+
+Power grid
+   The plan's Metal5 straps over the standard cells were never built (section Power grid). The only Metal5 shapes
+   outside the SRAMs in 1.1's database are the 4 by 0.6 um landings of the rail-to-TopMetal1 via stacks, 4,917 of
+   them. The grid stays as it is, so Metal5 stays free for signals. The SoC's grid drop adds to the block's, so we
+   hold the block to half of the specification's 3%, 1.5% per rail, with the supply at the block's TopMetal1 pins.
+   Release 1.1 dropped 0.374 mV on ``VDD`` and 0.32 mV on ``VSS`` (0.03%).
+
 Release history
 ---------------
 

@@ -169,3 +169,13 @@ excluded. Records of each run are beside this file.
      - 
      - 
      - 15_source_1_1.rst
+   * - 16
+     - 49363f05 (1.1's database)
+     - no run: release 1.1's signed-off database split by cell class and unit, area and power
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 794,379
+     - 16_recovery_diagnosis.rst
