@@ -187,6 +187,22 @@ proc delay_aclk {target} {
   estimate_parasitics -placement
   puts [format "Clock balance: %d sg13g2_buf_1 at the aclk pin for %.3f ns, aclk register mean %.3f ns" \
     $count $late [mean_arrival $aclk_pins]]
+
+  # The stages are stacked on one point and spread by legalization, so the chain's wires come out longer than the
+  # step allows for: 0.08 and 0.25 ns over the mean on two placements of the same source. Stages are taken off
+  # from the pin end until the registers come within half a step of the mean.
+  set over [expr {[mean_arrival $aclk_pins] - $target}]
+  set extra [expr {min($count - 1, int(floor($over / $step + 0.5)))}]
+  if {$extra > 0} {
+    set names {}
+    for {set index 0} {$index < $extra} {incr index} {
+      lappend names aclk_delay_$index
+    }
+    remove_buffers {*}$names
+    estimate_parasitics -placement
+  }
+  puts [format "Clock balance: %d aclk stages taken off for %.3f ns over, aclk register mean %.3f ns" \
+    [expr {max(0, $extra)}] $over [mean_arrival $aclk_pins]]
 }
 
 proc balance_clocks {} {

@@ -166,6 +166,13 @@ foreach name $leaves {
 puts "Leaf buffer sizes: [llength $leaves] leaves, [join [lmap {master count} $counts {list $count $master}] {, }],\
   [llength $pending] over [format %.2f $leaf_slew_max] ns"
 
+# Far clock sinks
+# A buf_8 that drives eight clock pins stays within the typical corner's 0.15 ns of slew up to about 500 um of
+# wire on the sign-off extraction (run 17: 0.127 ns at 250 um, 0.155 ns at 560 um). Registers more than 300 um
+# from their driver get a copy of it beside them.
+cts_repair::split_far_sinks 300 $max_fanout
+estimate_parasitics -placement
+
 # Chains cut back to the mean clk arrival, and aclk brought to it
 source $::env(PROJECT_DIR)/flow/clock_balance.tcl
 balance_clocks

@@ -170,6 +170,83 @@ namespace eval cts_repair {
     puts "Clock fanout: $split buffers split, $added buffers added"
   }
 
+  # Far clock sinks
+  # The tree builder can hang a register on a branch buffer far from it: in run 17 a sg13g2_buf_8 drove six clutter
+  # port registers beside it and a seventh 870 um away, whose clock pin saw 0.205 ns of slew at the typical corner
+  # (limit 0.15), and a second one reached 0.159 ns at 560 um. Such registers are grouped by location, and each
+  # group gets a copy of its driver, placed among them and fed from the driver's own input net, so that it keeps the
+  # branch's level. A net whose input has no room under the fanout limit is reported and left.
+  proc split_far_sinks {far_limit fanout_limit} {
+    set micron [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    set reach [expr {$far_limit * $micron}]
+    set copies 0
+    set moved 0
+    set left {}
+    foreach net [sta::find_all_clk_nets] {
+      if {[$net isDoNotTouch]} {
+        continue
+      }
+      set driver [net_driver $net]
+      if {$driver eq {}} {
+        continue
+      }
+      set inst [$driver getInst]
+      set name [$inst getName]
+      if {[string match delaybuf_* $name] || [string match aclk_delay_* $name] || ![is_buffer [$inst getMaster]]} {
+        continue
+      }
+      lassign [iterm_center $driver] dx dy
+      set far {}
+      foreach iterm [net_loads $net] {
+        if {[[$iterm getMTerm] getName] ne "CLK" || ![regexp {^sg13g2_s?df} [[[$iterm getInst] getMaster] getName]]} {
+          continue
+        }
+        lassign [iterm_center $iterm] px py
+        if {abs($px - $dx) + abs($py - $dy) > $reach} {
+          lappend far $iterm
+        }
+      }
+      if {[llength $far] == 0} {
+        continue
+      }
+      # Groups of registers within half the reach of each group's first member
+      set groups {}
+      foreach iterm $far {
+        lassign [iterm_center $iterm] px py
+        set placed 0
+        for {set index 0} {$index < [llength $groups]} {incr index} {
+          lassign [iterm_center [lindex $groups $index 0]] gx gy
+          if {abs($px - $gx) + abs($py - $gy) <= $reach / 2} {
+            lset groups $index end+1 $iterm
+            set placed 1
+            break
+          }
+        }
+        if {!$placed} {
+          lappend groups [list $iterm]
+        }
+      }
+      set input_name [[signal_mterm [$inst getMaster] INPUT] getName]
+      set input_net [[$inst findITerm $input_name] getNet]
+      if {$input_net eq "NULL" || [$input_net isDoNotTouch]
+          || [net_fanout $input_net] + [llength $groups] > $fanout_limit} {
+        lappend left $name
+        continue
+      }
+      set sta_input_net [get_nets -of_objects [sta::find_pin $name/$input_name]]
+      foreach group $groups {
+        set copy [add_buffer [$inst getMaster] $group [centroid $group] clkbuf_far]
+        set copy_input [sta::find_pin [$copy getName]/$input_name]
+        disconnect_pin [get_nets -of_objects $copy_input] $copy_input
+        connect_pin $sta_input_net $copy_input
+        incr copies
+        incr moved [llength $group]
+      }
+    }
+    puts "Far clock sinks: $moved registers beyond $far_limit um moved to $copies copies of their drivers,\
+      [llength $left] drivers left without room: [join $left {, }]"
+  }
+
   proc check_clock_fanout {limit} {
     set over [clock_nets_over $limit]
     if {[llength $over] > 0} {
