@@ -179,3 +179,13 @@ excluded. Records of each run are beside this file.
      - 
      - 794,379
      - 16_recovery_diagnosis.rst
+   * - 17
+     - 8e8d90f
+     - release 1.2's first whole run: shared ties, hold margins, clock tree; SIGNOFF FAIL on clock slew at typ
+     - +0.046
+     - 0
+     - +0.032
+     - 0
+     - clean
+     - 732,524
+     - 17_release_1_2_first.rst

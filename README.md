@@ -14,15 +14,40 @@ Run 12's signed-off database (the ECO's, 1883 by 1179 um), fill left out: SRAMs 
 indigo), other cells grey. Release 1.1 adds 50 cells to this database and moves none, which does not show at this
 scale.
 
+## Release 1.2, in progress: not signed off
+
+Release 1.2 is a new implementation of release 1.1's source on the same outline and pins, with less standard-cell
+area and power. **It has no sign-off yet.** Its first whole run, run 17 on 8e8d90f from a clean clone and an empty
+build ([runs/17_release_1_2_first.rst](runs/17_release_1_2_first.rst)), met every goal below and the timing,
+DRC, LVS, IR and own checks, and gave SIGNOFF FAIL on one check: four register clock pins had 155 to 205 ps of
+clock slew at the typical corner (limit 150 ps). The head, 1adf6e9 and later, adds the fix (far clock sinks get a
+copy of their branch buffer; the aclk chain is trimmed after legalization), checked only through the tree stage.
+The views in `views/` are still release 1.1's (pending row `rebuilt` in `tb/pending`); run 17's LEF equals them.
+
+| figure | release 1.1 (runs 13, 14) | run 17 (8e8d90f, not released) | release 1.2 goal |
+|---|---|---|---|
+| `cell_area_um2` | 794,379 um2 | 732,524 um2 | at most 755,000 |
+| `power_mw`, sign-off workload (SRAMs an estimate) | 15.174 mW | 14.289 mW | at most 14.65 |
+| standard cells, full load | 12.548 mW | 11.518 mW | at most 11.92 |
+| 16 beams, share of full load | 7.266 mW, 57.9% | 6.704 mW, 58.2% | at most 7.27 mW, 60% |
+| idle, share of full load | 1.085 mW, 8.6% | 1.053 mW, 9.1% | at most 1.085 mW, 15% |
+| worst setup, hold | +0.019, +0.072 ns | +0.046, +0.032 ns | 0 |
+| IR drop, worst rail | 0.374 mV | 0.438 mV (0.037%) | 3% |
+| clock slew, typical corner | within 150 ps | 204.8 ps on 4 pins (fixed at the head, not yet run) | 150 ps |
+
+Open for 1.2: a whole `make signoff SIGNOFF_FLAGS=--record` of the head; then its views and `runs/signoff.csv`
+committed, the layout picture of its database, and `--release` from a clean clone with an empty build. The area and
+power recovery is described in [doc/plan.rst](doc/plan.rst) (section Power and area recovery), the diagnosis of
+release 1.1 in [runs/16_recovery_diagnosis.rst](runs/16_recovery_diagnosis.rst).
+
 ## Source and releases
 
 The source at the head holds release 1.1's function. Its RTL is byte for byte the RTL that the specification locks
 for release 1.1, and its model, cases and testbench check the `DETECTIONS_DROPPED` event, now with the four cases
-that release 1.1 left out ([doc/verification.rst](doc/verification.rst) lists what stays untested). **The head's
-source has no layout of its own yet.** `make signoff` at the head builds and signs off the source as it now is with
-the released flow, but it has not been run, so every layout, timing, power and sign-off figure in this README comes
-from the release commits below, run by run. At the head the source has been taken only through CI: front-end
-sign-off and the flow through placement (run 15).
+that release 1.1 left out ([doc/verification.rst](doc/verification.rst) lists what stays untested). The head's
+source has no released layout of its own yet: its first whole run is run 17 (section Release 1.2 above), and
+every other layout, timing, power and sign-off figure in this README comes from the release commits below, run by
+run.
 
 | release | commit | change | rebuild and sign-off from a clean clone | figures |
 |---|---|---|---|---|
@@ -132,8 +157,9 @@ checkout of 43b1269 gave **SIGNOFF PASS** (29 checks passed; lock, frozen, level
 there) and `own checks: status 0`, and run 14 repeated the release run of 1.0 from an empty build folder.
 
 Open:
-- the head's source has no layout of its own. Its first `make signoff` is the next layout work, and it will need
-  `--record` and new committed views, since the figures and views on record are 1.0's and 1.1's;
+- release 1.2 (the head's source, laid out anew): run 17 failed only the clock slew at the typical corner; the
+  fix at the head still needs its whole run, `--record`, new committed views and `--release` (section Release 1.2
+  above);
 - the bench leaves some edges of the event untested, listed in [doc/verification.rst](doc/verification.rst)
   (section Release 1.1, What the bench does not cover): the event's 16-beam timing, a read at the event's own edge,
   an event or the drop flag meeting a bus reset, the other three events under a core reset, and the exact edges of
