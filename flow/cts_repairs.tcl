@@ -181,6 +181,7 @@ namespace eval cts_repair {
     set reach [expr {$far_limit * $micron}]
     set copies 0
     set moved 0
+    set drivers_moved 0
     set left {}
     foreach net [sta::find_all_clk_nets] {
       if {[$net isDoNotTouch]} {
@@ -226,12 +227,25 @@ namespace eval cts_repair {
           lappend groups [list $iterm]
         }
       }
+      # Where every load is far, the driver itself goes to the largest group, so that no buffer is left without
+      # loads (run 18: one branch buffer of search_clk_regs lost all its sinks to copies and drove nothing).
+      set own {}
+      if {[llength $far] == [llength [net_loads $net]]} {
+        set own [lindex [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} $groups] 0]
+        set groups [lsearch -all -inline -not -exact $groups $own]
+      }
       set input_name [[signal_mterm [$inst getMaster] INPUT] getName]
       set input_net [[$inst findITerm $input_name] getNet]
       if {$input_net eq "NULL" || [$input_net isDoNotTouch]
           || [net_fanout $input_net] + [llength $groups] > $fanout_limit} {
         lappend left $name
         continue
+      }
+      if {$own ne {}} {
+        $inst setLocation {*}[corner_for [$inst getMaster] [centroid $own]]
+        $inst setPlacementStatus PLACED
+        incr drivers_moved
+        incr moved [llength $own]
       }
       set sta_input_net [get_nets -of_objects [sta::find_pin $name/$input_name]]
       foreach group $groups {
@@ -243,8 +257,8 @@ namespace eval cts_repair {
         incr moved [llength $group]
       }
     }
-    puts "Far clock sinks: $moved registers beyond $far_limit um moved to $copies copies of their drivers,\
-      [llength $left] drivers left without room: [join $left {, }]"
+    puts "Far clock sinks: $moved registers beyond $far_limit um moved to $copies copies of their drivers and\
+      $drivers_moved drivers moved to their sinks, [llength $left] drivers left without room: [join $left {, }]"
   }
 
   proc check_clock_fanout {limit} {
