@@ -693,6 +693,15 @@ Clock tree
    this change leaves as they were. The worst ``cr_`` register came 304 ps before the mean on the estimate, 4 ps
    outside the window, which the routed run decides.
 
+   Run 17 showed that the branch buffers above the leaves can lie far from some of their registers: four clock pins
+   560 to 870 um from their ``buf_8`` had 155 to 205 ps of slew at the typical corner, over the 150 ps bar, while a
+   ``buf_8`` with eight pins stays under it up to about 500 um of wire. After the leaf sizing, registers more than
+   300 um from their branch buffer therefore go, by groups, to copies of it placed among them and fed from its own
+   input net, so the branch keeps its level; where all of a branch's registers are far, the buffer itself moves to
+   the largest group (run 18 had left one buffer without a load). The aclk chain, legalized after it is stacked, is
+   trimmed until aclk lies within half a stage of the clk mean. Run 18 had 103.6 ps of worst clock slew at the
+   typical corner.
+
 Sizing
    Power recovery by downsizing on the head's tree-stage database resized 737 cells and saved 2,266 um2 (0.3%), while
    the worst setup slack fell from +0.065 to +0.039 ns. The gain is too small for the slack that it takes, so sizing

@@ -189,3 +189,14 @@ excluded. Records of each run are beside this file.
      - clean
      - 732,524
      - 17_release_1_2_first.rst
+   * - 18
+     - 1adf6e9
+     - release 1.2's second whole run: far clock sinks; SIGNOFF OPEN (rebuilt), own clock report failed on a
+       loadless branch buffer
+     - +0.066
+     - 0
+     - +0.011
+     - 0
+     - clean
+     - 733,141
+     - 18_release_1_2_second.rst
