@@ -200,3 +200,13 @@ excluded. Records of each run are beside this file.
      - clean
      - 733,141
      - 18_release_1_2_second.rst
+   * - 19
+     - 87533cb
+     - release 1.2's record run: SIGNOFF OPEN on rebuilt alone, own checks status 0; views committed in a42f4a1
+     - +0.094
+     - 0
+     - +0.024
+     - 0
+     - clean
+     - 733,342
+     - 19_release_1_2_record.rst

@@ -7,52 +7,60 @@ snapshots, and in the receiver's idle gap runs a 2D CFAR, keeps the 16 strongest
 more, and updates eight Kalman tracks. Clutter-removed samples leave east exactly 6 cycles after entry, detection and
 track records leave east on a valid/ready stream, and the host programs the block over AXI4-Lite from the north.
 
-![Signed-off design, cells coloured by unit](runs/layout.png)
+![Release 1.2 database, cells coloured by unit](runs/layout.png)
 
-Run 12's signed-off database (the ECO's, 1883 by 1179 um), fill left out: SRAMs hatched, flops coloured by unit
-(beamformer blue, clutter green, map purple, CFAR red, detection list orange, tracker olive, records pink, bus side
-indigo), other cells grey. Release 1.1 adds 50 cells to this database and moves none, which does not show at this
-scale.
+Release 1.2's signed database (run 19, the ECO's, 1883 by 1179 um), fill left out: SRAMs hatched, flops coloured by
+unit (beamformer blue, clutter green, map purple, CFAR red, detection list orange, tracker olive, records pink, bus
+side indigo), other cells grey.
 
-## Release 1.2, in progress: not signed off
+## Release 1.2
 
-Release 1.2 is a new implementation of release 1.1's source on the same outline and pins, with less standard-cell
-area and power. **It has no sign-off yet.** Its first whole run, run 17 on 8e8d90f from a clean clone and an empty
-build ([runs/17_release_1_2_first.rst](runs/17_release_1_2_first.rst)), met every goal below and the timing,
-DRC, LVS, IR and own checks, and gave SIGNOFF FAIL on one check: four register clock pins had 155 to 205 ps of
-clock slew at the typical corner (limit 150 ps). The head, 1adf6e9 and later, adds the fix (far clock sinks get a
-copy of their branch buffer; the aclk chain is trimmed after legalization), checked only through the tree stage.
-The views in `views/` are still release 1.1's (pending row `rebuilt` in `tb/pending`); run 17's LEF equals them.
+Release 1.2 is a new implementation of release 1.1's source on the same outline, pins and SRAM placement, with less
+standard-cell area and power: shared reset tie cells, hold repaired without over-fixing, a clock tree of small leaf
+buffers without balancing loads, and far clock sinks given their own branch buffers. Its views in `views/` are
+run 19's, and its LEF is byte-equal to release 1.1's.
 
-| figure | release 1.1 (runs 13, 14) | run 17 (8e8d90f, not released) | release 1.2 goal |
+Run 19, a whole `make signoff SIGNOFF_FLAGS=--record` on a clean clone of 87533cb with an empty build folder, gave
+**SIGNOFF OPEN** with only `rebuilt` open (the views it was about to commit), 29 checks passed, and own checks
+status 0; its views and `runs/signoff.csv` are committed in a42f4a1 ([runs/19_release_1_2_record.rst](runs/19_release_1_2_record.rst)).
+**The release run of a42f4a1, `make signoff SIGNOFF_FLAGS=--release` from a clean clone with an empty build folder,
+has not finished yet; release 1.2 is not signed off until it gives SIGNOFF PASS.**
+
+| figure | release 1.1 (runs 13, 14) | release 1.2 (run 19) | release 1.2 goal or bar |
 |---|---|---|---|
-| `cell_area_um2` | 794,379 um2 | 732,524 um2 | at most 755,000 |
-| `power_mw`, sign-off workload (SRAMs an estimate) | 15.174 mW | 14.289 mW | at most 14.65 |
-| standard cells, full load | 12.548 mW | 11.518 mW | at most 11.92 |
-| 16 beams, share of full load | 7.266 mW, 57.9% | 6.704 mW, 58.2% | at most 7.27 mW, 60% |
-| idle, share of full load | 1.085 mW, 8.6% | 1.053 mW, 9.1% | at most 1.085 mW, 15% |
-| worst setup, hold | +0.019, +0.072 ns | +0.046, +0.032 ns | 0 |
-| IR drop, worst rail | 0.374 mV | 0.438 mV (0.037%) | 3% |
-| clock slew, typical corner | within 150 ps | 204.8 ps on 4 pins (fixed at the head, not yet run) | 150 ps |
+| `cell_area_um2` | 794,379 um2 | 733,342 um2 (-7.7%) | at most 755,000 |
+| `power_mw`, sign-off workload (SRAMs an estimate) | 15.174 mW | 14.318 mW (SRAMs 4.460) | at most 14.65 |
+| standard cells, full load | 12.548 mW | 11.548 mW (-8.0%) | at most 11.92 |
+| 16 beams, share of full load | 7.266 mW, 57.9% | 6.729 mW, 58.3% | at most 7.27 mW, 60% |
+| idle, share of full load | 1.085 mW, 8.6% | 1.071 mW, 9.3% | at most 1.085 mW, 15% |
+| worst setup, hold (both modes, every corner) | +0.019, +0.072 ns | +0.094, +0.024 ns | 0 |
+| clock slew, typical corner | within 150 ps | 105.5 ps | 150 ps |
+| `clk` mean arrival, slow corner | 3.004 ns | 3.118 ns (aclk 3.562) | 4.0 ns |
+| IR drop, worst rail | 0.374 mV | 0.440 mV (0.037%, VSS) | 3% |
+| placed cells, utilization less SRAMs and keep-outs | 51,918, 56.46% | 46,140, 52.13% | 70% |
+| flops behind clock gates, scan chains | 98.7%, 8 | 98.7% (5,576 of 5,651), 8 | 85%, 8 |
+| DRC, LVS | clean | clean (862 rules; 11 of 11) | clean |
 
-Open for 1.2: a whole `make signoff SIGNOFF_FLAGS=--record` of the head; then its views and `runs/signoff.csv`
-committed, the layout picture of its database, and `--release` from a clean clone with an empty build. The area and
-power recovery is described in [doc/plan.rst](doc/plan.rst) (section Power and area recovery), the diagnosis of
-release 1.1 in [runs/16_recovery_diagnosis.rst](runs/16_recovery_diagnosis.rst).
+Standard-cell power comes from `make power` on the signed netlist with its SPEF and gate-level activity of the
+bench; the SRAMs' share of `power_mw` rests on their typical-only model and is an estimate. The recovery is
+described in [doc/plan.rst](doc/plan.rst) (section Power and area recovery), the diagnosis of release 1.1 in
+[runs/16_recovery_diagnosis.rst](runs/16_recovery_diagnosis.rst), and the whole runs that led to run 19 in
+[runs/17_release_1_2_first.rst](runs/17_release_1_2_first.rst) (clock slew at typ over on four pins) and
+[runs/18_release_1_2_second.rst](runs/18_release_1_2_second.rst) (one branch buffer left without loads).
 
 ## Source and releases
 
 The source at the head holds release 1.1's function. Its RTL is byte for byte the RTL that the specification locks
 for release 1.1, and its model, cases and testbench check the `DETECTIONS_DROPPED` event, now with the four cases
-that release 1.1 left out ([doc/verification.rst](doc/verification.rst) lists what stays untested). The head's
-source has no released layout of its own yet: its first whole run is run 17 (section Release 1.2 above), and
-every other layout, timing, power and sign-off figure in this README comes from the release commits below, run by
-run.
+that release 1.1 left out ([doc/verification.rst](doc/verification.rst) lists what stays untested). Its layout is
+release 1.2 (section Release 1.2 above, run 19). The sections from Targets and results on keep release 1.0's and
+1.1's figures, each naming its run.
 
 | release | commit | change | rebuild and sign-off from a clean clone | figures |
 |---|---|---|---|---|
 | 1.0 | **adac671** | first release | `make signoff SIGNOFF_FLAGS=--release` | run 12, repeated from an empty build in run 14 |
 | 1.1 | **f737dda** | `DETECTIONS_DROPPED` (`IRQ_STATUS[3]`, `IRQ_ENABLE[3]`), `ID` version 2; a layout ECO on 1.0's signed-off database | `make eco1`, then `make eco1_signoff SIGNOFF_FLAGS=--release` (builds 1.0 first) | run 13, repeated from an empty build in run 14 |
+| 1.2 | a42f4a1 (release run not finished) | 1.1's source laid out anew with less area and power; same outline, pins and LEF | `make signoff SIGNOFF_FLAGS=--release` | run 19 (`--record`) |
 
 Both commands gave **SIGNOFF PASS** with the release bars and own checks status 0: 1.0's on adac671 itself (run 12's
 release run) and, from an empty build folder, on ba55f3d, whose flow, views and scripts are adac671's; 1.1's from an
@@ -156,10 +164,14 @@ utilization report, region check, operand hold), each with a bad case that fails
 checkout of 43b1269 gave **SIGNOFF PASS** (29 checks passed; lock, frozen, levels, faults and record not applicable
 there) and `own checks: status 0`, and run 14 repeated the release run of 1.0 from an empty build folder.
 
+Release 1.2 is closed up to its release run: the diagnosis of 1.1 by cell class and unit (run 16), the recovery
+in the flow (shared ties, hold margins, the clock tree, far clock sinks), goals for area and power in the
+configuration, and run 19's `--record` with SIGNOFF OPEN on `rebuilt` alone and own checks status 0, whose views,
+`runs/signoff.csv` and layout picture are committed.
+
 Open:
-- release 1.2 (the head's source, laid out anew): run 17 failed only the clock slew at the typical corner; the
-  fix at the head still needs its whole run, `--record`, new committed views and `--release` (section Release 1.2
-  above);
+- release 1.2's `make signoff SIGNOFF_FLAGS=--release` on a42f4a1 from a clean clone with an empty build folder
+  (section Release 1.2);
 - the bench leaves some edges of the event untested, listed in [doc/verification.rst](doc/verification.rst)
   (section Release 1.1, What the bench does not cover): the event's 16-beam timing, a read at the event's own edge,
   an event or the drop flag meeting a bus reset, the other three events under a core reset, and the exact edges of
@@ -172,23 +184,24 @@ Open:
   stands (1.1's RTL), see section Source and releases;
 - the surviving mutants, each listed with what was tried and why no port shows it in
   [doc/verification.rst](doc/verification.rst);
-- Metal5 straps over the standard cells, which the plan asked for and the grid generator could not connect
-  (the cells are fed from TopMetal1 alone; see the plan's Power grid section);
-- about 5,300 tie cells that hold the reset pins of flops without a reset, one tie each;
+- Metal5 straps over the standard cells, which the first plan asked for: release 1.2 leaves them out, since the
+  grid generator could not connect them and the drop fed from TopMetal1 alone is 0.037% (the plan's Power grid
+  section and Power and area recovery, Power grid);
 - DRC density rules, which the sign-off command does not check (its note); fill is inserted by the flow.
 
 ## Hand-off
 
-The committed views are release 1.1's (f737dda): its LEF, byte-equal to 1.0's, and its Liberty models. In the
-release commits `make signoff` (1.0) and `make eco1_signoff` (1.1) leave every hand-off view in `build/views` and
-`build/eco1/views`; `make views VIEWS_DB=...` rebuilds them from any routed database.
+The committed views are release 1.2's, from run 19's signed database (87533cb): its LEF, byte-equal to 1.0's and
+1.1's, and its Liberty models. `make signoff` leaves every hand-off view in `build/views` (in 1.1's release commit
+`make eco1_signoff` leaves them in `build/eco1/views`); `make views VIEWS_DB=...` rebuilds them from any routed
+database.
 [doc/integration.rst](doc/integration.rst) says what each holds and how it was checked.
 
 | view | file | committed |
 |---|---|---|
 | layout, SRAMs merged | `jute_rsp.gds` | no |
-| abstract | `jute_rsp.lef` | `views/` (1.0 and 1.1 alike) |
-| timing models, slow, typical and fast | `jute_rsp_<corner>.lib` | `views/` (1.1) |
+| abstract | `jute_rsp.lef` | `views/` (1.0, 1.1 and 1.2 alike) |
+| timing models, slow, typical and fast | `jute_rsp_<corner>.lib` | `views/` (1.2) |
 | scan-inserted netlist | `jute_rsp.v` | no |
 | parasitics of each corner | `jute_rsp_<corner>.spef` | no |
 | constraints of each mode and corner as the SoC reads them | `jute_rsp_<mode>_<corner>.sdc` | no |
@@ -219,7 +232,7 @@ model. The flow runs with 8 threads.
 | `make picture` | the layout picture of the signed-off database in `runs/` |
 | `make check_floorplan` | holds the placed database to the floorplan and scan targets |
 | `make netsim`, `make netsim_cases` | scan shift, four-state reset and latency simulations of a netlist (`NETLIST`, default the final one), and their bad cases |
-| `make signoff` | the back end of the source as it now is to GDS, the views, the sign-off command and our own scripts; every part runs, and it fails if any failed (not yet run on the head's source) |
+| `make signoff` | the back end of the source as it now is to GDS, the views, the sign-off command and our own scripts; every part runs, and it fails if any failed (release 1.2, run 19) |
 | `make signed` | checks the routed design's timing and electrical bars and runs the ECO if one is missed; the signed-off database goes to `build/flow/results/ihp-sg13g2/jute_rsp/signed` |
 | `make eco` | the incremental ECO on the routed database (repair, then reroute of the changed nets only), finished as flow variant `eco` |
 | `make views`, `make views_cases` | the hand-off views of the routed database (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC of each mode and the SoC's side) into `build/views`, and their bad cases |
