@@ -210,3 +210,14 @@ excluded. Records of each run are beside this file.
      - clean
      - 733,342
      - 19_release_1_2_record.rst
+   * - 20
+     - a42f4a1
+     - release 1.2's release run, clean clone and empty build: SIGNOFF PASS with the release bars, own checks
+       status 0; database equal to run 19's
+     - +0.094
+     - 0
+     - +0.024
+     - 0
+     - clean
+     - 733,342
+     - 20_release_1_2.rst

@@ -23,8 +23,10 @@ run 19's, and its LEF is byte-equal to release 1.1's.
 Run 19, a whole `make signoff SIGNOFF_FLAGS=--record` on a clean clone of 87533cb with an empty build folder, gave
 **SIGNOFF OPEN** with only `rebuilt` open (the views it was about to commit), 29 checks passed, and own checks
 status 0; its views and `runs/signoff.csv` are committed in a42f4a1 ([runs/19_release_1_2_record.rst](runs/19_release_1_2_record.rst)).
-**The release run of a42f4a1, `make signoff SIGNOFF_FLAGS=--release` from a clean clone with an empty build folder,
-has not finished yet; release 1.2 is not signed off until it gives SIGNOFF PASS.**
+Run 20, `make signoff SIGNOFF_FLAGS=--release` on **a42f4a1**, the release commit, from a clean clone with an empty
+build folder, gave **SIGNOFF PASS** (31 checks passed with the release bars; frozen, levels and faults not
+applicable) and own checks status 0; its signed database has the same MD5 sum as run 19's, so the figures below hold
+for the release ([runs/20_release_1_2.rst](runs/20_release_1_2.rst)).
 
 | figure | release 1.1 (runs 13, 14) | release 1.2 (run 19) | release 1.2 goal or bar |
 |---|---|---|---|
@@ -60,9 +62,9 @@ release 1.2 (section Release 1.2 above, run 19). The sections from Targets and r
 |---|---|---|---|---|
 | 1.0 | **adac671** | first release | `make signoff SIGNOFF_FLAGS=--release` | run 12, repeated from an empty build in run 14 |
 | 1.1 | **f737dda** | `DETECTIONS_DROPPED` (`IRQ_STATUS[3]`, `IRQ_ENABLE[3]`), `ID` version 2; a layout ECO on 1.0's signed-off database | `make eco1`, then `make eco1_signoff SIGNOFF_FLAGS=--release` (builds 1.0 first) | run 13, repeated from an empty build in run 14 |
-| 1.2 | a42f4a1 (release run not finished) | 1.1's source laid out anew with less area and power; same outline, pins and LEF | `make signoff SIGNOFF_FLAGS=--release` | run 19 (`--record`) |
+| 1.2 | **a42f4a1** | 1.1's source laid out anew with less area and power; same outline, pins and LEF | `make signoff SIGNOFF_FLAGS=--release` | run 19 (`--record`), repeated by the release run 20 |
 
-Both commands gave **SIGNOFF PASS** with the release bars and own checks status 0: 1.0's on adac671 itself (run 12's
+The 1.0 and 1.1 commands gave **SIGNOFF PASS** with the release bars and own checks status 0: 1.0's on adac671 itself (run 12's
 release run) and, from an empty build folder, on ba55f3d, whose flow, views and scripts are adac671's; 1.1's from an
 empty build folder on d9c5932 (`make eco1`) and f737dda (`make eco1_signoff`), which share the ECO script and
 patches (run 14). Run 14's databases had the same MD5 sums as runs 12 and 13. Run 14 ran in a folder that does not
@@ -95,8 +97,8 @@ beside its neighbour, and routed only the touched nets again. Its sign-off confi
 `[frozen]` table on the 1.0 database and goals that bounded the change. Run 13 gave **SIGNOFF PASS** for
 `jute_rsp-eco1` (31 checks passed) with `--record` ([runs/13_eco1_record.rst](runs/13_eco1_record.rst)), and run 14
 repeated both releases from an empty build folder ([runs/14_clean_releases.rst](runs/14_clean_releases.rst)).
-Release 1.0's release run is recorded in [runs/12_release.rst](runs/12_release.rst). The layout, views and figures
-below are run 12's.
+Release 1.0's release run is recorded in [runs/12_release.rst](runs/12_release.rst). The figures in Targets and
+results below are run 12's; the layout picture and the views are release 1.2's.
 
 ## Targets and results
 
@@ -164,14 +166,15 @@ utilization report, region check, operand hold), each with a bad case that fails
 checkout of 43b1269 gave **SIGNOFF PASS** (29 checks passed; lock, frozen, levels, faults and record not applicable
 there) and `own checks: status 0`, and run 14 repeated the release run of 1.0 from an empty build folder.
 
-Release 1.2 is closed up to its release run: the diagnosis of 1.1 by cell class and unit (run 16), the recovery
+Release 1.2 is closed with runs 19 and 20: the diagnosis of 1.1 by cell class and unit (run 16), the recovery
 in the flow (shared ties, hold margins, the clock tree, far clock sinks), goals for area and power in the
 configuration, and run 19's `--record` with SIGNOFF OPEN on `rebuilt` alone and own checks status 0, whose views,
-`runs/signoff.csv` and layout picture are committed.
+`runs/signoff.csv` and layout picture are committed, and run 20's release run on a42f4a1 from a clean clone with an
+empty build folder with SIGNOFF PASS and own checks status 0.
 
 Open:
-- release 1.2's `make signoff SIGNOFF_FLAGS=--release` on a42f4a1 from a clean clone with an empty build folder
-  (section Release 1.2);
+- release 1.2's DRC with the release bars ran 590 of the deck's 862 rules (the sign-off command leaves the kit's
+  extra rules out of a release over 10,000 cells); run 19 ran all 862 clean on the same database;
 - the bench leaves some edges of the event untested, listed in [doc/verification.rst](doc/verification.rst)
   (section Release 1.1, What the bench does not cover): the event's 16-beam timing, a read at the event's own edge,
   an event or the drop flag meeting a bus reset, the other three events under a core reset, and the exact edges of
@@ -244,5 +247,5 @@ model. The flow runs with 8 threads.
 `build/` may be a link to a cache folder; everything in it is rebuilt from committed files.
 
 `.ci/run` (`make ci`) passed in 15.6 minutes on a clean clone of 14b5ee4 with an empty `HOME`, beside the RTL
-checks of run 15, in 19.4 minutes on b1ab82e (the same code, with run 15's record), and in 19.6 minutes on ab76889, with 1.1's RTL and bench. Release 1.1's CI, which also ran the
+checks of run 15, in 19.4 minutes on b1ab82e (the same code, with run 15's record), and in 19.6 minutes on ab76889, with 1.1's RTL and bench. On 8b9fa12 (release 1.2's documents and views) it passed in 9.0 minutes, niced beside a whole run. Release 1.1's CI, which also ran the
 patched copy's front end, took 19.5 minutes on f737dda. The mutants (about 5 minutes) run beside placement.
