@@ -230,6 +230,7 @@ own_checks:
 	$(MAKE) power power_case POWER_DB=$(SIGNED)/6_final.odb POWER_SPEF=$(SIGNED)/6_final.spef || status=1; \
 	$(MAKE) clock_report clock_report_case CLOCK_DB=$(SIGNED)/6_final.odb CLOCK_SPEF=$(SIGNED)/6_final.spef || status=1; \
 	$(MAKE) region_check region_check_case operand_hold || status=1; \
+	$(MAKE) bus_reset_edges bus_reset_edges_case || status=1; \
 	echo "own checks: status $$status"; \
 	exit $$status
 
@@ -246,6 +247,17 @@ region_check_case:
 # Operand hold checks of the bench on the RTL, and on copies that reload each operand group while it is unused
 operand_hold:
 	bash tests/cases/operand_hold.sh $(CURDIR)/build/operand_hold
+
+# Bus reset edge check on the RTL, and on a copy whose aclk flops take the bus reset as it falls
+BUS_EDGES_BAD = $(CURDIR)/build/bus_reset_edges_bad
+bus_reset_edges:
+	bash tests/cases/bus_reset_edges.sh $(CURDIR)/build/bus_reset_edges
+
+bus_reset_edges_case:
+	rm -rf $(BUS_EDGES_BAD) && mkdir -p $(BUS_EDGES_BAD)/rtl && cp rtl/*.sv $(BUS_EDGES_BAD)/rtl/
+	sed -i 's/rsp_reset_sync_clocked u_bus_reset_sync/rsp_reset_sync u_bus_reset_sync/' $(BUS_EDGES_BAD)/rtl/jute_rsp.sv
+	! bash tests/cases/bus_reset_edges.sh $(BUS_EDGES_BAD)/work $(BUS_EDGES_BAD)/rtl > $(BUS_EDGES_BAD)/check.log 2>&1
+	grep -q 'EDGE MISS u_regs.register_write changed' $(BUS_EDGES_BAD)/check.log
 
 # Bench cases from the reference model
 model:

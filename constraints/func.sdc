@@ -85,6 +85,7 @@ set_false_path -setup -from [get_ports scan_in[*]]
 
 # Resets
 # rst_n and aresetn are asserted asynchronously and released through the two-flop synchronizer in rsp_reset_sync.
-# We bound their arrival at the synchronizer to one clk period and drop hold, which the synchronizer makes moot.
+# aresetn also enters a second pair of flops as data, whose copy resets the rest of the aclk domain at its edges.
+# We bound their arrival at the synchronizers to one clk period and drop hold, which the synchronizers make moot.
 set_max_delay -ignore_clock_latency 8.695 -from [get_ports {rst_n aresetn}]
 set_false_path -hold -from [get_ports {rst_n aresetn}]

@@ -88,20 +88,43 @@ foreach inst [$block getInsts] {
   }
 }
 
+proc from_input_port {net} {
+  while {1} {
+    if {[llength [$net getBTerms]] > 0} {
+      return 1
+    }
+    set driver [upstream_driver $net]
+    if {$driver ne {}} {
+      return 0
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq {}} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
 # Synchronizer pairs
-# A flop whose D comes straight from a tie-high cell (reset synchronizer) or from a flop on the other clock (level
-# synchronizer) is a first stage. If its output feeds one flop and nothing else, that flop follows it in its chain,
-# so that the first stage still drives only the second and no chain ends on a first stage.
+# A flop whose D comes straight from a tie-high cell or an input port (reset synchronizers) or from a flop on the
+# other clock (level synchronizer) is a first stage. If its output feeds one flop and nothing else, that flop follows
+# it in its chain, so that the first stage still drives only the second and no chain ends on a first stage.
 set follower [dict create]
 dict for {clock insts} $flops {
   foreach first $insts {
-    set source [upstream_driver [[$first findITerm D] getNet]]
+    set data_net [[$first findITerm D] getNet]
+    set source [upstream_driver $data_net]
     if {$source eq {}} {
-      continue
-    }
-    set source_name [$source getName]
-    if {[[$source getMaster] getName] ne "sg13g2_tiehi"
-        && (![dict exists $clock_of $source_name] || [dict get $clock_of $source_name] eq $clock)} {
+      if {![from_input_port $data_net]} {
+        continue
+      }
+    } elseif {[[$source getMaster] getName] ne "sg13g2_tiehi"
+        && (![dict exists $clock_of [$source getName]]
+            || [dict get $clock_of [$source getName]] eq $clock)} {
       continue
     }
     set loads [lsearch -all -inline -not [[[$first findITerm Q] getNet] getITerms] [$first findITerm Q]]

@@ -65,7 +65,20 @@ module jute_rsp #(
     .reset_out_n (core_rst_n)
   );
 
-  rsp_reset_sync u_bus_reset_sync (
+  // The bus reset acts in two ways. bus_hold_n falls with aresetn and holds the AXI outputs and irq at 0 at once.
+  // bus_rst_n resets every other flop of the aclk domain. It is a two-flop copy of aresetn, asserted and released
+  // only at aclk edges, so that the configuration registers, which the core reads at its own edges, and the write
+  // path that loads them never change between aclk edges, even while aresetn falls.
+  logic bus_hold_n;
+
+  rsp_reset_sync u_bus_hold_sync (
+    .clk         (aclk),
+    .reset_in_n  (aresetn),
+    .test_mode   (test_mode),
+    .reset_out_n (bus_hold_n)
+  );
+
+  rsp_reset_sync_clocked u_bus_reset_sync (
     .clk         (aclk),
     .reset_in_n  (aresetn),
     .test_mode   (test_mode),
@@ -665,27 +678,53 @@ module jute_rsp #(
     .level_out (core_table_request)
   );
 
+  // AXI outputs and irq, held at 0 from the fall of aresetn
+  logic        slave_awready;
+  logic        slave_wready;
+  logic        slave_bvalid;
+  logic [1:0]  slave_bresp;
+  logic        slave_arready;
+  logic        slave_rvalid;
+  logic [31:0] slave_rdata;
+  logic [1:0]  slave_rresp;
+  logic        regs_irq;
+
+  assign s_axi_awready = slave_awready && bus_hold_n;
+  assign s_axi_wready  = slave_wready && bus_hold_n;
+  assign s_axi_bvalid  = slave_bvalid && bus_hold_n;
+  assign s_axi_bresp   = bus_hold_n ? slave_bresp : 2'd0;
+  assign s_axi_arready = slave_arready && bus_hold_n;
+  assign s_axi_rvalid  = slave_rvalid && bus_hold_n;
+  assign s_axi_rdata   = bus_hold_n ? slave_rdata : 32'd0;
+  assign s_axi_rresp   = bus_hold_n ? slave_rresp : 2'd0;
+  assign irq           = regs_irq && bus_hold_n;
+
+  // The slave copies address and data one cycle before its ready, so it relies on the master holding its valids
+  // until then. While aresetn falls the master may drop them first, and the readies are then already held at 0.
+  assert property (@(posedge aclk) !s_axi_awready || (s_axi_awvalid && s_axi_wvalid));
+  assert property (@(posedge aclk) !s_axi_arready || s_axi_arvalid);
+
   rsp_axi_slave u_axi_slave (
     .aclk                   (aclk),
     .rst_n                  (bus_rst_n),
     .scan_en                (scan_en),
     .s_axi_awvalid          (s_axi_awvalid),
-    .s_axi_awready          (s_axi_awready),
+    .s_axi_awready          (slave_awready),
     .s_axi_awaddr           (s_axi_awaddr[15:2]),
     .s_axi_wvalid           (s_axi_wvalid),
-    .s_axi_wready           (s_axi_wready),
+    .s_axi_wready           (slave_wready),
     .s_axi_wdata            (s_axi_wdata),
     .s_axi_wstrb            (s_axi_wstrb),
-    .s_axi_bvalid           (s_axi_bvalid),
+    .s_axi_bvalid           (slave_bvalid),
     .s_axi_bready           (s_axi_bready),
-    .s_axi_bresp            (s_axi_bresp),
+    .s_axi_bresp            (slave_bresp),
     .s_axi_arvalid          (s_axi_arvalid),
-    .s_axi_arready          (s_axi_arready),
+    .s_axi_arready          (slave_arready),
     .s_axi_araddr           (s_axi_araddr[15:2]),
-    .s_axi_rvalid           (s_axi_rvalid),
+    .s_axi_rvalid           (slave_rvalid),
     .s_axi_rready           (s_axi_rready),
-    .s_axi_rdata            (s_axi_rdata),
-    .s_axi_rresp            (s_axi_rresp),
+    .s_axi_rdata            (slave_rdata),
+    .s_axi_rresp            (slave_rresp),
     .register_write         (register_write),
     .register_write_address (register_write_address),
     .register_write_data    (register_write_data),
@@ -738,7 +777,7 @@ module jute_rsp #(
     .cfg_q                  (cfg_q),
     .cfg_p0                 (cfg_p0),
     .cfg_max_misses         (cfg_max_misses),
-    .irq                    (irq)
+    .irq                    (regs_irq)
   );
 
   rsp_table_port u_table_port (

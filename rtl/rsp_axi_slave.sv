@@ -46,10 +46,6 @@ module rsp_axi_slave (
   input  logic [31:0] table_read_data
 );
 
-  // The copies are taken one cycle before the ready, so they rely on the master holding its valids until then
-  assert property (@(posedge aclk) !s_axi_awready || (s_axi_awvalid && s_axi_wvalid));
-  assert property (@(posedge aclk) !s_axi_arready || s_axi_arvalid);
-
   // Write channel state
   logic write_table;
   logic write_error;

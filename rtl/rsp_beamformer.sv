@@ -179,6 +179,7 @@ module rsp_beamformer #(
   assign slot_word = {slot_group, slot_antenna};
 
   // Coefficient RAM, with the host path when the engine is idle
+  assert property (@(posedge clk) disable iff (!rst_n) !(coef_host_enable && forming));
   assign coef_ram_enable = forming || coef_host_enable;
   assign coef_ram_write = coef_host_enable && coef_host_write;
   assign coef_ram_address = coef_host_enable ? coef_host_address : slot_word;

@@ -234,14 +234,15 @@ module rsp_frame_ctrl (
     end
   end
 
-  // Status levels
+  // Status levels. The terms of engine_busy overlap at every hand-over: frame_complete holds the cycle after
+  // frame_active falls and before draining rises, in which the last sample may still be on its way to the lanes.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       core_up <= 1'b0;
       engine_busy <= 1'b0;
     end else begin
       core_up <= 1'b1;
-      engine_busy <= frame_active || map_reserved || tracking || !imaging_idle;
+      engine_busy <= frame_active || frame_complete || map_reserved || tracking || !imaging_idle;
     end
   end
 

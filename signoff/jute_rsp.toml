@@ -76,12 +76,18 @@ what = "constant_output"
 names = ["rec_data[62]", "rec_data[63]"]
 reason = "bits 63 to 60 carry the record type, which is 1, 2 or 3"
 
-# Resets are asynchronous pins released through rsp_reset_sync in functional mode.
+# Resets are asynchronous pins. In functional mode each reaches only two-flop chains of its own clock.
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "aresetn"]
+from = ["rst_n"]
 modes = ["func"]
-reason = "asynchronous resets, released through the two-flop rsp_reset_sync of their own clock"
+reason = "asynchronous core reset, released through the two-flop rsp_reset_sync of clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["aresetn"]
+modes = ["func"]
+reason = "asynchronous bus reset: the two-flop rsp_reset_sync of aclk holds the AXI outputs and irq at 0 from its fall, and every other aclk flop takes its reset from rsp_reset_sync_clocked, two flops that sample aresetn, so it is asserted and released only at aclk edges"
 
 # In scan test, test_mode bypasses the synchronizers and the tester drives reset directly.
 [[crossing]]
