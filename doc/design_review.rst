@@ -110,10 +110,11 @@ test or run that covers it.
        bus side's control flops see ``core_up`` and the acknowledge fall at different times, so a table access could
        hang or be answered twice, and a bus reset at an ``rx_sof`` could let a frame copy half-reset configuration.
      - serious
-     - ``core_up`` and the table request cross through two-flop level synchronizers, the table port's held access
-       and acknowledge take no reset, and the configuration registers take the bus reset synchronously.
+     - ``core_up`` and the table request cross through two-flop level synchronizers, and the table port's held
+       access and acknowledge take no reset. Every ``aclk`` flop takes the bus reset from two flops that sample
+       ``aresetn``, so the configuration registers and the write path that loads them change only at ``aclk`` edges.
      - random-reset simulation of the table port against every access (not part of the bench); bench runs
-       ``reset_core`` and ``reset_bus``
+       ``reset_core`` and ``reset_bus``; ``make bus_reset_edges``
    * - C1
      - The plan named ``image_valid`` as the start of the image region without saying who owns it. Were it a flop of
        the beamformer, the clutter's valid would have cleared before the region passed its first edge, and every

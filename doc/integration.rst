@@ -143,8 +143,8 @@ Resets
 
 ``rst_n`` resets the ``clk`` domain and ``aresetn`` the ``aclk`` domain. Both are asynchronous and active low, and
 they may be asserted and released in any order and at any time. Each is released inside the block through two flops
-of its own clock, so a domain leaves reset on the second rising edge of its clock after the pin rises, and the SoC
-needs no synchronizer of its own. The behaviour of each reset alone is given in the interface document.
+of its domain's clock, and the domain's flops first change at the third rising edge of its clock after the pin rises.
+The SoC needs no synchronizer of its own. The behaviour of each reset alone is given in the interface document.
 
 With ``test_mode`` at 1 both synchronizers are bypassed and the tester controls reset directly. In shift the two
 reset pins are timed like any other input. The Liberty models hold that bypass too, so ``rst_n`` and ``aresetn``
@@ -204,7 +204,9 @@ placement. No chain changes clock, so none has a lockup latch.
 is 0. ``scan_en`` selects shift and also opens every clock gate. Shift runs at 25 MHz on both clock ports from the
 tester's clock, with 8.7 ns of the 40 ns period taken outside on every port. Capture is not timed at speed. The
 Liberty models keep the scan arcs (``scan_in`` setup and hold, ``scan_out`` clock-to-output, ``test_mode`` to
-``scan_out``), and the SoC's constants on ``test_mode`` and ``scan_en`` remove them in functional mode.
+``scan_out``). The SoC's constants on ``test_mode`` and ``scan_en`` remove only the arcs from those two pins. The
+models have no mode conditions, so in functional mode the SoC also sees the ``scan_in`` setup and hold arcs and the
+clock-to-``scan_out`` arcs, and must set them false itself.
 
 Views
 -----

@@ -59,13 +59,13 @@ Ports
      - 1
      - ``clk``
      - west
-     - first sample of a frame (also the first of its first snapshot)
+     - first sample of a frame (also the first of its first snapshot), read only while ``rx_valid`` is high
    * - ``rx_sos``
      - in
      - 1
      - ``clk``
      - west
-     - first sample of a snapshot
+     - first sample of a snapshot, read only while ``rx_valid`` is high
    * - ``cr_valid``
      - out
      - 1
@@ -150,8 +150,9 @@ cycles apart (8 cycles at four lanes, 16 at two). There is no backpressure. Afte
 receiver is expected to stay idle for at least 16,384 cycles.
 
 A sample with ``rx_sof`` starts a frame whether or not ``rx_sos`` is also set. The frame is *accepted* when
-``CTRL.ENABLE`` is 1 in that cycle. An accepted frame copies the configuration registers, and the whole frame
-uses that copy (see "Where requests meet").
+``CTRL.ENABLE`` is 1 in that cycle. An accepted frame copies ``FRAME_CFG``, ``CFAR_CFG`` and the ``TRK_``
+registers, and the whole frame uses that copy (see "Where requests meet"). A frame whose samples stop stays in
+progress, with tables refused, until the next ``rx_sof`` or a core reset.
 
 Clutter-removed stream
 ----------------------
@@ -161,13 +162,15 @@ presented on ``rx_`` in cycle ``t`` is presented on ``cr_`` in cycle ``t + 6``, 
 ``rx_sos`` copied to ``cr_sof`` and ``cr_sos``. The stream never stalls and never reorders.
 
 The clutter stream becomes active at an accepted ``rx_sof`` (that sample is the first output), and becomes inactive
-at a ``rx_sof`` that is not accepted (that sample is dropped) or at a core reset. Between frames it stays active, so
-samples that follow a finished or failed frame still leave on ``cr_``. After a core reset no sample leaves until the
-next accepted ``rx_sof``.
+at a ``rx_sof`` that is not accepted (that sample is dropped) or at a core reset. A sample that arrives while the
+clutter stream is inactive is dropped. It does not leave on ``cr_``, does not update the background and does not count
+as an entry. Between frames the stream stays active, so samples that follow a finished or failed frame still leave
+on ``cr_``.
 
 Values are exact (as the plan's clutter arithmetic gives them) as long as consecutive samples are at least 4 cycles
-apart. For closer samples, which are a framing error anyway, the count, order, markers and latency of the outputs
-are still exact but their values and the background entries they update are not defined.
+apart. For two consecutive samples less than 4 cycles apart, which are a framing error anyway, the count, order,
+markers and latency of the outputs are still exact, but the values of both and the background entries that both
+update are not defined.
 
 Record stream
 -------------
@@ -186,7 +189,8 @@ Header record (type 1):
    * - [63:60]
      - 1
    * - [59:44]
-     - frame number (``FRAME_COUNT`` value of the frame, counted from 0 after a core reset)
+     - frame number, the value of ``FRAME_COUNT`` before the frame was accepted, so the first frame after a core
+       reset is 0
    * - [43:39]
      - number of detection records that follow, 0 to 16
    * - [38:35]
@@ -250,8 +254,8 @@ cycle in which both ``s_axi_awvalid`` and ``s_axi_wvalid`` are high and no write
 data are always taken in the same cycle. ``s_axi_arready`` is raised in a cycle with ``s_axi_arvalid`` high and no
 read in progress. A register write takes effect at the ``aclk`` edge that completes its handshake, the edge at which
 valid and ready are both high. A register read returns the value that the register takes at its own handshake edge,
-so it sees a write or an event taken at that same edge. Register accesses answer in the next cycle. Table accesses
-answer after the core has served them, typically 4 to 12 ``aclk`` cycles later. ``s_axi_wstrb`` selects the bytes
+so it sees a write or an event taken at that same edge. Register accesses answer in the next cycle. While the core
+is up, table accesses answer 4 to 12 ``aclk`` cycles after their handshake. ``s_axi_wstrb`` selects the bytes
 written, in registers and tables alike. ``s_axi_awprot`` and ``s_axi_arprot`` are not used. ``bresp`` and ``rresp``
 are OKAY (0) or SLVERR (2), and ``s_axi_rdata`` is 0 with SLVERR.
 
@@ -284,9 +288,11 @@ up.
      - ``STATUS``
      - RO
      - 
-     - [0] ``CORE_UP``: core out of reset. [1] ``FRAME_ACTIVE``: an accepted frame is being received.
-       [2] ``ENGINE_BUSY``: tables would be refused. [3] ``RESULTS_PENDING``: a searched frame's records have not
-       all been taken. [4] ``SEEDING``: the clutter background is being reseeded
+     - [0] ``CORE_UP``: core out of reset. [1] ``FRAME_ACTIVE``: from an accepted ``rx_sof`` to the frame's last
+       sample or the error that makes it bad. [2] ``ENGINE_BUSY``: tables are refused. It is 1 from an accepted
+       ``rx_sof`` until the frame's header record is offered, or until its imaging has drained when the frame is
+       bad or skipped. [3] ``RESULTS_PENDING``: from the start of a frame's search until its last record is taken.
+       [4] ``SEEDING``: the clutter background is being reseeded. A read shows each change within 6 ``clk`` cycles
    * - 0x000C
      - ``IRQ_STATUS``
      - W1C
@@ -341,7 +347,8 @@ up.
      - [15:0] frames accepted since the core reset
 
 ``irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero, one ``aclk`` cycle after the change. ``STATUS`` and
-``FRAME_COUNT`` read 0 while the core is in reset.
+``FRAME_COUNT`` read 0 while the core is in reset, except that a ``STATUS`` read at the first or second ``aclk`` edge
+after ``rst_n`` falls may return 0x11 (``CORE_UP`` and ``SEEDING``).
 
 ``DETECTIONS_DROPPED`` tells software that a frame had more detections than the list keeps, so some targets went
 unreported. It is set when the search offers a detection to a list that already holds 16, whether that detection
@@ -390,17 +397,19 @@ nothing. A write to the map window answers SLVERR and changes nothing.
 Resets
 ------
 
-``rst_n`` and ``aresetn`` are asynchronous, active low, and released inside the block through two flops of their
-own clock, so the block leaves reset on the second rising edge after the pin rises. With ``test_mode`` at 1 the
-release is direct.
+``rst_n`` and ``aresetn`` are asynchronous, active low, and each is released inside its clock domain through two
+flops. The domain's flops first change at the third rising edge of its clock after the pin rises. With ``test_mode``
+at 1 the release is direct.
 
 With ``rst_n`` alone asserted, the core drops every sample, holds ``cr_valid`` and ``rec_valid`` low, and clears its
 counters, the detection list and its drop flag (plan, section Detection list), pending results and the valid bit
 of every track. The contents of the four SRAM tables are kept, except that a word being written in the cycle in which
 ``rst_n`` falls may be lost. After release the clutter stream stays inactive until the next accepted ``rx_sof``, and
 the background is reseeded until one complete snapshot of 512 samples has been written (``STATUS.SEEDING``). The bus
-side stays up: registers keep their values, ``STATUS.CORE_UP`` reads 0, and every table access answers SLVERR. An
-access in progress when ``rst_n`` is asserted answers SLVERR too, but may already have been carried out.
+side stays up: registers keep their values, and every table access answers SLVERR. An access in progress when
+``rst_n`` is asserted answers SLVERR and may already have been carried out. When ``rst_n`` falls less than one
+``clk`` period before the ``aclk`` edge at which the answer is given, the access has been carried out and may answer
+OKAY.
 ``IRQ_STATUS`` keeps its bits, so a ``DETECTIONS_DROPPED`` set before the reset stays set until software clears it.
 An event reaches ``IRQ_STATUS`` at the first ``aclk`` edge after the core raises it, and ``rst_n`` clears the core's
 event flops as it falls. An event is therefore set if its ``aclk`` edge comes before ``rst_n`` falls, and lost if
@@ -417,10 +426,12 @@ the reset tree. For a search with more than 16 detections that the reset cuts sh
 
 In each case the frame sends no records and sets no ``FRAME_DONE``. The same rule holds for the other three events.
 
-With ``aresetn`` alone asserted, the AXI slave holds every ready and valid output low, the registers return to their
-reset values at the next ``aclk`` edge and ``irq`` falls. A table access in progress may or may not have been
+With ``aresetn`` alone asserted, every AXI output and ``irq`` is held at 0 from its fall. The rest of the bus side
+takes the reset only at ``aclk`` edges, and the registers return to their reset values at the third rising ``aclk``
+edge after the fall (the fourth when ``aresetn`` falls within a flop's setup time of an edge). A register write in
+progress as ``aresetn`` falls may take effect before that, and a table access in progress may or may not have been
 carried out in the core. The core finishes a frame in progress, including its search and records, with its own copy
-of the configuration. It then accepts no frame, because ``CTRL.ENABLE`` has reset to 0. ``IRQ_STATUS`` is held in
+of the configuration. Once ``CTRL.ENABLE`` has reset to 0 it accepts no frame. ``IRQ_STATUS`` is held in
 reset from the fall of ``aresetn`` up to and including the second rising ``aclk`` edge after it rises, so an event
 whose ``aclk`` edge falls in that time is lost. The detection list keeps its drop flag through a bus reset, so a
 search whose ``DETECTIONS_DROPPED`` was lost this way does not set the bit after ``aresetn`` rises, however many
@@ -443,7 +454,7 @@ Where requests meet
      - SLVERR, nothing changes
    * - any table
      - the core enters reset during an access
-     - SLVERR; the access may or may not have been carried out
+     - as given in section Resets
    * - any table
      - an accepted ``rx_sof`` arrives while a table access is being served
      - the access completes normally; the frame's first use of a table comes at least 64 cycles later
@@ -480,7 +491,8 @@ Where requests meet
        continues and the rest of the frame is neither imaged nor checked
    * - input
      - an ``rx_sof`` before the frame in progress has all its snapshots
-     - the old frame is bad and ``FRAME_ERR`` is set, and the new frame starts
+     - the old frame is bad and ``FRAME_ERR`` is set, and the new frame starts. An ``rx_sof`` that ends a frame
+       already bad sets nothing more
    * - input
      - samples after a frame's last snapshot and before the next ``rx_sof``
      - the frame ends, still good, at its programmed snapshot count. Each later sample sets ``FRAME_ERR`` and only
@@ -492,10 +504,9 @@ Where requests meet
        2,071 or earlier makes the new frame bad, and one taken at edge 2,072 or later starts it normally. With 16
        beams the edge is 984, and after a skipped frame it is 145 (81 with 16 beams)
    * - tracks
-     - more than 8 frames accepted since the previous tracker run (records held back by ``rec_ready``)
+     - more than 8 frames, searched, skipped or bad, accepted after the previous searched frame, or since the core
+       reset, up to and including the frame of this tracker run (records held back by ``rec_ready``)
      - all tracks are dropped before association, and the header says so
-
-Every accepted frame counts towards the next tracker run's prediction, whether it was searched, skipped or bad.
 
 Release history
 ---------------

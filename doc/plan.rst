@@ -103,10 +103,10 @@ Each of the eight track slots holds a valid bit, a miss count (4 bits) and, for 
 
 A tracker run follows every search. It does, in order:
 
-1. Prediction. Let ``n`` be the number of frames accepted since the previous run, this one included. If ``n`` is 8
-   or less, every live track is predicted ``n`` times, each time on both axes with the old values on the right:
-   ``x = x + v``, ``P00 = P00 + 2*P01 + P11``, ``P01 = P01 + P11``, ``P11 = P11 + Q`` (all ``wrap32``). If ``n`` is
-   more than 8, every track is dropped instead.
+1. Prediction. Let ``n`` be the number of frames accepted after the previous searched frame, or since the core
+   reset, up to and including this one. If ``n`` is 8 or less, every live track is predicted ``n`` times, each time
+   on both axes with the old values on the right: ``x = x + v``, ``P00 = P00 + 2*P01 + P11``, ``P01 = P01 + P11``,
+   ``P11 = P11 + Q`` (all ``wrap32``). If ``n`` is more than 8, every track is dropped instead.
 2. Association. For each live track in slot order, and each detection not yet taken, the distance is
    ``dr = sat16((r << 4) - (x_range >>> 12))`` and ``da = sat16((a << 4) - (x_beam >>> 12))`` (Q.4, saturated to
    16 bits signed), and ``d2 = dr*dr + da*da`` (Q.8). The track takes the detection with the smallest ``d2`` below
@@ -247,7 +247,7 @@ Frame control to CFAR, detections, tracker and records (``pass_`` group). The co
      - the frame's number
    * - ``pass_predictions``
      - 4
-     - frames accepted since the previous tracker run, this one included, saturating at 15
+     - ``n`` of the tracker's prediction (section Tracker), saturating at 15
    * - ``pass_gate``, ``pass_r``, ``pass_q``, ``pass_p0``, ``pass_max_misses``
      - 16, 32, 32, 32, 4
      - the frame's tracker registers
@@ -302,7 +302,8 @@ access.
      - meaning
    * - ``engine_busy``
      - 1
-     - from frame control, level: a frame is being received or its gap work before records is running
+     - from frame control, level: ``STATUS.ENGINE_BUSY``. A flop of ``frame_active``, ``frame_complete``,
+       ``map_reserved``, ``tracking`` and the imaging pipeline's busy flags, whose terms overlap at every hand-over
    * - ``coef_host_enable``, ``coef_host_write``
      - 1, 1
      - one-cycle access to ``u_coef_ram``
@@ -352,12 +353,15 @@ side drops the request, and the core side drops the acknowledge. The bus side an
 synchronizer (``rsp_level_sync``) and decides only on that copy, which may trail the reset by two ``aclk`` cycles.
 The core reset leaves the table port's acknowledge, error flag and read data alone, so they too change only on
 ``clk`` edges, and instead turns the answer of an access in progress into an error. In the other direction the
-table request reaches the core through a second ``rsp_level_sync``, and the held address and data take no reset. The
-configuration registers take the bus reset synchronously, so the core never copies a mix of old and reset fields at
-an ``rx_sof``.
+table request reaches the core through a second ``rsp_level_sync``, and the held address and data take no reset.
 
-``rst_n`` resets the ``clk`` domain and ``aresetn`` the ``aclk`` domain, each through ``rsp_reset_sync``. In test
-mode the reset synchronizers are bypassed so that the tester controls reset directly.
+``rst_n`` resets the ``clk`` domain through ``rsp_reset_sync``, which asserts it at once and releases it through two
+flops. The ``aclk`` flops take the bus reset from ``rsp_reset_sync_clocked`` instead, two flops that sample
+``aresetn``, so it is asserted and released only at ``aclk`` edges. The core reads the configuration registers at
+its own edges, and this keeps them and the write path that loads them from changing between ``aclk`` edges while
+``aresetn`` falls, so a frame never copies a mix of old and reset fields at an ``rx_sof``. To hold the AXI outputs
+and ``irq`` at 0 from the fall itself, a ``rsp_reset_sync`` of ``aclk`` gates them. In test mode the reset
+synchronizers are bypassed so that the tester controls reset directly.
 
 Mode ``func`` has ``test_mode`` and ``scan_en`` at 0. Mode ``shift`` has both at 1 and both clock ports at 25 MHz.
 Capture is not timed at speed. Setup is signed off at the slow corner (1.08 V, 125 C) and hold at the slow and fast

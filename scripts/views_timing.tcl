@@ -65,7 +65,8 @@ read_spef $spef_file
 # Model
 # Only the clocks are set. Port delays, derates and uncertainty do not enter the model, and a driving cell on the
 # clock ports would be counted into every arc. test_mode and scan_en stay free, so the model holds the arcs of both
-# modes and the SoC's constants on those pins pick one.
+# modes. It has no mode conditions, so constants on those pins remove only their own arcs, and the SoC must set the
+# scan_in setup and hold arcs and the clock-to-scan_out arcs false in functional mode itself.
 create_clock -name clk -period 8.695 [get_ports clk]
 create_clock -name aclk -period 17.39 [get_ports aclk]
 set_propagated_clock [all_clocks]
