@@ -40,7 +40,10 @@ Runs
        the search (R4)
    * - ``tables``
      - coefficient writes with byte strobes, the whole map read back, refusals while busy, read and write in one
-       cycle, write-one-to-clear against an event in the same cycle, unmapped addresses, register limits
+       cycle, write-one-to-clear against an event in the same cycle, unmapped addresses, register limits. After a
+       core reset, case ``tables_frame_end``: a coefficient read or write whose handshake falls on the ``aclk`` edge
+       that takes a frame's last sample, with 32 beams at one sample every 18 cycles and with 16 beams at the full
+       rate, must be refused and leave the word and bin 63 of the map (read back) as the model gives them
    * - ``association``
      - six tracks from three pairs of targets, then in each frame one weaker target between the tracks of a pair,
        which the first track takes and the second must then miss. Strong new targets push these detections to
@@ -452,3 +455,31 @@ the four region gates held open, and compares every net of the design in every c
 the region gates' own enables aside. A region gate that shuts while one of its flops would still change shows as a
 difference. ``make region_check_case`` requires it to fail on a copy whose search region leaves ``results_done`` out
 of its enable.
+
+Release 1.3
+-----------
+
+Release 1.3 repairs two hand-overs, and each has a check that failed on release 1.2's RTL.
+
+The ``tables`` run goes on, after a core reset, with case ``tables_frame_end``: four frames, each with one
+coefficient read or write of word 0x10F4 whose handshake falls on the ``aclk`` edge that takes the frame's last
+sample. Frames 1 and 2 have 32 beams at one sample every 18 cycles, so the lanes are idle when the last sample
+arrives, and frames 3 and 4 have 16 beams at one every 16 cycles. Each access must answer SLVERR, the word must read
+back unchanged, and every map word of bin 63 must equal the model's. The scene puts a strong target in bin 63, so
+that a wrong coefficient shows in the truncated powers. The bench first makes the same access in mid-frame to learn
+its delay to the handshake, and fails if the handshake misses the planned edge. With release 1.2's frame control
+and beamformer (whose new assertion, that the host never takes the coefficient RAM in a forming cycle, otherwise
+stops the run first) the run failed with ``BENCH FAIL coefficient read of 10f4 taken with the last sample of frame 1 answered 0, expected
+SLVERR (cycle 293400)``. With that check switched off in a private copy of the bench, the map check failed in all
+four frames (``map bank 0 word 504 (bin 63, beam 0) reads 55186, expected 59986`` in frame 1) and the word check
+in frames 2 and 4, while an access one ``aclk`` edge earlier or later was refused. Only bin 63 of the map and one
+coefficient word are read back.
+
+``tests/cases/bus_reset_edges.sh`` (``make bus_reset_edges``) covers what a zero-delay bench cannot show, a bus
+reset that falls inside a flop's setup window. Its own small testbench lets ``aresetn`` fall 0.3 ns before each of
+the first eight ``aclk`` edges of a register write and of a coefficient write with a read beside it, and requires
+every signal that loads the configuration registers or the table port's held access (``register_write`` with its
+address, data and strobes, ``launch``, the table starts and addresses, the reset of both) to change only at a
+``clk`` or ``aclk`` edge. It passed on this RTL with 356 changes. ``make bus_reset_edges_case`` requires it to fail
+on a copy whose ``aclk`` flops take the bus reset from ``rsp_reset_sync`` as it falls, and release 1.2's RTL failed
+it the same way (``register_write`` and the reset changed 0.3 ns before the edge).

@@ -20,6 +20,7 @@ IDLE = 16384
 FIRST_GAP = 100
 TABLES_GAP = 60000
 TEST_MODE_GAP = 30000
+FRAME_END_GAP = 12000
 
 # A frame that arrives this soon after the previous search started collides with it, and one that arrives this late
 # cannot. Scenes keep clear of the span between, where the outcome depends on the RTL's search time.
@@ -59,9 +60,18 @@ def steering_coefficients():
     return words
 
 
+def random_coefficients(seed):
+    rng = np.random.default_rng(seed)
+    return [int.from_bytes(rng.bytes(8), "little") for _ in range(64)]
+
+
+def frame_cfg(registers):
+    return (registers["SNAPSHOTS"] & 0x7F) | (registers["BEAMS32"] << 8) | (registers["CLUTTER_SHIFT"] << 16)
+
+
 def register_writes(registers):
     return [
-        (0x0014, (registers["SNAPSHOTS"] & 0x7F) | (registers["BEAMS32"] << 8) | (registers["CLUTTER_SHIFT"] << 16)),
+        (0x0014, frame_cfg(registers)),
         (0x0018, registers["SCALE"]),
         (0x001C, registers["TRK_GATE"]),
         (0x0020, registers["TRK_R"]),
@@ -175,9 +185,9 @@ class Stream:
     def idle(self):
         self.next_gap = IDLE + self.interval
 
-    def add(self, sample_i, sample_q, sof=False, sos=False, gap=None):
+    def add(self, sample_i, sample_q, sof=False, sos=False, gap=None, interval=None):
         if gap is None:
-            gap = self.next_gap if self.next_gap is not None else self.interval
+            gap = self.next_gap if self.next_gap is not None else interval or self.interval
         assert 0 < gap < 1 << 16
         self.next_gap = None
         self.time += gap
@@ -185,8 +195,10 @@ class Stream:
         self.times.append(self.time)
         return len(self.samples) - 1
 
-    def frame(self, scene, snapshots=8, short_snapshot=None, gaps=None, limit=None, drop_sos=False, first_sos=True):
-        """Append a frame and return the index of its rx_sof sample. ``gaps`` overrides intervals by sample count."""
+    def frame(self, scene, snapshots=8, short_snapshot=None, gaps=None, limit=None, drop_sos=False, first_sos=True,
+              interval=None):
+        """Append a frame and return the index of its rx_sof sample. ``gaps`` overrides intervals by sample count,
+        and ``interval`` replaces the stream's own for this frame."""
         gaps = gaps or {}
         first = len(self.samples)
         count = 0
@@ -198,7 +210,10 @@ class Stream:
                     return first
                 gap = gaps.get(count)
                 sos = n == 0 and not (drop_sos and snapshot > 0) and (first_sos or count > 0)
-                self.add(sample_i[n // 8, n % 8], sample_q[n // 8, n % 8], sof=count == 0, sos=sos, gap=gap)
+                self.add(
+                    sample_i[n // 8, n % 8], sample_q[n // 8, n % 8], sof=count == 0, sos=sos, gap=gap,
+                    interval=interval,
+                )
                 count += 1
         return first
 
@@ -212,7 +227,9 @@ class Case:
     stream: Stream
     registers: dict = field(default_factory=dict)
     meta: dict = field(default_factory=dict)
-    map_after: int = None  # searched frame whose map goes to map.hex
+    map_after: tuple = ()  # searched frames whose maps go to map.hex, one after another
+    writes: dict = field(default_factory=dict)  # register fields the bench writes before a given sample
+    coefficients: list = None
     model: JuteRsp = None
 
 
@@ -323,7 +340,7 @@ def build_reset_core(lanes):
         "reset_core",
         stream,
         meta={4: released, 5: 20, 7: third, 8: second, 9: dropped, 10: direct, 11: PULSE_BIN},
-        map_after=1,
+        map_after=(1,),
     )
 
 
@@ -486,7 +503,7 @@ def build_tables(lanes):
     stream.frame(scene)
     stream.wait(TABLES_GAP)
     second = stream.frame(scene)
-    return Case("tables", stream, meta={4: second, 6: TABLES_GAP}, map_after=0)
+    return Case("tables", stream, meta={4: second, 6: TABLES_GAP}, map_after=(0,))
 
 
 def check_tables(case):
@@ -497,6 +514,45 @@ def check_tables(case):
     assert second["stats"]["assoc_ties"] > first["stats"]["assoc_ties"]
     case.meta[5] = len(model.records) - 1
     assert not frame_errors(model)
+
+
+def build_tables_frame_end(lanes):
+    stream = Stream(lanes)
+    # The tables run drives this case after a core reset. Its table accesses meet the aclk edge that takes each
+    # frame's last sample, while the lanes have yet to form bin 63: a read in frames 1 and 3, a write in frames 2
+    # and 4. Frames 1 and 2 have 32 beams and samples two cycles further apart than the lanes need, frames 3 and 4
+    # have 16 beams at the full rate. A strong target in bin 63 and coefficients of the case's own give every beam
+    # there sums well above the truncation, so that one wrong coefficient word shows in the map.
+    targets = spread_targets(np.random.default_rng(1091))
+    targets.append(Target(63, 16, 1500, doppler=0.8 * np.pi))
+    scene = Scene(91, targets)
+    slow = stream.interval + 2
+    stream.frame(scene, interval=slow)
+    stream.wait(FRAME_END_GAP)
+    stream.frame(scene, interval=slow)
+    stream.wait(FRAME_END_GAP)
+    third = stream.frame(scene)
+    stream.wait(FRAME_END_GAP)
+    stream.frame(scene)
+    beams16 = {"BEAMS32": 0}
+    return Case(
+        "tables_frame_end",
+        stream,
+        meta={4: third, 5: frame_cfg(DEFAULT_REGISTERS | beams16)},
+        map_after=(0, 1, 2, 3),
+        writes={third: beams16},
+        coefficients=random_coefficients(91),
+    )
+
+
+def check_tables_frame_end(case):
+    model, stream = case.model, case.stream
+    searches = searched(model)
+    assert len(searches) == 4 and not frame_errors(model)
+    for search, beams in zip(searches, (32, 32, 16, 16)):
+        assert min(search["map"][63][:beams]) > 1000
+        # The bench starts the stream in an even cycle, so a sample at an even time is taken at an aclk edge
+        assert stream.times[search["complete_index"]] % 2 == 0
 
 
 def build_association(lanes):
@@ -754,11 +810,24 @@ TESTS = (
     (build_overrun, check_overrun),
     (build_framing, check_framing),
     (build_tables, check_tables),
+    (build_tables_frame_end, check_tables_frame_end),
     (build_association, check_association),
     (build_predictions, check_predictions),
     (build_detections_dropped, check_detections_dropped),
     (build_reset_search, check_reset_search),
 )
+
+
+class ModelWithWrites(JuteRsp):
+    """The model with the register fields that the bench writes between frames, each before a given sample."""
+
+    def __init__(self, coefficients, registers, lanes, writes):
+        super().__init__(coefficients, registers, lanes)
+        self.writes = writes
+
+    def sample(self, index, *arguments):
+        self.registers.update(self.writes.get(index, {}))
+        super().sample(index, *arguments)
 
 
 # checks shared by every test
@@ -819,8 +888,9 @@ def write_case(case, out, lanes, coefficients):
     write_hex(folder / "coef.hex", coefficients, 16)
     write_hex(folder / "regs.hex", writes, 12)
     write_hex(folder / "meta.hex", meta, 8)
-    if case.map_after is not None:
-        write_hex(folder / "map.hex", map_words(searched(model)[case.map_after]["map"]), 8)
+    if case.map_after:
+        maps = [word for search in case.map_after for word in map_words(searched(model)[search]["map"])]
+        write_hex(folder / "map.hex", maps, 8)
 
     # One line for each search, searched or cut short by a core reset (bit 15): its last sample, the maxima offered
     # and the first offered to a full list
@@ -874,10 +944,12 @@ def main():
         case = build(arguments.lanes)
         registers = dict(DEFAULT_REGISTERS)
         registers.update(case.registers)
-        case.model = JuteRsp(coefficients, registers, arguments.lanes).run(case.stream.samples, case.stream.scenario)
+        case_coefficients = case.coefficients or coefficients
+        model = ModelWithWrites(case_coefficients, registers, arguments.lanes, case.writes)
+        case.model = model.run(case.stream.samples, case.stream.scenario)
         check(case)
         check_map_timing(case)
-        write_case(case, arguments.out, arguments.lanes, coefficients)
+        write_case(case, arguments.out, arguments.lanes, case_coefficients)
         print(summary(case))
 
 

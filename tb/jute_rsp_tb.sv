@@ -5,6 +5,8 @@ module jute_rsp_tb;
   localparam int CR_DEPTH = 65536;
   localparam int REC_DEPTH = 4096;
   localparam int REGS_DEPTH = 64;
+  localparam int MAP_WORDS = 2048;
+  localparam int MAP_DEPTH = 4 * MAP_WORDS;
   localparam int GROUP_DEPTH = 64;
   localparam int SOF_DEPTH = 64;
   localparam int AXI_TIMEOUT = 64;
@@ -34,6 +36,10 @@ module jute_rsp_tb;
   localparam logic [15:0] ADDR_FRAME_COUNT = 16'h0030;
   localparam logic [15:0] COEF_BASE = 16'h1000;
   localparam logic [15:0] MAP_BASE = 16'h4000;
+
+  // Case that the tables run drives after its own, and the coefficient word that it accesses
+  localparam string FRAME_END_CASE = "tables_frame_end";
+  localparam int FRAME_END_WORD = 30;
 
   localparam logic [1:0] OKAY = 2'd0;
   localparam logic [1:0] SLVERR = 2'd2;
@@ -160,6 +166,8 @@ module jute_rsp_tb;
 
   // Case files
   string test_name = "";
+  string case_name = "";
+  string case_root = "";
   string case_dir = "";
   logic [31:0] meta [0:15];
   logic [63:0] rx_words [0:RX_DEPTH-1];
@@ -167,7 +175,7 @@ module jute_rsp_tb;
   logic [63:0] rec_words [0:REC_DEPTH-1];
   logic [63:0] coef_words [0:63];
   logic [47:0] reg_words [0:REGS_DEPTH-1];
-  logic [31:0] map_words [0:2047];
+  logic [31:0] map_words [0:MAP_DEPTH-1];
   logic [47:0] drop_words [0:GROUP_DEPTH-1];
   int rx_time [0:RX_DEPTH-1];
   int rx_total = 0;
@@ -274,7 +282,7 @@ module jute_rsp_tb;
   endfunction
 
   function automatic void case_fail(input string reason);
-    fail({"case ", test_name, ": ", reason});
+    fail({"case ", case_name, ": ", reason});
   endfunction
 
   initial begin : watchdog
@@ -315,10 +323,18 @@ module jute_rsp_tb;
     else if (count > depth) case_fail($sformatf("%s has %0d lines, the bench holds %0d", name, count, depth));
   endfunction
 
+  // Maps that map.hex holds, one after another
+  function automatic int case_maps();
+    if (case_name == "tables" || case_name == "reset_core") return 1;
+    if (case_name == FRAME_END_CASE) return 4;
+    return 0;
+  endfunction
+
   function automatic void load_case();
     int position;
     int searches;
     int group;
+    case_dir = {case_root, "/", case_name};
     check_file("meta.hex", 16, 16);
     if (failed) return;
     $readmemh({case_dir, "/meta.hex"}, meta);
@@ -331,14 +347,14 @@ module jute_rsp_tb;
     check_file("rec.hex", rec_total, REC_DEPTH);
     check_file("regs.hex", regs_total, REGS_DEPTH);
     check_file("coef.hex", 64, 64);
-    if (test_name == "tables" || test_name == "reset_core") check_file("map.hex", 2048, 2048);
+    if (case_maps() > 0) check_file("map.hex", MAP_WORDS * case_maps(), MAP_DEPTH);
     if (failed) return;
     if (rx_total > 0) $readmemh({case_dir, "/rx.hex"}, rx_words, 0, rx_total - 1);
     if (cr_total > 0) $readmemh({case_dir, "/cr.hex"}, cr_words, 0, cr_total - 1);
     if (rec_total > 0) $readmemh({case_dir, "/rec.hex"}, rec_words, 0, rec_total - 1);
     if (regs_total > 0) $readmemh({case_dir, "/regs.hex"}, reg_words, 0, regs_total - 1);
     $readmemh({case_dir, "/coef.hex"}, coef_words);
-    if (test_name == "tables" || test_name == "reset_core") $readmemh({case_dir, "/map.hex"}, map_words);
+    if (case_maps() > 0) $readmemh({case_dir, "/map.hex"}, map_words, 0, MAP_WORDS * case_maps() - 1);
 
     // frame starts
     for (int k = 0; k < rx_total; k++) begin
@@ -429,7 +445,7 @@ module jute_rsp_tb;
       end
     end
     if (!failed && group != group_total) case_fail($sformatf("drops.hex has %0d searches with records, rec.hex %0d", group, group_total));
-    if (!failed && cut_total > 0 && test_name != "reset_search") case_fail("only reset_search may cut a search short");
+    if (!failed && cut_total > 0 && case_name != "reset_search") case_fail("only reset_search may cut a search short");
   endfunction
 
   function automatic logic [63:0] group_header(input int group);
@@ -1899,6 +1915,147 @@ module jute_rsp_tb;
     coefficients_expect("coefficients at the end");
   endtask
 
+  // Bench state of the next case in a run. The core reset before it has cleared the cr_ and rec_ checks.
+  function automatic void next_case(input string name);
+    rx_running = 1'b0;
+    rx_count = 0;
+    cr_count = 0;
+    rec_index = 0;
+    rec_group = 0;
+    rec_stop_index = -1;
+    rec_release_cycle = 0;
+    rec_hold_until = 0;
+    rec_offer_cycle = -1;
+    rec_random = 1'b0;
+    last_rx_cycle = -1;
+    last_snapshot_cycle = -1;
+    sof_total = 0;
+    sof_count = 0;
+    group_total = 0;
+    cut_total = 0;
+    case_name = name;
+    load_case();
+    if (!failed && lanes != int'(meta[15])) begin
+      case_fail($sformatf("the design has %0d lanes, the case was made for %0d", lanes, meta[15]));
+    end
+  endfunction
+
+  // A coefficient access at the aclk edge that takes the last sample of a frame, when the lanes have yet to form
+  // bin 63. It must be refused and leave the table and the map alone.
+  task automatic frame_end_access(input int frame, input bit write);
+    logic [1:0] write_response;
+    logic [1:0] read_response;
+    logic [1:0] response;
+    logic [31:0] value;
+    logic [31:0] kept;
+    logic [15:0] address;
+    int write_edge;
+    int read_edge;
+    int write_latency;
+    int read_latency;
+    int last_edge;
+    int point;
+    int lag;
+    int beams;
+    string kind;
+    string what;
+
+    address = 16'(COEF_BASE + 8 * FRAME_END_WORD + 4);
+    kept = coef_words[FRAME_END_WORD][63:32];
+    kind = "read";
+    if (write) kind = "write";
+    what = $sformatf("coefficient %s of %h taken with the last sample of frame %0d", kind, address, frame + 1);
+    last_edge = rx_time[group_end_sample[frame]] + 1;
+    if (last_edge % 2 != 1) begin
+      case_fail($sformatf("the last sample of frame %0d is not taken at an aclk edge", frame + 1));
+      return;
+    end
+
+    // The same access in the middle of the frame is refused, and gives the lag from its start to the handshake
+    wait_cycle(rx_time[sof_index[frame] + 1000]);
+    axi_point();
+    point = cycle;
+    axi_access(write, address, ~kept, 4'hF, !write, address, 1'b1, 0, write_response, read_response, value,
+               write_edge, read_edge, write_latency, read_latency);
+    if (failed) return;
+    response = write ? write_response : read_response;
+    if (response !== SLVERR) begin
+      fail($sformatf("coefficient %s in the middle of frame %0d answered %0d, expected SLVERR", kind, frame + 1,
+                     response));
+    end
+    lag = (write ? write_edge : read_edge) - point;
+
+    // handshake with the last sample
+    axi_point_at(last_edge - lag);
+    axi_access(write, address, ~kept, 4'hF, !write, address, 1'b1, 0, write_response, read_response, value,
+               write_edge, read_edge, write_latency, read_latency);
+    if (failed) return;
+    response = write ? write_response : read_response;
+    if ((write ? write_edge : read_edge) != last_edge) begin
+      fail($sformatf("%s: the handshake was at cycle %0d, planned %0d", what, write ? write_edge : read_edge,
+                     last_edge));
+    end else if (response !== SLVERR) begin
+      fail($sformatf("%s answered %0d, expected SLVERR", what, response));
+    end
+    if (failed) return;
+
+    // bin 63 of the searched frame, then the word
+    wait_group(frame);
+    beams = sof_beams32[frame] ? 32 : 16;
+    for (int bank = 0; bank < 4 && !failed; bank++) begin
+      for (int word = 8 * 63; word < 8 * 63 + beams / 4 && !failed; word++) begin
+        int index;
+        index = MAP_WORDS * frame + 512 * bank + word;
+        bus_read(16'(MAP_BASE + 16'h0800 * bank + 4 * word), OKAY, value);
+        if (!failed && value !== map_words[index]) begin
+          fail($sformatf("after the %s: map bank %0d word %0d (bin 63, beam %0d) reads %0d, expected %0d", what,
+                         bank, word, 4 * (word - 8 * 63) + bank, value, map_words[index]));
+        end
+      end
+    end
+    bus_read(address, OKAY, value);
+    if (!failed && value !== kept) fail($sformatf("after the %s: the word reads %h, expected %h", what, value, kept));
+    if (!failed && frame + 1 < sof_total && cycle >= rx_time[sof_index[frame + 1]] - 100) begin
+      fail($sformatf("the map of frame %0d was not read before frame %0d", frame + 1, frame + 2));
+    end
+  endtask
+
+  // The second case of the tables run, after a core reset: a read in frames 1 and 3 and a write in frames 2 and 4,
+  // at 32 beams with samples two cycles further apart than the lanes need and then at 16 beams at the full rate
+  task automatic run_frame_end();
+    core_reset_from = cycle + 10;
+    core_reset_to = core_reset_from + 20;
+    wait_cycle(core_reset_to + 20);
+    reg_expect(ADDR_STATUS, 32'h11, "STATUS after the core reset between the cases");
+    reg_expect(ADDR_FRAME_COUNT, 32'h0, "FRAME_COUNT after the core reset between the cases");
+    next_case(FRAME_END_CASE);
+    if (failed) return;
+    if (sof_total != 4 || group_total != 4) begin
+      case_fail($sformatf("%0d frames and %0d headers, expected 4 and 4", sof_total, group_total));
+    end else if (int'(meta[4]) != sof_index[2]) case_fail("meta[4] is not the start of frame 3");
+    else if (meta[5][8]) case_fail("meta[5] does not set 16 beams");
+    for (int frame = 0; frame < 4; frame++) begin
+      if (int'(rx_words[group_end_sample[frame]][63:48]) != 32 / lanes + (frame < 2 ? 2 : 0)) begin
+        case_fail($sformatf("the last sample of frame %0d comes %0d cycles after the one before", frame + 1,
+                            rx_words[group_end_sample[frame]][63:48]));
+      end
+    end
+    if (failed) return;
+
+    load_coefficients();
+    start_stream();
+    irq_expect(IRQ_ANY, IRQ_ANY, 0);
+    if (!failed && !shadow[5][8]) case_fail("frames 1 and 2 do not have 32 beams");
+    for (int frame = 0; frame < 4 && !failed; frame++) begin
+      if (frame == 2) begin
+        reg_write(ADDR_FRAME_CFG, meta[5]);
+        if (!failed && cycle >= rx_time[sof_index[2]] - 20) fail("FRAME_CFG was written too late for frame 3");
+      end
+      frame_end_access(frame, frame % 2 == 1);
+    end
+    finish_run(3'b001, 32'h01);
+  endtask
+
   // Records of a search all taken
   task automatic wait_group(input int group);
     int deadline;
@@ -2067,9 +2224,8 @@ module jute_rsp_tb;
     if (!$value$plusargs("test=%s", test_name)) begin
       fail("no +test= given");
     end else begin
-      string root;
-      if (!$value$plusargs("cases=%s", root)) root = "tests/cases";
-      case_dir = {root, "/", test_name};
+      if (!$value$plusargs("cases=%s", case_root)) case_root = "tests/cases";
+      case_name = test_name;
       load_case();
     end
     if (!failed) power_on();
@@ -2085,7 +2241,10 @@ module jute_rsp_tb;
         "reset_bus": run_reset_bus();
         "overrun": run_overrun();
         "framing": run_framing();
-        "tables": run_tables();
+        "tables": begin
+          run_tables();
+          if (!failed) run_frame_end();
+        end
         "association": run_association(4);
         "predictions": run_predictions();
         "detections_dropped": run_detections_dropped();
