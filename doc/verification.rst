@@ -58,7 +58,7 @@ Runs
    * - ``reset_search``
      - a core reset that cuts a search short on either side of the event's two edges (section Release 1.1)
 
-All twelve runs take about 16 seconds of simulation together. The sign-off command's gate-level check ran the ten
+All twelve runs took 25.4 seconds of simulation together in the sign-off command's bench on c53ec83. The sign-off command's gate-level check ran the ten
 runs of release 1.0 on the synthesized and the final netlist of run 12 (the ECO's), and the eleven of release 1.1 on
 its synthesis and run 13's final netlist, each from three random starts and from all ones, and all passed.
 ``reset_search`` and the bench's newer checks have run on RTL only, since the head's source has no netlist of its
@@ -321,10 +321,12 @@ at the end of ``framing``), a clearing write that wins over an event in the same
 ``reset_core``, ``overrun``, ``framing`` and ``detections_dropped``). The release 1.0 RTL fails at once with
 ``ID reads 4a520102``.
 
-With the bench as it is now, the sign-off command measured 100% of lines (1,205) and 98.7% of branches (442 of 448)
-on the 1.1 RTL, the six branches not reached being those listed above, and the bench caught 28 of 30 mutants over
-all modules and 18 of 20 in control logic (run 15). These equal the figures of runs 13 and 14, made before
-``reset_search`` and the exact timing were added. The four survivors are the four listed above. No mutant of the
+With the bench as it is now, on release 1.3's RTL (c53ec83, a clean clone), the sign-off command measured 100% of
+lines (1,212) and 98.7% of branches (450 of 456), the six branches not reached being those listed above, and the
+bench caught 29 of 30 mutants over all modules and 18 of 20 in control logic. The three survivors are the last three
+listed above. The draw's two mutants of ``A_REN`` (the read enable of the coefficient RAM and of map bank 0
+stuck at 1) were set aside by the command's rule for a RAM's unused reads and redrawn. On the 1.1 RTL (run 15) the figures were 1,205 lines, 442 of 448 branches
+and 28 of 30 and 18 of 20 mutants, with all four above surviving. No mutant of the
 default draw falls in the event's logic. Its second seed drew one in runs 13 and 14, the drop flag's set condition
 stuck at 1, and the bench caught it.
 

@@ -52,11 +52,11 @@ described in [doc/plan.rst](doc/plan.rst) (section Power and area recovery), the
 
 ## Source and releases
 
-The source at the head holds release 1.1's function. Its RTL is byte for byte the RTL that the specification locks
-for release 1.1, and its model, cases and testbench check the `DETECTIONS_DROPPED` event, now with the four cases
-that release 1.1 left out ([doc/verification.rst](doc/verification.rst) lists what stays untested). Its layout is
-release 1.2 (section Release 1.2 above, run 19). The sections from Targets and results on keep release 1.0's and
-1.1's figures, each naming its run.
+The source at the head holds release 1.3: release 1.1's function with two repairs in the RTL (section Release 1.3
+above). Its RTL is release 1.1's, which the specification locked until release 1.2, changed only in d1c6cda, and its
+model, cases and testbench check the `DETECTIONS_DROPPED` event with the four cases that release 1.1 left out and
+the table accesses at a frame's last sample ([doc/verification.rst](doc/verification.rst) lists what stays
+untested). The sections from Targets and results on keep release 1.0's and 1.1's figures, each naming its run.
 
 | release | commit | change | rebuild and sign-off from a clean clone | figures |
 |---|---|---|---|---|
@@ -141,8 +141,9 @@ The RTL was frozen at commit 4615570. The outline that 53% starting utilization 
 (2,220,782 um2, core 1862.88 by 1156.68 um), is fixed in `flow/config.mk` from then on. Every RTL change since then
 names its reason in its commit message: the region clock gates and the narrowed CFAR and tracker words (9f7036a, the
 power and RTL-check reports of run 07) and the host read flops of the coefficient table (1fe488a, the operand hold
-check). Since commit 337ef43 `rtl/` holds release 1.1's RTL, the RTL that the specification now locks. The outline
-stays as fixed.
+check). From commit 337ef43 `rtl/` held release 1.1's RTL, which the specification locked for releases 1.1 and
+1.2. Release 1.3 changes it in d1c6cda: `engine_busy` includes `frame_complete`, and the `aclk` flops take the bus
+reset at `aclk` edges, with the AXI outputs and `irq` held at 0 from its fall. The outline stays as fixed.
 
 ## What is closed and what is open
 
@@ -181,8 +182,7 @@ Open:
   the search decision and the map release;
 - an event whose `aclk` edge comes less than one `clk` period after `rst_n` falls may be kept or lost, because the
   core reset clears the event flops asynchronously (design review D1). The interface says so; a `clk`-synchronous
-  clear of the event flops would remove the window and is left to the next implementation, since the RTL is the
-  locked 1.1 RTL;
+  clear of the event flops would remove the window, and release 1.3, which makes only its two repairs, leaves it;
 - the sign-off command's lock check fails on the release commits adac671 and f737dda beside the lock as it now
   stands (1.1's RTL), see section Source and releases;
 - the surviving mutants, each listed with what was tried and why no port shows it in
@@ -241,6 +241,7 @@ model. The flow runs with 8 threads.
 | `make views`, `make views_cases` | the hand-off views of the routed database (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC of each mode and the SoC's side) into `build/views`, and their bad cases |
 | `make region_check`, `make region_check_case` | every bench run with the region clock gates held open and gated, all nets compared, and its bad case |
 | `make operand_hold` | the operand hold checks on the RTL and on copies that reload each operand group |
+| `make bus_reset_edges`, `make bus_reset_edges_case` | a bus reset falling 0.3 ns before an `aclk` edge may change what loads the configuration registers and the table port's held access only at clock edges, and its bad case |
 | `make clock_report` | utilization, clock insertion delay and port-register skew of the routed design at each corner |
 | `make power` | gate-level runs of workload, beams16 and idle on a database (`POWER_DB`, `POWER_SPEF`), the power ratios and the gated-flop share |
 
