@@ -276,29 +276,31 @@ for {set k 0} {$k < 8} {incr k} {
 
 # Reset pins of the synchronizers
 # In shift the tester drives rst_n and aresetn at the mean clock arrival, and the synchronizer flops, whose reset
-# pins take the port directly, are clocked later (removal missed by 0.11 ns in run 05). A delay cell ahead of those
-# pins alone holds them. The bypass path to the rest of the design is left as it is.
+# pins take the port directly, are clocked later (removal missed by 0.11 ns in run 05). The first flop of
+# rsp_reset_sync_clocked takes aresetn on its D pin and misses hold the same way (0.008 ns in run 21). A delay cell
+# ahead of those pins alone holds them. The bypass path to the rest of the design is left as it is.
 # Timing-driven placement may have buffered the port already, so the pins are found through buffers.
 proc reset_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
-    set master [[[$iterm getInst] getMaster] getName]
-    if {[[$iterm getMTerm] getName] eq "RESET_B"} {
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {$pin eq "RESET_B" || ($pin eq "D" && [$inst findITerm SCD] ne "NULL")} {
       lappend pins $iterm
-    } elseif {[$iterm isInputSignal] && [string match sg13g2_buf_* $master]} {
-      lappend pins {*}[reset_pins [[[$iterm getInst] findITerm X] getNet]]
+    } elseif {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      lappend pins {*}[reset_pins [[$inst findITerm X] getNet]]
     }
   }
   return $pins
 }
 
-foreach port {rst_n aresetn} {
+foreach {port count} {rst_n 2 aresetn 3} {
   set pins [reset_pins [[$block findBTerm $port] getNet]]
-  if {[llength $pins] != 2} {
+  if {[llength $pins] != $count} {
     set loads [lmap iterm [[[$block findBTerm $port] getNet] getITerms] {
       list [[$iterm getInst] getName] [[[$iterm getInst] getMaster] getName] [[$iterm getMTerm] getName]
     }]
-    utl::error FLW 915 "$port drives [llength $pins] reset pins through buffers, not the two of its synchronizer\
+    utl::error FLW 915 "$port drives [llength $pins] reset pins through buffers, not the $count of its synchronizers\
       (loads: $loads).
   }
   set source_net [[lindex $pins 0] getNet]
