@@ -64,6 +64,9 @@ check_floorplan_case:
 	CHECK_ODB=$(CHECK_DB) BAD_ODB=$(BUILD)/moved_pin.odb $(OPENROAD) tests/cases/moved_pin.tcl
 	! CHECK_ODB=$(BUILD)/moved_pin.odb $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/moved_pin.log 2>&1
 	grep "FAIL.*rx_valid (east, not west)" $(BUILD)/moved_pin.log
+	sed '/^set_max_delay .* -from \[get_ports {rst_n aresetn}\]/d' constraints/func.sdc > $(BUILD)/unbounded_reset.sdc
+	! CHECK_ODB=$(CHECK_DB) CHECK_SDC=$(BUILD)/unbounded_reset.sdc $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/unbounded_reset.log 2>&1
+	grep -A2 "FAIL  no unconstrained endpoint" $(BUILD)/unbounded_reset.log | grep -q "u_bus_reset_sync.stage1"
 
 # Checks of every landing: front-end sign-off, the flow through placement, the floorplan check with its bad case,
 # and early sign-off of the constraints on the placed database
@@ -139,9 +142,9 @@ netsim_cases:
 	python3 tests/cases/netlist_edit.py scan_cut $(NETLIST) $(NETSIM_BAD)/scan_cut.v
 	! NETSIM_WORK=$(NETSIM_BAD)/scan_cut bash scripts/scan_shift.sh $(NETSIM_BAD)/scan_cut.v > $(NETSIM_BAD)/scan_cut.log
 	grep 'FAIL: chain [0-7]: no 1 reached' $(NETSIM_BAD)/scan_cut.log
-	python3 tests/cases/netlist_edit.py reset_cut $(NETLIST) $(NETSIM_BAD)/reset_cut.v s_axi_bvalid
+	python3 tests/cases/netlist_edit.py reset_cut $(NETLIST) $(NETSIM_BAD)/reset_cut.v rec_valid
 	! NETSIM_WORK=$(NETSIM_BAD)/reset_cut bash scripts/reset_xcheck.sh $(NETSIM_BAD)/reset_cut.v > $(NETSIM_BAD)/reset_cut.log
-	grep 'FAIL: s_axi_bvalid unknown' $(NETSIM_BAD)/reset_cut.log
+	grep 'FAIL: rec_valid unknown' $(NETSIM_BAD)/reset_cut.log
 	python3 tests/cases/netlist_edit.py output_delay $(NETLIST) $(NETSIM_BAD)/output_delay.v 'cr_q[5]'
 	! NETSIM_WORK=$(NETSIM_BAD)/output_delay bash scripts/latency.sh $(NETSIM_BAD)/output_delay.v > $(NETSIM_BAD)/output_delay.log
 	grep 'FAIL: cr_q bit 5 has latency 7' $(NETSIM_BAD)/output_delay.log

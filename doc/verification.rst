@@ -419,9 +419,12 @@ Checks of our own
 -----------------
 
 ``scripts/check_floorplan.tcl`` holds the placed database and the flow settings to the floorplan and scan targets
-(outline, utilization, keep-outs, pin edges, macro placement and orientation, layers, chains and their clocks). Its
-own bad case, ``tests/cases/moved_pin.tcl``, moves ``rx_valid`` to the east edge, and ``make check_floorplan_case``
-requires the check to fail on it.
+(outline, utilization, keep-outs, pin edges, macro placement and orientation, layers, chains and their clocks), and
+reads ``func.sdc`` for names that match nothing and for unconstrained endpoints. The first flop of
+``rsp_reset_sync_clocked``, whose only path starts at ``aresetn`` under the reset's maximum delay, counts as
+constrained and is listed. Its own bad cases, which ``make check_floorplan_case`` requires it to fail on, are
+``tests/cases/moved_pin.tcl``, which moves ``rx_valid`` to the east edge, and a copy of ``func.sdc`` without that
+maximum delay, which leaves the flop unconstrained.
 
 ``scripts/power.tcl`` measures standard-cell power for the three activities the targets name, from gate-level runs
 of ``workload``, ``beams16`` and ``idle`` on a database (``make power``). Each run dumps one window: a whole
@@ -434,8 +437,8 @@ time from the kit's Verilog, flop outputs given 0.1 ns so that no bit is lost be
 ``scripts/scan_shift.sh`` flushes a random stream through all eight chains in shift mode and checks that the chain
 lengths add up to the netlist's scan flops, ``scripts/reset_xcheck.sh`` checks that no control output is unknown
 after both resets, and ``scripts/latency.sh`` finds every ``cr_`` bit exactly 6 cycles after its ``rx_`` sample.
-``make netsim_cases`` shows each failing on a broken copy of the netlist (a cut chain link, a flop left without
-reset, an extra flop on ``cr_q[5]``). All three passed on the final netlists of runs 05, 06, 07 and 12. Chain 7's clock
+``make netsim_cases`` shows each failing on a broken copy of the netlist (a cut chain link, the ``rec_valid`` flop
+left without reset, an extra flop on ``cr_q[5]``). All three passed on the final netlists of runs 05, 06, 07 and 12. Chain 7's clock
 is checked by the floorplan check rather than by simulation, since the shift simulation drives both clock ports
 from one clock.
 

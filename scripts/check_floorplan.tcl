@@ -474,16 +474,39 @@ set sram_libs [lmap macro {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c
 foreach lib [list $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib {*}$sram_libs] {
   read_liberty $lib
 }
+set sdc_file $root/constraints/func.sdc
+if {[info exists ::env(CHECK_SDC)] && $::env(CHECK_SDC) ne ""} {
+  set sdc_file $::env(CHECK_SDC)
+}
 utl::redirectStringBegin
-read_sdc $root/constraints/func.sdc
+read_sdc $sdc_file
 set sdc_messages [utl::redirectStringEnd]
 set unmatched [regexp -all -line {not found} $sdc_messages]
 check [expr {$unmatched == 0}] "func.sdc names nothing that is missing[expr {$unmatched ? ":\n$sdc_messages" : ""}]"
+# check_setup also lists a flop's D pin whose only path starts at an asynchronous input under set_max_delay (the
+# first flop of rsp_reset_sync_clocked). Such a pin counts as constrained when that bound gives it a timed path.
 utl::redirectStringBegin
 check_setup -verbose -unconstrained_endpoints
 set setup_messages [utl::redirectStringEnd]
-check [expr {[string trim $setup_messages] eq ""}] \
-  "no unconstrained endpoint[expr {[string trim $setup_messages] eq "" ? "" : ":\n[string range $setup_messages 0 2000]"}]"
+set unconstrained {}
+set bounded {}
+foreach line [split $setup_messages "\n"] {
+  set line [string trim $line]
+  if {$line eq "" || [string match "Warning: There *unconstrained endpoint*" $line]} {
+    continue
+  }
+  set pin [get_pins -quiet $line]
+  if {$pin ne "" && [llength [find_timing_paths -to $pin -path_delay max]] > 0} {
+    lappend bounded $line
+  } else {
+    lappend unconstrained $line
+  }
+}
+check [expr {[llength $unconstrained] == 0}] \
+  "no unconstrained endpoint[expr {[llength $unconstrained] ? ":\n[string range [join $unconstrained \n] 0 2000]" : ""}]"
+if {[llength $bounded] > 0} {
+  puts "info  timed only by a maximum delay from an asynchronous input: [join $bounded {, }]"
+}
 
 puts "$passes passed, $failures failed"
 exit [expr {$failures > 0}]
