@@ -7,7 +7,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
   WORK_HOME=$(BUILD)
 OPENROAD = openroad -exit -no_init -threads 8
 
-.PHONY: synth floorplan place cts route final eco check_floorplan check_floorplan_case picture model ci power breakdown power_case clock_report clock_report_case netsim netsim_cases views views_cases region_check region_check_case operand_hold signed signoff own_checks clean
+.PHONY: synth floorplan place cts route final eco eco2 check_floorplan check_floorplan_case picture model ci power breakdown power_case clock_report clock_report_case netsim netsim_cases views views_cases region_check region_check_case operand_hold signed signoff own_checks clean
 
 synth:
 	$(ORFS) synth
@@ -27,30 +27,52 @@ route:
 final:
 	$(ORFS) finish
 
-# Timing ECO on the routed database, finished as flow variant eco
-eco:
-	mkdir -p $(ECO_RESULTS)
-	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_base.odb
-	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	  ECO_ODB=$(ECO_RESULTS)/6_0_base.odb ECO_SPEF=$(RESULTS)/6_final.spef
-	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
-	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+# Timing ECO rounds, each finished as a flow variant of its own: eco repairs the routed database, and eco2 the
+# result of eco where that still misses a bar
+ECO2_RESULTS := $(BUILD)/results/ihp-sg13g2/jute_rsp/eco2
 
-# The database that is signed off: the routed one, or the ECO's when the routed one misses a timing or electrical
-# bar at the slow or fast corner.
+define eco_round
+mkdir -p $(3)
+cp $(2)/6_final.odb $(3)/6_0_base.odb
+$(ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+  ECO_ODB=$(3)/6_0_base.odb ECO_SPEF=$(2)/6_final.spef
+cp $(3)/6_1_fill.sdc $(3)/6_final.sdc
+$(ORFS) FLOW_VARIANT=$(1) do-6_report do-gds
+endef
+
+eco: $(ECO_RESULTS)/6_final.odb
+eco2: $(ECO2_RESULTS)/6_final.odb
+
+$(ECO_RESULTS)/6_final.odb: $(RESULTS)/6_final.odb flow/eco.tcl
+	$(call eco_round,eco,$(RESULTS),$(ECO_RESULTS))
+
+$(ECO2_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_final.odb flow/eco.tcl
+	$(call eco_round,eco2,$(ECO_RESULTS),$(ECO2_RESULTS))
+
+# Closure check of the database in results folder $(1), verdict into file $(2), logged in variant $(3)
+closure_check = $(ORFS) FLOW_VARIANT=$(3) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_check \
+  ECO_ODB=$(1)/6_final.odb ECO_SPEF=$(1)/6_final.spef ECO_CHECK=$(2)
+
+# The database that is signed off: the routed one, or the last ECO round's when a round before misses a timing or
+# electrical bar at the slow or fast corner
 SIGNED := $(BUILD)/results/ihp-sg13g2/jute_rsp/signed
 ECO_CHECK = $(ECO_RESULTS)/closure.txt
+ECO2_CHECK = $(ECO2_RESULTS)/closure.txt
 signed: final
 	$(MAKE) $(SIGNED)/source.txt
 
 # Redone when the routed database or the ECO script is newer than the signed copy
 $(SIGNED)/source.txt: $(RESULTS)/6_final.odb flow/eco.tcl flow/config.mk
-	mkdir -p $(ECO_RESULTS)
-	rm -f $(ECO_CHECK)
-	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_check \
-	  ECO_ODB=$(RESULTS)/6_final.odb ECO_SPEF=$(RESULTS)/6_final.spef ECO_CHECK=$(ECO_CHECK)
-	if grep -qx missed $(ECO_CHECK); then $(MAKE) eco || exit 1; source=$(ECO_RESULTS); \
-	elif grep -qx met $(ECO_CHECK); then source=$(RESULTS); else echo "no closure verdict"; exit 1; fi; \
+	mkdir -p $(ECO_RESULTS) $(ECO2_RESULTS)
+	rm -f $(ECO_CHECK) $(ECO2_CHECK)
+	$(call closure_check,$(RESULTS),$(ECO_CHECK),eco)
+	source=$(RESULTS); \
+	if grep -qx missed $(ECO_CHECK); then \
+	  $(MAKE) eco || exit 1; source=$(ECO_RESULTS); \
+	  $(call closure_check,$(ECO_RESULTS),$(ECO2_CHECK),eco2) || exit 1; \
+	  if grep -qx missed $(ECO2_CHECK); then $(MAKE) eco2 || exit 1; source=$(ECO2_RESULTS); \
+	  elif ! grep -qx met $(ECO2_CHECK); then echo "no closure verdict after eco"; exit 1; fi; \
+	elif ! grep -qx met $(ECO_CHECK); then echo "no closure verdict"; exit 1; fi; \
 	rm -rf $(SIGNED) && mkdir -p $(SIGNED) && \
 	for file in 6_final.odb 6_final.gds 6_final.spef 6_final.v 6_final.sdc; do cp $$source/$$file $(SIGNED)/ || exit 1; done; \
 	echo "$$source" > $(SIGNED)/source.txt
