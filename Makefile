@@ -28,14 +28,14 @@ final:
 	$(ORFS) finish
 
 # Timing ECO rounds, each finished as a flow variant of its own: eco repairs the routed database, and eco2 the
-# result of eco where that still misses a bar
+# result of eco where that still misses a bar, giving a fast-corner hold miss a delay cell before it repairs
 ECO2_RESULTS := $(BUILD)/results/ihp-sg13g2/jute_rsp/eco2
 
 define eco_round
 mkdir -p $(3)
 cp $(2)/6_final.odb $(3)/6_0_base.odb
 $(ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-  ECO_ODB=$(3)/6_0_base.odb ECO_SPEF=$(2)/6_final.spef
+  ECO_ODB=$(3)/6_0_base.odb ECO_SPEF=$(2)/6_final.spef ECO_HOLD_MEND=$(4)
 cp $(3)/6_1_fill.sdc $(3)/6_final.sdc
 $(ORFS) FLOW_VARIANT=$(1) do-6_report do-gds
 endef
@@ -44,10 +44,10 @@ eco: $(ECO_RESULTS)/6_final.odb
 eco2: $(ECO2_RESULTS)/6_final.odb
 
 $(ECO_RESULTS)/6_final.odb: $(RESULTS)/6_final.odb flow/eco.tcl
-	$(call eco_round,eco,$(RESULTS),$(ECO_RESULTS))
+	$(call eco_round,eco,$(RESULTS),$(ECO_RESULTS),0)
 
 $(ECO2_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_final.odb flow/eco.tcl
-	$(call eco_round,eco2,$(ECO_RESULTS),$(ECO2_RESULTS))
+	$(call eco_round,eco2,$(ECO_RESULTS),$(ECO2_RESULTS),1)
 
 # Closure check of the database in results folder $(1), verdict into file $(2), logged in variant $(3)
 closure_check = $(ORFS) FLOW_VARIANT=$(3) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_check \
