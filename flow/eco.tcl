@@ -131,7 +131,7 @@ if {[info exists ::env(ECO_HOLD_MEND)] && $::env(ECO_HOLD_MEND) eq "1"} {
       continue
     }
     set index [llength $hold_mends]
-    insert_buffer -buffer_cell [get_lib_cells sg13g2_dlygate4sd1_1] -net [get_nets -of_objects $pin] \
+    insert_buffer -buffer_cell [lindex [get_lib_cells sg13g2_dlygate4sd1_1] 0] -net [get_nets -of_objects $pin] \
       -load_pins [list $pin] -buffer_name eco_hold_$index -net_name eco_hold_net_$index
     lappend hold_mends [get_full_name $pin]
   }
