@@ -118,26 +118,6 @@ if {[info exists ::env(ECO_CHECK)] && $::env(ECO_CHECK) ne ""} {
 # Cells and connections before repair
 remove_fillers
 
-# Hold misses on the routed parasitics, second round only
-# Repair estimates nets from placement, and a short input net read 0.07 ns slower there than routed (rx_valid to
-# u_rx.pin_valid in run 22), so its repair did not survive routing. Each fast-corner hold miss on the routed SPEF
-# with setup to spare first gets a delay cell ahead of its pin.
-set hold_mends {}
-if {[info exists ::env(ECO_HOLD_MEND)] && $::env(ECO_HOLD_MEND) eq "1"} {
-  foreach path [find_timing_paths -path_delay min -corner fast -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
-    set pin [get_property $path endpoint]
-    if {[get_property $pin slack_max] < 1.0} {
-      puts "eco: hold miss at [get_full_name $pin] left to repair, [get_property $pin slack_max] ns of setup"
-      continue
-    }
-    set index [llength $hold_mends]
-    insert_buffer -buffer_cell [lindex [get_lib_cells sg13g2_dlygate4sd1_1] 0] -net [get_nets -of_objects $pin] \
-      -load_pins [list $pin] -buffer_name eco_hold_$index -net_name eco_hold_net_$index
-    lappend hold_mends [get_full_name $pin]
-  }
-  puts "eco: [llength $hold_mends] hold misses on routed parasitics given a delay cell: [join $hold_mends {, }]"
-}
-
 set placed {}
 foreach inst [$block getInsts] {
   dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
@@ -159,6 +139,26 @@ foreach net [$block getNets] {
 # Repair
 # Only sizing and buffering are allowed, so every change stays local to the nets that it touches. Nets that the
 # resizer changes are estimated from placement, and all others keep their extracted values.
+# Hold misses on the routed parasitics, second round only
+# Repair estimates nets from placement, and a short input net read 0.07 ns slower there than routed (rx_valid to
+# u_rx.pin_valid in run 22), so its repair did not survive routing. Each fast-corner hold miss on the routed SPEF
+# with setup to spare first gets a delay cell ahead of its pin.
+set hold_mends {}
+if {[info exists ::env(ECO_HOLD_MEND)] && $::env(ECO_HOLD_MEND) eq "1"} {
+  foreach path [find_timing_paths -path_delay min -corner fast -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin slack_max] < 1.0} {
+      puts "eco: hold miss at [get_full_name $pin] left to repair, [get_property $pin slack_max] ns of setup"
+      continue
+    }
+    set index [llength $hold_mends]
+    insert_buffer -buffer_cell [lindex [get_lib_cells sg13g2_dlygate4sd1_1] 0] -net [get_nets -of_objects $pin] \
+      -load_pins [list $pin] -buffer_name eco_hold_$index -net_name eco_hold_net_$index
+    lappend hold_mends [get_full_name $pin]
+  }
+  puts "eco: [llength $hold_mends] hold misses on routed parasitics given a delay cell: [join $hold_mends {, }]"
+}
+
 set ::env(SKIP_PIN_SWAP) 1
 set ::env(SKIP_GATE_CLONING) 1
 set ::env(SKIP_BUFFER_REMOVAL) 1
