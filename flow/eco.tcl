@@ -139,6 +139,12 @@ foreach net [$block getNets] {
 # Repair
 # Only sizing and buffering are allowed, so every change stays local to the nets that it touches. Nets that the
 # resizer changes are estimated from placement, and all others keep their extracted values.
+set ::env(SKIP_PIN_SWAP) 1
+set ::env(SKIP_GATE_CLONING) 1
+set ::env(SKIP_BUFFER_REMOVAL) 1
+est::set_parasitics_src placement
+global_route -start_incremental
+
 # Hold misses on the routed parasitics, second round only
 # Repair estimates nets from placement, and a short input net read 0.07 ns slower there than routed (rx_valid to
 # u_rx.pin_valid in run 22), so its repair did not survive routing. Each fast-corner hold miss on the routed SPEF
@@ -159,11 +165,6 @@ if {[info exists ::env(ECO_HOLD_MEND)] && $::env(ECO_HOLD_MEND) eq "1"} {
   puts "eco: [llength $hold_mends] hold misses on routed parasitics given a delay cell: [join $hold_mends {, }]"
 }
 
-set ::env(SKIP_PIN_SWAP) 1
-set ::env(SKIP_GATE_CLONING) 1
-set ::env(SKIP_BUFFER_REMOVAL) 1
-est::set_parasitics_src placement
-global_route -start_incremental
 repair_design_helper
 repair_timing_helper -setup
 repair_timing_helper -hold
