@@ -139,31 +139,35 @@ foreach net [$block getNets] {
 # Repair
 # Only sizing and buffering are allowed, so every change stays local to the nets that it touches. Nets that the
 # resizer changes are estimated from placement, and all others keep their extracted values.
-set ::env(SKIP_PIN_SWAP) 1
-set ::env(SKIP_GATE_CLONING) 1
-set ::env(SKIP_BUFFER_REMOVAL) 1
-est::set_parasitics_src placement
-global_route -start_incremental
-
 # Hold misses on the routed parasitics, second round only
 # Repair estimates nets from placement, and a short input net read 0.07 ns slower there than routed (rx_valid to
 # u_rx.pin_valid in run 22), so its repair did not survive routing. Each fast-corner hold miss on the routed SPEF
-# with setup to spare first gets a delay cell ahead of its pin.
-set hold_mends {}
+# with setup to spare gets a delay cell ahead of its pin, inserted inside the incremental route before the repair.
+set hold_pins {}
 if {[info exists ::env(ECO_HOLD_MEND)] && $::env(ECO_HOLD_MEND) eq "1"} {
   foreach path [find_timing_paths -path_delay min -corner fast -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
     set pin [get_property $path endpoint]
     if {[get_property $pin slack_max] < 1.0} {
       puts "eco: hold miss at [get_full_name $pin] left to repair, [get_property $pin slack_max] ns of setup"
-      continue
+    } else {
+      lappend hold_pins $pin
     }
-    set index [llength $hold_mends]
-    insert_buffer -buffer_cell [lindex [get_lib_cells sg13g2_dlygate4sd1_1] 0] -net [get_nets -of_objects $pin] \
-      -load_pins [list $pin] -buffer_name eco_hold_$index -net_name eco_hold_net_$index
-    lappend hold_mends [get_full_name $pin]
   }
-  puts "eco: [llength $hold_mends] hold misses on routed parasitics given a delay cell: [join $hold_mends {, }]"
 }
+
+set ::env(SKIP_PIN_SWAP) 1
+set ::env(SKIP_GATE_CLONING) 1
+set ::env(SKIP_BUFFER_REMOVAL) 1
+est::set_parasitics_src placement
+global_route -start_incremental
+set index 0
+foreach pin $hold_pins {
+  insert_buffer -buffer_cell [lindex [get_lib_cells sg13g2_dlygate4sd1_1] 0] -net [get_nets -of_objects $pin] \
+    -load_pins [list $pin] -buffer_name eco_hold_$index -net_name eco_hold_net_$index
+  incr index
+}
+puts "eco: $index hold misses on routed parasitics given a delay cell:\
+  [join [lmap pin $hold_pins {get_full_name $pin}] {, }]"
 
 repair_design_helper
 repair_timing_helper -setup
