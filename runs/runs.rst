@@ -221,3 +221,43 @@ excluded. Records of each run are beside this file.
      - clean
      - 733,342
      - 20_release_1_2.rst
+   * - 21
+     - d1c6cda
+     - release 1.3's first whole run: SIGNOFF FAIL on slack (tracker setup, shift hold at the sampled bus reset)
+     - -0.188
+     - -1.601
+     - -0.008
+     - 0
+     - clean
+     - 733,690
+     - 21_release_1_3_first.rst
+   * - 22
+     - 2b32abb
+     - release 1.3's second whole run: SIGNOFF FAIL on one fast hold path (``rx_valid`` to ``u_rx.pin_valid``)
+     - +0.044
+     - 0
+     - -0.039
+     - 0
+     - clean
+     - 731,468
+     - 22_release_1_3_second.rst
+   * - 23
+     - 940f3fd
+     - run 22's build with the second ECO round: views and ``runs/signoff.csv`` recorded (checks of the record only)
+     - +0.044
+     - 0
+     - +0.024
+     - 0
+     - 
+     - 731,640
+     - 23_release_1_3_record.rst
+   * - 24
+     - ac4a43f
+     - release 1.3's release run in run 23's build (``make -o signed``): SIGNOFF PASS with the release bars
+     - +0.044
+     - 0
+     - +0.024
+     - 0
+     - clean (590 rules)
+     - 731,640
+     - 24_release_1_3.rst
