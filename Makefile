@@ -273,14 +273,17 @@ region_check_case:
 operand_hold:
 	bash tests/cases/operand_hold.sh $(CURDIR)/build/operand_hold
 
-# Bus reset edge check on the RTL, and on a copy whose aclk flops take the bus reset as it falls
+# Bus reset edge check on the RTL, and on a copy whose aclk flops take the bus reset as it falls (from the
+# synchronizer's output, past the two sampling flops)
 BUS_EDGES_BAD = $(CURDIR)/build/bus_reset_edges_bad
 bus_reset_edges:
 	bash tests/cases/bus_reset_edges.sh $(CURDIR)/build/bus_reset_edges
 
 bus_reset_edges_case:
 	rm -rf $(BUS_EDGES_BAD) && mkdir -p $(BUS_EDGES_BAD)/rtl && cp rtl/*.sv $(BUS_EDGES_BAD)/rtl/
-	sed -i 's/rsp_reset_sync_clocked u_bus_reset_sync/rsp_reset_sync u_bus_reset_sync/' $(BUS_EDGES_BAD)/rtl/jute_rsp.sv
+	sed -i 's/^  assign reset_out_n = test_mode ? reset_in_n : stage2;/  assign reset_out_n = reset_in_n;/' \
+	  $(BUS_EDGES_BAD)/rtl/rsp_reset_sync_clocked.sv
+	grep -q '^  assign reset_out_n = reset_in_n;' $(BUS_EDGES_BAD)/rtl/rsp_reset_sync_clocked.sv
 	! bash tests/cases/bus_reset_edges.sh $(BUS_EDGES_BAD)/work $(BUS_EDGES_BAD)/rtl > $(BUS_EDGES_BAD)/check.log 2>&1
 	grep -q 'EDGE MISS u_regs.register_write changed' $(BUS_EDGES_BAD)/check.log
 

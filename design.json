@@ -5,6 +5,7 @@
     "rtl/rsp_sram_64x64.sv",
     "rtl/rsp_clock_gate.sv",
     "rtl/rsp_reset_sync.sv",
+    "rtl/rsp_reset_sync_clocked.sv",
     "rtl/rsp_rx.sv",
     "rtl/rsp_frame_ctrl.sv",
     "rtl/rsp_clutter.sv",

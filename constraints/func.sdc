@@ -85,13 +85,14 @@ set_false_path -setup -from [get_ports scan_in[*]]
 
 # Resets
 # rst_n and aresetn are asserted asynchronously and released through the two-flop synchronizer in rsp_reset_sync.
-# aresetn also enters a second pair of flops as data, whose copy resets the rest of the aclk domain at its edges.
+# For aresetn, two more flops in rsp_reset_sync_clocked sample its output, and their copy resets the rest of the
+# aclk domain at its edges.
 # We bound their arrival at the synchronizers to one clk period and drop hold, which the synchronizers make moot.
 set_max_delay -ignore_clock_latency 8.695 -from [get_ports {rst_n aresetn}]
 set_false_path -hold -from [get_ports {rst_n aresetn}]
 # With the test pins free, as the back end reads this file, aresetn also reaches the AXI outputs and irq through
-# the test-mode bypass of rsp_reset_sync and the gates that hold them at 0. That path exists only in mode shift, which
-# times it, so the back end must not repair it against the functional bound.
+# the test-mode bypasses of the bus reset synchronizers and the gates that hold them at 0. That path exists only in
+# mode shift, which times it, so the back end must not repair it against the functional bound.
 if {[info exists ::env(SDC_TEST_PINS)] && $::env(SDC_TEST_PINS) eq "free"} {
   set_false_path -from [get_ports aresetn] -to [get_ports -filter "direction == output" {s_axi_* irq}]
 }

@@ -275,10 +275,10 @@ for {set k 0} {$k < 8} {incr k} {
 }
 
 # Reset pins of the synchronizers
-# In shift the tester drives rst_n and aresetn at the mean clock arrival, and the synchronizer flops, whose reset
-# pins take the port directly, are clocked later (removal missed by 0.11 ns in run 05). The first flop of
-# rsp_reset_sync_clocked takes aresetn on its D pin and misses hold the same way (0.008 ns in run 21). A delay cell
-# ahead of those pins alone holds them. The bypass path to the rest of the design is left as it is.
+# In shift the tester drives rst_n and aresetn at the mean clock arrival, and the two flops of each rsp_reset_sync,
+# whose reset pins take the port directly, are clocked later (removal missed by 0.11 ns in run 05). A flop's D pin
+# that took a port directly would miss hold the same way (0.008 ns in run 21) and would be counted with them. A delay
+# cell ahead of those pins alone holds them. The bypass path to the rest of the design is left as it is.
 # Timing-driven placement may have buffered the port already, so the pins are found through buffers.
 proc reset_pins {net} {
   set pins {}
@@ -294,7 +294,7 @@ proc reset_pins {net} {
   return $pins
 }
 
-foreach {port count} {rst_n 2 aresetn 3} {
+foreach {port count} {rst_n 2 aresetn 2} {
   set pins [reset_pins [[$block findBTerm $port] getNet]]
   if {[llength $pins] != $count} {
     set loads [lmap iterm [[[$block findBTerm $port] getNet] getITerms] {

@@ -66,23 +66,27 @@ module jute_rsp #(
   );
 
   // The bus reset acts in two ways. bus_hold_n falls with aresetn and holds the AXI outputs and irq at 0 at once.
-  // bus_rst_n resets every other flop of the aclk domain. It is a two-flop copy of aresetn, asserted and released
-  // only at aclk edges, so that the configuration registers, which the core reads at its own edges, and the write
-  // path that loads them never change between aclk edges, even while aresetn falls.
+  // bus_rst_n resets every other flop of the aclk domain. It is a two-flop copy of the synchronized bus reset,
+  // asserted and released only at aclk edges, so that the configuration registers, which the core reads at their own
+  // edges, and the write path that loads them never change between aclk edges, even while aresetn falls. Since
+  // the synchronized reset falls with aresetn and stays low through the next aclk edge, every pulse that clears the
+  // synchronizer's flops reaches bus_rst_n. bus_hold_n rises with bus_rst_n.
+  logic bus_sync_n;
   logic bus_hold_n;
 
   rsp_reset_sync u_bus_hold_sync (
     .clk         (aclk),
     .reset_in_n  (aresetn),
     .test_mode   (test_mode),
-    .reset_out_n (bus_hold_n)
+    .reset_out_n (bus_sync_n)
   );
 
   rsp_reset_sync_clocked u_bus_reset_sync (
     .clk         (aclk),
-    .reset_in_n  (aresetn),
+    .reset_in_n  (bus_sync_n),
     .test_mode   (test_mode),
-    .reset_out_n (bus_rst_n)
+    .reset_out_n (bus_rst_n),
+    .hold_out_n  (bus_hold_n)
   );
 
   // Configuration and status between the domains

@@ -22,24 +22,3 @@ module rsp_reset_sync (
   assign reset_out_n = test_mode ? reset_in_n : stage2;
 
 endmodule
-
-// Reset synchronizer for flops that must see a reset only at clock edges: two flops sample the pin, so both the
-// assertion and the release are synchronous, two or three edges after the pin changes; bypassed in test mode
-module rsp_reset_sync_clocked (
-  input  logic clk,
-  input  logic reset_in_n,
-  input  logic test_mode,
-  output logic reset_out_n
-);
-
-  logic stage1;
-  logic stage2;
-
-  always_ff @(posedge clk) begin
-    stage1 <= reset_in_n;
-    stage2 <= stage1;
-  end
-
-  assign reset_out_n = test_mode ? reset_in_n : stage2;
-
-endmodule
