@@ -81,14 +81,16 @@ CHECK_DB ?= $(RESULTS)/3_place.odb
 check_floorplan:
 	CHECK_ODB=$(CHECK_DB) $(OPENROAD) scripts/check_floorplan.tcl
 
-# The check must fail on a database whose rx_valid pin was moved to the east edge.
+# The check must fail on a database whose rx_valid pin was moved to the east edge, and on constraints that give the
+# rx_ inputs no input delay.
 check_floorplan_case:
 	CHECK_ODB=$(CHECK_DB) BAD_ODB=$(BUILD)/moved_pin.odb $(OPENROAD) tests/cases/moved_pin.tcl
 	! CHECK_ODB=$(BUILD)/moved_pin.odb $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/moved_pin.log 2>&1
 	grep "FAIL.*rx_valid (east, not west)" $(BUILD)/moved_pin.log
-	sed '/^set_max_delay .* -from \[get_ports {rst_n aresetn}\]/d' constraints/func.sdc > $(BUILD)/unbounded_reset.sdc
-	! CHECK_ODB=$(CHECK_DB) CHECK_SDC=$(BUILD)/unbounded_reset.sdc $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/unbounded_reset.log 2>&1
-	grep -A2 "FAIL  no unconstrained endpoint" $(BUILD)/unbounded_reset.log | grep -q "u_bus_reset_sync.stage1"
+	sed '/^set_input_delay .* \[get_ports rx_\*\]$$/d' constraints/func.sdc > $(BUILD)/unclocked_rx.sdc
+	! cmp -s constraints/func.sdc $(BUILD)/unclocked_rx.sdc
+	! CHECK_ODB=$(CHECK_DB) CHECK_SDC=$(BUILD)/unclocked_rx.sdc $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/unclocked_rx.log 2>&1
+	grep -A2 "FAIL  no unconstrained endpoint" $(BUILD)/unclocked_rx.log | grep -q "u_rx\."
 
 # Checks of every landing: front-end sign-off, the flow through placement, the floorplan check with its bad case,
 # and early sign-off of the constraints on the placed database

@@ -420,11 +420,11 @@ Checks of our own
 
 ``scripts/check_floorplan.tcl`` holds the placed database and the flow settings to the floorplan and scan targets
 (outline, utilization, keep-outs, pin edges, macro placement and orientation, layers, chains and their clocks), and
-reads ``func.sdc`` for names that match nothing and for unconstrained endpoints. The first flop of
-``rsp_reset_sync_clocked``, whose only path starts at ``aresetn`` under the reset's maximum delay, counts as
-constrained and is listed. Its own bad cases, which ``make check_floorplan_case`` requires it to fail on, are
-``tests/cases/moved_pin.tcl``, which moves ``rx_valid`` to the east edge, and a copy of ``func.sdc`` without that
-maximum delay, which leaves the flop unconstrained.
+reads ``func.sdc`` for names that match nothing and for unconstrained endpoints. A flop input whose only path
+starts at an asynchronous input under that input's maximum delay counts as constrained and is listed. Its own bad
+cases, which ``make check_floorplan_case`` requires it to fail on, are ``tests/cases/moved_pin.tcl``, which moves
+``rx_valid`` to the east edge, and a copy of ``func.sdc`` without the input delays of the ``rx_`` ports, which
+leaves the receiver's input flops unconstrained.
 
 ``scripts/power.tcl`` measures standard-cell power for the three activities the targets name, from gate-level runs
 of ``workload``, ``beams16`` and ``idle`` on a database (``make power``). Each run dumps one window: a whole

@@ -483,8 +483,8 @@ read_sdc $sdc_file
 set sdc_messages [utl::redirectStringEnd]
 set unmatched [regexp -all -line {not found} $sdc_messages]
 check [expr {$unmatched == 0}] "func.sdc names nothing that is missing[expr {$unmatched ? ":\n$sdc_messages" : ""}]"
-# check_setup also lists a flop's D pin whose only path starts at an asynchronous input under set_max_delay (the
-# first flop of rsp_reset_sync_clocked). Such a pin counts as constrained when that bound gives it a timed path.
+# check_setup also lists a flop's D pin whose only path starts at an asynchronous input under set_max_delay. Such a
+# pin counts as constrained when that bound gives it a timed path.
 utl::redirectStringBegin
 check_setup -verbose -unconstrained_endpoints
 set setup_messages [utl::redirectStringEnd]
