@@ -399,6 +399,35 @@ def check_reset_bus(case):
     assert searched(model)[1]["live_before"] < 8
 
 
+BUS_PULSE_GAP = 40000
+BUS_PULSE_TAIL = 4000
+
+
+def build_reset_pulse(lanes):
+    stream = Stream(lanes)
+    # Frame 1 is searched with every register away from its reset value, so that a bus reset shows in each. Two
+    # targets and no noise keep the low SCALE to 16 maxima or fewer. The bench pulses aresetn between two aclk
+    # edges in the gap after it, and frame 2 then meets CTRL.ENABLE at its reset value and is not accepted.
+    targets = spread_targets(np.random.default_rng(1131), rows=(14, 34, 54), columns=(8, 22))
+    scene = Scene(131, targets[:2], noise=0)
+    stream.frame(scene)
+    stream.wait(BUS_PULSE_GAP)
+    second = stream.frame(scene, snapshots=1, limit=64)
+    stream.tail = BUS_PULSE_TAIL
+    stream.scenario.enable_off_from = second
+    registers = {"CLUTTER_SHIFT": 0, "SCALE": 0x10, "TRK_GATE": 0x1800, "TRK_MISS": 5, "IRQ_ENABLE": 0xF}
+    return Case("reset_pulse", stream, registers=registers, meta={4: second})
+
+
+def check_reset_pulse(case):
+    model = case.model
+    assert len(searched(model)) == 1 and not frame_errors(model)
+    assert 0 < len(searched(model)[0]["offered"]) <= 16
+    assert [event[1] for event in model.events if event[0] == "accept"] == [0]
+    assert len(model.clutter_words) == case.meta[4]
+    assert frame_cfg(DEFAULT_REGISTERS | case.registers) == 0x108
+
+
 SHORT_FRAMES = (5, 1, 12, 515, 3, 7, 2, 9, 4)
 
 
@@ -807,6 +836,7 @@ TESTS = (
     (build_idle, check_idle),
     (build_reset_core, check_reset_core),
     (build_reset_bus, check_reset_bus),
+    (build_reset_pulse, check_reset_pulse),
     (build_overrun, check_overrun),
     (build_framing, check_framing),
     (build_tables, check_tables),

@@ -15,6 +15,8 @@ module jute_rsp_tb;
   localparam int TAIL_CYCLES = 2000;
   localparam int POWER_ON_RELEASE = 20;
   localparam int SYNC_EDGES = 2;
+  // aresetn passes the aclk synchronizer and then two flops that assert and release the domain reset at aclk edges
+  localparam int BUS_SYNC_EDGES = 4;
   localparam int RECEIVER_IDLE = 16384;
   // Edge at which a maximum at beam 1, bin 0 would reach the detection list, counted from the edge that takes the
   // frame's last sample, with two lanes
@@ -40,6 +42,12 @@ module jute_rsp_tb;
   // Case that the tables run drives after its own, and the coefficient word that it accesses
   localparam string FRAME_END_CASE = "tables_frame_end";
   localparam int FRAME_END_WORD = 30;
+
+  // Case that the reset_bus run drives after its own, and the coefficient words that its accesses take
+  localparam string BUS_PULSE_CASE = "reset_pulse";
+  localparam int PULSE_WORD = 32;
+  localparam int PULSE_AFTER_WORD = 33;
+  localparam int PULSE_QUIET_EDGES = 32;
 
   localparam logic [1:0] OKAY = 2'd0;
   localparam logic [1:0] SLVERR = 2'd2;
@@ -81,7 +89,9 @@ module jute_rsp_tb;
 
   // Ports
   logic        rst_n = 1'b1;
-  logic        aresetn = 1'b1;
+  logic        aresetn_cycles = 1'b1;
+  logic        aresetn_pulse = 1'b1;
+  wire         aresetn = aresetn_cycles && aresetn_pulse;
   logic        rx_valid = 1'b0;
   logic [11:0] rx_i = '0;
   logic [11:0] rx_q = '0;
@@ -242,6 +252,7 @@ module jute_rsp_tb;
   // Bus side state
   int bus_low = 0;
   int bus_settle = 0;
+  bit bus_fell = 1'b0;
   bit write_outstanding = 1'b0;
   bit read_outstanding = 1'b0;
   logic previous_bvalid = 1'b0;
@@ -581,7 +592,7 @@ module jute_rsp_tb;
   initial begin : power_on_reset
     #(1ps);
     rst_n = 1'b0;
-    aresetn = 1'b0;
+    aresetn_cycles = 1'b0;
   end
 
   // Core side: resets, receiver stream, cr_ and rec_ checks
@@ -606,7 +617,7 @@ module jute_rsp_tb;
 
     core_pin = !(cycle < POWER_ON_RELEASE || (cycle >= core_reset_from && cycle < core_reset_to));
     rst_n <= core_pin;
-    aresetn <= !(cycle < POWER_ON_RELEASE || (cycle >= bus_reset_from && cycle < bus_reset_to));
+    aresetn_cycles <= !(cycle < POWER_ON_RELEASE || (cycle >= bus_reset_from && cycle < bus_reset_to));
     if (!rst_n) core_low = core_low + 1;
     else core_low = 0;
 
@@ -726,39 +737,62 @@ module jute_rsp_tb;
     end
   end
 
+  // A fall of aresetn that no aclk edge sees resets the aclk domain all the same, so the bus side takes the edge
+  // after such a pulse as the first one after a bus reset
+  always @(negedge aresetn) bus_fell = 1'b1;
+
+  // AXI outputs and irq while aresetn is low, between aclk edges as well. They are gated as the pin falls, so each
+  // is read 1 ps after the change that woke us.
+  always begin : bus_outputs_in_reset
+    @(negedge aresetn);
+    #(1ps);
+    while (aresetn === 1'b0) begin
+      if (judging && {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_bresp, s_axi_arready, s_axi_rvalid,
+                      s_axi_rdata, s_axi_rresp, irq} !== '0) begin
+        fail("AXI outputs or irq are not 0 while aresetn is asserted");
+      end
+      @(aresetn, s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_bresp, s_axi_arready, s_axi_rvalid, s_axi_rdata,
+        s_axi_rresp, irq);
+      #(1ps);
+    end
+  end
+
   // Bus side: AXI4-Lite protocol, outputs in reset, irq
   always @(posedge aclk) begin : bus_side
     int mode;
+    int act_edge;
+    bit pulse;
+    pulse = bus_fell && aresetn;
+    bus_fell = 1'b0;
     if (!aresetn) begin
       bus_low = bus_low + 1;
       bus_settle = 0;
     end else begin
       bus_low = 0;
-      if (bus_settle <= SYNC_EDGES + 1) bus_settle++;
+      if (pulse) bus_settle = 0;
+      if (bus_settle <= BUS_SYNC_EDGES + 1) bus_settle++;
     end
     if (judging) begin
       if (!test_mode && scan_out !== 8'h00) fail("scan_out is not 0 with test_mode low");
 
-      // The slave leaves reset on edge SYNC_EDGES after aresetn rose, so up to the edge after it we still see the
-      // values set in reset
-      if (!test_mode && bus_settle >= 1 && bus_settle <= SYNC_EDGES + 1
-          && {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid, irq} !== '0) begin
-        fail($sformatf("AXI ready or valid outputs or irq rose before edge %0d after aresetn rose", SYNC_EDGES + 2));
+      // The domain leaves reset on edge BUS_SYNC_EDGES after aresetn rose, so up to the edge after it every output
+      // still shows its reset value
+      if (!test_mode && bus_settle >= 1 && bus_settle <= BUS_SYNC_EDGES + 1
+          && {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_bresp, s_axi_arready, s_axi_rvalid, s_axi_rdata,
+              s_axi_rresp, irq} !== '0) begin
+        fail($sformatf("AXI outputs or irq are not 0 before edge %0d after aresetn rose", BUS_SYNC_EDGES + 2));
       end
 
-      if (bus_low >= 2) begin
-        if ({s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_bresp, s_axi_arready, s_axi_rvalid, s_axi_rdata,
-             s_axi_rresp, irq} !== '0) begin
-          fail("AXI outputs or irq are not 0 while aresetn is asserted");
-        end
-      end
-      if (bus_low >= 1) begin
+      if (bus_low >= 1 || pulse) begin
+        // First edge at which the domain acts and IRQ_STATUS takes events, should aresetn stay high from here. The
+        // first edge after the rise is the next one, or this one after a pulse.
+        act_edge = (pulse ? cycle : cycle + 2) + 2 * BUS_SYNC_EDGES;
         for (int group = 0; group < group_total; group++) begin
-          if (group_set_edge(group) >= cycle - 2 && group_set_edge(group) <= cycle + 2 * SYNC_EDGES + 2) begin
+          if (group_set_edge(group) >= cycle - 2 && group_set_edge(group) <= act_edge) begin
             case_fail($sformatf("DETECTIONS_DROPPED of search %0d meets the bus reset", group));
           end
         end
-        drop_cleared(cycle + 2 * SYNC_EDGES);
+        drop_cleared(act_edge);
         write_outstanding = 1'b0;
         read_outstanding = 1'b0;
         previous_bvalid = 1'b0;
@@ -821,6 +855,12 @@ module jute_rsp_tb;
   task automatic axi_point_at(input int target);
     do @(negedge clk); while (cycle < target || aclk !== 1'b0);
   endtask
+
+  // Edge that takes an access offered from the first AXI point after aresetn rose, given the first aclk edge after
+  // the rise: the domain acts at edge BUS_SYNC_EDGES + 1 and raises the ready, and the next edge takes the access.
+  function automatic int bus_take_edge(input int first_edge);
+    return first_edge + 2 * BUS_SYNC_EDGES + 2;
+  endfunction
 
   // AXI4-Lite master: a write, a read or both, started together. Edges are the clk cycle numbers of the aclk edges
   // that took the address, and latencies count aclk cycles from that edge to the response (0 is the next cycle).
@@ -1486,6 +1526,12 @@ module jute_rsp_tb;
 
   task automatic run_reset_bus();
     logic [31:0] value;
+    logic [1:0] write_response;
+    logic [1:0] read_response;
+    int write_edge;
+    int read_edge;
+    int write_latency;
+    int read_latency;
     int reset_sample;
     int points;
     logic [15:0] lost_address;
@@ -1535,7 +1581,17 @@ module jute_rsp_tb;
     // a write in the first aclk cycle after the release
     axi_point_at(bus_reset_to);
     shadow_reset();
-    reg_write(first_address, meta[9], 1'b1);
+    axi_access(1'b1, first_address, meta[9], 4'hF, 1'b0, 16'h0, 1'b1, 0, write_response, read_response, value,
+               write_edge, read_edge, write_latency, read_latency);
+    if (failed) return;
+    if (write_response !== OKAY || write_latency != 0) begin
+      fail("the write after the bus reset was not answered OKAY in the next cycle");
+    end
+    if (write_edge != bus_take_edge(bus_reset_to + 1)) begin
+      fail($sformatf("the write offered as aresetn rose was taken at cycle %0d, expected %0d", write_edge,
+                     bus_take_edge(bus_reset_to + 1)));
+    end
+    shadow_write(first_address, meta[9], 4'hF);
     if (!failed && cycle >= rx_time[reset_sample]) fail("the bus reset sequence ran past meta[4]");
     registers_expect("register after the bus reset");
     reg_expect(ADDR_IRQ_STATUS, 32'h0, "IRQ_STATUS after the bus reset");
@@ -1543,6 +1599,230 @@ module jute_rsp_tb;
 
     checkpoint_before(2, 3'b001, 32'h01);
     finish_run(3'b000, 32'h01);
+  endtask
+
+  // The reset_bus run goes on, after a core reset, with case reset_pulse
+  task automatic run_bus_pulse_case();
+    core_reset_from = cycle + 10;
+    core_reset_to = core_reset_from + 20;
+    wait_cycle(core_reset_to + 20);
+    reg_expect(ADDR_STATUS, 32'h11, "STATUS after the core reset between the cases");
+    reg_expect(ADDR_FRAME_COUNT, 32'h0, "FRAME_COUNT after the core reset between the cases");
+    next_case(BUS_PULSE_CASE);
+    if (!failed) load_coefficients();
+    if (!failed) start_stream();
+    if (!failed) run_reset_pulse();
+  endtask
+
+  // aresetn low for width_ps from offset_ps after the rising aclk edge of cycle edge_cycle, so that no aclk edge
+  // sees it low. aresetn_pulse drives the pin next to the cycle-based level of core_side, which stays high. We
+  // return at the first AXI point after the rise.
+  task automatic bus_pulse(input int edge_cycle, input int offset_ps, input int width_ps);
+    int aclk_ps;
+    aclk_ps = 2 * int'(period_ns * 1000.0);
+    if (edge_cycle % 2 != 1 || cycle >= edge_cycle) begin
+      case_fail($sformatf("cycle %0d is no aclk edge still to come for the pulse on aresetn", edge_cycle));
+      return;
+    end
+    if (offset_ps <= 0 || width_ps <= 0 || offset_ps + width_ps >= aclk_ps) begin
+      case_fail($sformatf("aresetn low from %0d ps for %0d ps after an aclk edge meets the next one, %0d ps later",
+                          offset_ps, width_ps, aclk_ps));
+      return;
+    end
+    if (aresetn_cycles !== 1'b1) begin
+      case_fail("the pulse on aresetn meets a bus reset of core_side");
+      return;
+    end
+    do @(posedge aclk); while (cycle < edge_cycle);
+    #(offset_ps * 1ps);
+    aresetn_pulse = 1'b0;
+    #(width_ps * 1ps);
+    aresetn_pulse = 1'b1;
+    axi_point();
+  endtask
+
+  function automatic string pulse_story(input int offset_ps, input int width_ps);
+    return $sformatf("aresetn low %0.1f ns after an aclk edge for %0.1f ns", offset_ps / 1000.0, width_ps / 1000.0);
+  endfunction
+
+  // Case B: FRAME_DONE is pending with irq high, and every configuration register that the case writes differs
+  // from its reset value. A pulse on aresetn between two aclk edges lowers irq as it falls and resets the bus side.
+  task automatic pulse_resets_registers(input int offset_ps, input int width_ps);
+    logic [1:0] write_response;
+    logic [1:0] read_response;
+    logic [31:0] value;
+    int write_edge;
+    int read_edge;
+    int write_latency;
+    int read_latency;
+    int pulse_edge;
+    string what;
+
+    what = pulse_story(offset_ps, width_ps);
+    wait_group(0);
+    wait_cycle(cycle + 32);
+    registers_expect({"register before ", what});
+    irq_status_expect(3'b001, {"FRAME_DONE before ", what}, 1'b0, value);
+    axi_point();
+    if (!failed && irq !== 1'b1) fail({"irq is low with FRAME_DONE set before ", what});
+    if (failed) return;
+
+    // irq stays low from the fall on, since nothing sets IRQ_STATUS again
+    pulse_edge = cycle + 1;
+    irq_follow = 1'b0;
+    irq_what = {" (after ", what, ")"};
+    irq_expect(IRQ_HIGH, IRQ_LOW, pulse_edge + 2);
+    bus_pulse(pulse_edge, offset_ps, width_ps);
+    if (failed) return;
+
+    // a read in the first aclk cycle after the pulse
+    shadow_reset();
+    axi_access(1'b0, 16'h0, 32'h0, 4'h0, 1'b1, ADDR_CTRL, 1'b1, 0, write_response, read_response, value,
+               write_edge, read_edge, write_latency, read_latency);
+    if (failed) return;
+    if (read_response !== OKAY || value !== 32'h0) begin
+      fail($sformatf("CTRL reads %h, answered %0d, after %s", value, read_response, what));
+    end
+    if (!failed && read_edge != bus_take_edge(pulse_edge + 2)) begin
+      fail($sformatf("a read offered as %s ended was taken at cycle %0d, expected %0d", what, read_edge,
+                     bus_take_edge(pulse_edge + 2)));
+    end
+    registers_expect({"register after ", what});
+    reg_expect(ADDR_IRQ_STATUS, 32'h0, {"IRQ_STATUS after ", what});
+    reg_expect(ADDR_STATUS, 32'h01, {"STATUS after ", what});
+    reg_expect(ADDR_FRAME_COUNT, 32'h1, {"FRAME_COUNT after ", what});
+    if (!failed && (irq !== 1'b0 || irq_fall_edge != pulse_edge)) begin
+      fail($sformatf("irq is %0d after %s, and last fell after the edge of cycle %0d, expected %0d", irq, what,
+                     irq_fall_edge, pulse_edge));
+    end
+  endtask
+
+  // Case A: a coefficient access taken at edge A0 and cut off by a pulse on aresetn after edge A0 + 2 is never
+  // answered. The master drops its valids and readies over the pulse. It then either waits PULSE_QUIET_EDGES edges
+  // for a stray answer, or offers the next access at once, which the domain must take at the first edge that its
+  // release allows. The interface leaves open whether a cut write reached the table.
+  task automatic pulse_cuts_access(input bit do_write, input bit do_read, input int offset_ps, input int width_ps,
+                                   input bit at_once);
+    logic [1:0] write_response;
+    logic [1:0] read_response;
+    logic [31:0] value;
+    logic [31:0] kept;
+    logic [31:0] expected;
+    logic [15:0] address;
+    logic [15:0] next_address;
+    int write_edge;
+    int read_edge;
+    int write_latency;
+    int read_latency;
+    int taken_edge;
+    int first_edge;
+    int points;
+    string kind;
+    string what;
+
+    address = 16'(COEF_BASE + 8 * PULSE_WORD + 4);
+    kept = coef_words[PULSE_WORD][63:32];
+    kind = do_write ? (do_read ? "write and read" : "write") : "read";
+    what = $sformatf("coefficient %s of %h cut by %s", kind, address, pulse_story(offset_ps, width_ps));
+
+    // handshake at edge A0
+    axi_point();
+    if (do_write) begin
+      s_axi_awaddr <= address;
+      s_axi_wdata <= ~kept;
+      s_axi_wstrb <= 4'hF;
+      s_axi_awvalid <= 1'b1;
+      s_axi_wvalid <= 1'b1;
+    end
+    if (do_read) begin
+      s_axi_araddr <= address;
+      s_axi_arvalid <= 1'b1;
+    end
+    points = 0;
+    while (!((!do_write || s_axi_awready === 1'b1) && (!do_read || s_axi_arready === 1'b1))
+           && points < AXI_TIMEOUT) begin
+      axi_point();
+      points++;
+    end
+    if (points >= AXI_TIMEOUT) begin
+      fail({what, ": the access was not taken in one edge"});
+      return;
+    end
+    taken_edge = cycle + 1;
+    axi_point();
+    s_axi_awvalid <= 1'b0;
+    s_axi_wvalid <= 1'b0;
+    s_axi_arvalid <= 1'b0;
+    bus_pulse(taken_edge + 2, offset_ps, width_ps);
+    if (failed) return;
+    first_edge = taken_edge + 4;
+
+    // The next access restores the word and reads it back, taken together, or reads the next word
+    next_address = do_write ? address : 16'(COEF_BASE + 8 * PULSE_AFTER_WORD);
+    expected = do_write ? kept : coef_words[PULSE_AFTER_WORD][31:0];
+    if (at_once) begin
+      axi_access(do_write, address, kept, 4'hF, 1'b1, next_address, 1'b1, 0, write_response, read_response, value,
+                 write_edge, read_edge, write_latency, read_latency);
+      if (failed) return;
+      if (read_edge != bus_take_edge(first_edge) || (do_write && write_edge != read_edge)) begin
+        fail($sformatf("after the %s: the next access, offered at once, was taken at cycle %0d, expected %0d", what,
+                       read_edge, bus_take_edge(first_edge)));
+      end else if ((do_write && write_response !== OKAY) || read_response !== OKAY || value !== expected) begin
+        fail($sformatf("after the %s: the next read of %h answered %0d with %h, expected %h", what, next_address,
+                       read_response, value, expected));
+      end
+      return;
+    end
+
+    for (int count = 0; count < PULSE_QUIET_EDGES && !failed; count++) begin
+      if (s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0) begin
+        fail($sformatf("%s: bvalid %0d and rvalid %0d at cycle %0d, %0d cycles after the handshake", what,
+                       s_axi_bvalid, s_axi_rvalid, cycle, cycle - taken_edge));
+      end
+      axi_point();
+    end
+    if (do_write) begin
+      bus_read(address, OKAY, value);
+      if (!failed && value !== kept && value !== ~kept) begin
+        fail($sformatf("%s: the word reads %h, neither %h nor %h", what, value, kept, ~kept));
+      end
+      bus_write(address, kept, 4'hF, OKAY);
+    end
+    bus_read(next_address, OKAY, value);
+    if (!failed && value !== expected) begin
+      fail($sformatf("after the %s: %h reads %h, expected %h", what, next_address, value, expected));
+    end
+  endtask
+
+  // Pulses on aresetn that meet no aclk edge, after frame 1 has been searched: one with FRAME_DONE pending and the
+  // case's registers written, then four that cut a coefficient access short while the core is idle. Frame 2 then
+  // meets CTRL.ENABLE at its reset value and is not accepted. Offsets and widths are in ps.
+  task automatic run_reset_pulse();
+    if (sof_total != 2 || group_total != 1) begin
+      case_fail($sformatf("%0d frames and %0d headers, expected 2 and 1", sof_total, group_total));
+    end else if (int'(meta[4]) != sof_index[1] || cr_total != sof_index[1]) begin
+      case_fail("frame 2 should leave nothing on cr_");
+    end else if (group_maxima[0] > 16) case_fail("frame 1 should offer at most 16 maxima");
+    else if (shadow[1] != 32'h1 || shadow[4] != 32'hF || shadow[5] != 32'h108 || shadow[6] != 32'h10
+             || shadow[7] != 32'h1800 || shadow[11] != 32'h5) begin
+      case_fail("regs.hex does not write the registers that the case needs");
+    end
+    if (failed) return;
+    irq_follow = 1'b1;
+    irq_expect(IRQ_LOW, IRQ_LOW, 0);
+
+    pulse_resets_registers(4000, 10400);
+    pulse_cuts_access(1'b0, 1'b1, 8700, 3300, 1'b0);
+    pulse_cuts_access(1'b0, 1'b1, 5500, 8100, 1'b1);
+    pulse_cuts_access(1'b1, 1'b0, 8700, 3300, 1'b0);
+    pulse_cuts_access(1'b1, 1'b1, 5500, 8100, 1'b1);
+    coefficients_expect("coefficients after the pulses on aresetn");
+    if (failed) return;
+
+    checkpoint_before(1, 3'b000, 32'h01);
+    status_at(sof_index[1] + 32, 32'h01, "STATUS while frame 2 arrives with CTRL.ENABLE at 0");
+    finish_run(3'b000, 32'h01);
+    irq_what = "";
   endtask
 
   // Frame 2's tracks take list positions 0 to 6, so the new track in the one free slot starts from position 7, and
@@ -2238,7 +2518,11 @@ module jute_rsp_tb;
         "beams16": run_workload(2);
         "idle": run_idle();
         "reset_core": run_reset_core();
-        "reset_bus": run_reset_bus();
+        "reset_bus": begin
+          run_reset_bus();
+          if (!failed) run_bus_pulse_case();
+        end
+        "reset_pulse": run_reset_pulse();
         "overrun": run_overrun();
         "framing": run_framing();
         "tables": begin
