@@ -112,9 +112,11 @@ test or run that covers it.
      - serious
      - ``core_up`` and the table request cross through two-flop level synchronizers, and the table port's held
        access and acknowledge take no reset. Every ``aclk`` flop takes the bus reset from two flops that sample
-       ``aresetn``, so the configuration registers and the write path that loads them change only at ``aclk`` edges.
+       the ``aresetn`` synchronizer, so the configuration registers and the write path that loads them change only at
+       ``aclk`` edges, and a pulse with no ``aclk`` edge inside still resets them.
      - random-reset simulation of the table port against every access (not part of the bench); bench runs
-       ``reset_core`` and ``reset_bus``; ``make bus_reset_edges``
+       ``reset_core`` and ``reset_bus`` (with case ``reset_pulse``, pulses that hold no ``aclk`` edge);
+       ``make bus_reset_edges``
    * - C1
      - The plan named ``image_valid`` as the start of the image region without saying who owns it. Were it a flop of
        the beamformer, the clutter's valid would have cleared before the region passed its first edge, and every
@@ -190,7 +192,7 @@ test or run that covers it.
        in the core just before ``aresetn`` fell is lost although it occurred before.
      - moderate
      - The interface states the rule by the event's ``aclk`` edge: lost from the fall of ``aresetn`` up to and
-       including the second rising ``aclk`` edge after it rises.
+       including the fourth rising ``aclk`` edge after it rises.
      - bench runs ``reset_bus`` and ``detections_dropped`` (a bus reset clears the bit); the edges at the
        boundary are not tested
    * - D3

@@ -142,9 +142,10 @@ Resets
 ------
 
 ``rst_n`` resets the ``clk`` domain and ``aresetn`` the ``aclk`` domain. Both are asynchronous and active low, and
-they may be asserted and released in any order and at any time. Each is released inside the block through two flops
-of its domain's clock, and the domain's flops first change at the third rising edge of its clock after the pin rises.
-The SoC needs no synchronizer of its own. The behaviour of each reset alone is given in the interface document.
+they may be asserted and released in any order and at any time. Any pulse of at least 1 ns resets its domain. Each
+is released inside the block by flops of its domain's clock. The ``clk`` domain first changes at the third rising
+``clk`` edge after ``rst_n`` rises, and the ``aclk`` domain at the fifth rising ``aclk`` edge after ``aresetn``
+rises. The SoC needs no synchronizer of its own. The behaviour of each reset alone is given in the interface document.
 
 With ``test_mode`` at 1 both synchronizers are bypassed and the tester controls reset directly. In shift the two
 reset pins are timed like any other input. The Liberty models hold that bypass too, so ``rst_n`` and ``aresetn``

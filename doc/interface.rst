@@ -397,9 +397,13 @@ nothing. A write to the map window answers SLVERR and changes nothing.
 Resets
 ------
 
-``rst_n`` and ``aresetn`` are asynchronous, active low, and each is released inside its clock domain through two
-flops. The domain's flops first change at the third rising edge of its clock after the pin rises. With ``test_mode``
-at 1 the release is direct.
+``rst_n`` and ``aresetn`` are asynchronous and active low. ``rst_n`` is released inside the ``clk`` domain through
+two flops, and the core's flops first change at the third rising ``clk`` edge after the pin rises. ``aresetn`` is
+released through two flops and then two more, which keep the bus side to ``aclk`` edges, and the bus side's flops
+first change at the fifth rising ``aclk`` edge after the pin rises. Each reset acts on every pulse of at least 1 ns,
+even one that holds no clock edge. The 1 ns covers the input's delay cell and the synchronizer flops' minimum reset
+pulse width (0.18 ns at the slow corner with a sharp edge, 0.85 ns with a 0.5 ns edge). With ``test_mode`` at 1 the
+release is direct.
 
 With ``rst_n`` alone asserted, the core drops every sample, holds ``cr_valid`` and ``rec_valid`` low, and clears its
 counters, the detection list and its drop flag (plan, section Detection list), pending results and the valid bit
@@ -426,16 +430,17 @@ the reset tree. For a search with more than 16 detections that the reset cuts sh
 
 In each case the frame sends no records and sets no ``FRAME_DONE``. The same rule holds for the other three events.
 
-With ``aresetn`` alone asserted, every AXI output and ``irq`` is held at 0 from its fall. The rest of the bus side
-takes the reset only at ``aclk`` edges, and the registers return to their reset values at the third rising ``aclk``
-edge after the fall (the fourth when ``aresetn`` falls within a flop's setup time of an edge). A register write in
-progress as ``aresetn`` falls may take effect before that, and a table access in progress may or may not have been
-carried out in the core. The core finishes a frame in progress, including its search and records, with its own copy
-of the configuration. Once ``CTRL.ENABLE`` has reset to 0 it accepts no frame. ``IRQ_STATUS`` is held in
-reset from the fall of ``aresetn`` up to and including the second rising ``aclk`` edge after it rises, so an event
-whose ``aclk`` edge falls in that time is lost. The detection list keeps its drop flag through a bus reset, so a
-search whose ``DETECTIONS_DROPPED`` was lost this way does not set the bit after ``aresetn`` rises, however many
-more detections meet the full list.
+With ``aresetn`` alone asserted, every AXI output and ``irq`` is held at 0 from its fall until the bus side leaves
+reset. The rest of the bus side takes the reset only at ``aclk`` edges, and the registers return to their reset
+values at the third rising ``aclk`` edge after the fall (the fourth when ``aresetn`` falls within a flop's setup time
+of an edge), even when ``aresetn`` has risen again before that edge. An access in progress as ``aresetn`` falls gets
+no answer. A register write in progress may take effect before the registers reset, and a table access in progress
+may or may not have been carried out in the core. The core finishes a frame in progress, including its search and
+records, with its own copy of the configuration. Once ``CTRL.ENABLE`` has reset to 0 it accepts no frame.
+``IRQ_STATUS`` is held in reset from the fall of ``aresetn`` up to and including the fourth rising ``aclk`` edge
+after it rises, so an event whose ``aclk`` edge falls in that time is lost. The detection list keeps its drop flag
+through a bus reset, so a search whose ``DETECTIONS_DROPPED`` was lost this way does not set the bit after
+``aresetn`` rises, however many more detections meet the full list.
 
 Where requests meet
 -------------------

@@ -356,12 +356,14 @@ The core reset leaves the table port's acknowledge, error flag and read data alo
 table request reaches the core through a second ``rsp_level_sync``, and the held address and data take no reset.
 
 ``rst_n`` resets the ``clk`` domain through ``rsp_reset_sync``, which asserts it at once and releases it through two
-flops. The ``aclk`` flops take the bus reset from ``rsp_reset_sync_clocked`` instead, two flops that sample
-``aresetn``, so it is asserted and released only at ``aclk`` edges. The core reads the configuration registers at
-its own edges, and this keeps them and the write path that loads them from changing between ``aclk`` edges while
-``aresetn`` falls, so a frame never copies a mix of old and reset fields at an ``rx_sof``. To hold the AXI outputs
-and ``irq`` at 0 from the fall itself, a ``rsp_reset_sync`` of ``aclk`` gates them. In test mode the reset
-synchronizers are bypassed so that the tester controls reset directly.
+flops. ``aresetn`` enters a ``rsp_reset_sync`` of ``aclk`` in the same way, and ``rsp_reset_sync_clocked`` samples
+its output with two more flops, whose copy resets every other ``aclk`` flop. The copy is asserted and released only
+at ``aclk`` edges. The core reads the configuration registers at its own edges, and this keeps them and the write
+path that loads them from changing between ``aclk`` edges while ``aresetn`` falls, so a frame never copies a mix of
+old and reset fields at an ``rx_sof``. The synchronizer's output falls with ``aresetn`` and stays low through the
+next ``aclk`` edge, so the copy takes every pulse, including one that holds no edge. The AXI outputs and ``irq`` are
+gated by the synchronizer's output and both sampling flops, which holds them at 0 from the fall until the copy
+releases the bus side. In test mode the reset synchronizers are bypassed so that the tester controls reset directly.
 
 Mode ``func`` has ``test_mode`` and ``scan_en`` at 0. Mode ``shift`` has both at 1 and both clock ports at 25 MHz.
 Capture is not timed at speed. Setup is signed off at the slow corner (1.08 V, 125 C) and hold at the slow and fast

@@ -31,7 +31,9 @@ Runs
        frame's powers in that bin
    * - ``reset_bus``
      - ``aresetn`` alone with a write in flight; the core finishes its frame and accepts no more; access in the
-       first cycle after release. Also drops tracks on a miss and divides by zero in the gain
+       first cycle after release, taken at the exact edge. Also drops tracks on a miss and divides by zero in the
+       gain. After a core reset, case ``reset_pulse``: ``aresetn`` pulses that hold no ``aclk`` edge (section
+       Release 1.4)
    * - ``overrun``
      - ``rec_ready`` held low across the next frame's search (review finding R2), then across nine more frames so
        that every track is dropped (S4)
@@ -485,6 +487,43 @@ reset that falls inside a flop's setup window. Its own small testbench lets ``ar
 the first eight ``aclk`` edges of a register write and of a coefficient write with a read beside it, and requires
 every signal that loads the configuration registers or the table port's held access (``register_write`` with its
 address, data and strobes, ``launch``, the table starts and addresses, the reset of both) to change only at a
-``clk`` or ``aclk`` edge. It passed on this RTL with 356 changes. ``make bus_reset_edges_case`` requires it to fail
-on a copy whose ``aclk`` flops take the bus reset from ``rsp_reset_sync`` as it falls, and release 1.2's RTL failed
-it the same way (``register_write`` and the reset changed 0.3 ns before the edge).
+``clk`` or ``aclk`` edge. It passed on release 1.3's RTL with 356 changes. ``make bus_reset_edges_case`` requires it
+to fail on a copy whose ``aclk`` flops take the bus reset from the synchronizer as it falls, and release 1.2's RTL
+failed it the same way (``register_write`` and the reset changed 0.3 ns before the edge).
+
+Release 1.4
+-----------
+
+Release 1.4 repairs the bus reset of release 1.3, whose two sampling flops took ``aresetn`` from the pin. A low
+pulse that held no rising ``aclk`` edge was never sampled, so only the AXI output gates saw it: a read in flight was
+answered after the pulse, and every register kept its value. The sampling flops now take the output of the
+``aclk`` ``rsp_reset_sync``, which falls with the pin and stays low through the next edge.
+
+The ``reset_bus`` run goes on, after a core reset, with case ``reset_pulse``. The bench drives ``aresetn`` as its
+cycle-based level ANDed with a pulse that ``bus_pulse`` places at an exact offset after a rising ``aclk`` edge and
+refuses if it would reach the next edge. Frame 1 is searched with every register away from its reset value
+(``CTRL.ENABLE`` 1, ``IRQ_ENABLE`` 0xF, ``FRAME_CFG`` 0x108, ``CFAR_CFG`` 0x10, ``TRK_GATE`` 0x1800, ``TRK_MISS`` 5),
+and its ``FRAME_DONE`` leaves ``irq`` high. In the gap after it:
+
+- a pulse 4.0 ns after an edge, 10.4 ns long, must drop ``irq`` at once and for good, every register must read its
+  reset value with ``IRQ_STATUS`` at 0, and a ``CTRL`` read offered right after the pulse must be taken exactly at
+  the seventh edge after the one before the pulse;
+- a coefficient read of 0x1104, taken the edge before the pulse, is cut by a pulse 8.7 ns after the next edge and
+  3.3 ns long, and by one 5.5 ns after it and 8.1 ns long. No ``rvalid`` or ``bvalid`` may follow in 32 edges, and
+  the next read, offered as early as the bench can, must return its own word. A write cut the same way must get no
+  ``bvalid``, and a write and read offered together after the pulse are both served;
+- frame 2 then meets ``CTRL.ENABLE`` at 0 and must not be accepted.
+
+A monitor requires every AXI output and ``irq`` at 0 whenever ``aresetn`` is low, between edges too, and a fall of
+``aresetn`` between edges counts as a bus reset for the bench's outstanding accesses and its
+``DETECTIONS_DROPPED`` window. The bench's model of the bus side's release moves with the RTL: every AXI output and
+``irq`` at 0 up to the fifth edge after the rise, events lost up to the fourth, and ``reset_bus``'s write, offered as
+``aresetn`` rises, taken exactly 11 ``clk`` cycles after the rise. A private copy of the RTL that released the bus side
+one edge early failed ``reset_bus``, ``detections_dropped`` and ``reset_pulse``, and one that released it one edge
+late failed ``reset_bus`` and ``reset_pulse``.
+
+On release 1.3's RTL the run failed with ``BENCH FAIL AXI outputs or irq are not 0 before edge 6 after aresetn rose
+(cycle 72319)``. With that check switched off in a private copy of the bench, it failed with ``irq is high although
+no enabled status bit is set (after aresetn low 4.0 ns after an aclk edge for 10.4 ns)``, with ``CTRL`` reading 1,
+and with the cut coefficient read answered 9 cycles after its handshake. ``make bus_reset_edges`` passes on release
+1.4's RTL with 356 changes, all at clock edges.

@@ -87,7 +87,7 @@ reason = "asynchronous core reset, released through the two-flop rsp_reset_sync 
 scheme = "reset"
 from = ["aresetn"]
 modes = ["func"]
-reason = "asynchronous bus reset: the two-flop rsp_reset_sync of aclk holds the AXI outputs and irq at 0 from its fall, and every other aclk flop takes its reset from rsp_reset_sync_clocked, two flops that sample aresetn, so it is asserted and released only at aclk edges"
+reason = "asynchronous bus reset, released through the two-flop rsp_reset_sync of aclk; rsp_reset_sync_clocked samples its output with two more flops, whose copy resets every other aclk flop only at aclk edges, and holds the AXI outputs and irq at 0 from the fall until that copy rises"
 
 # In scan test, test_mode bypasses the synchronizers and the tester drives reset directly.
 [[crossing]]
