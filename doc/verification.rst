@@ -60,12 +60,10 @@ Runs
    * - ``reset_search``
      - a core reset that cuts a search short on either side of the event's two edges (section Release 1.1)
 
-All twelve runs took 25.4 seconds of simulation together in the sign-off command's bench on c53ec83. The sign-off command's gate-level check ran the ten
-runs of release 1.0 on the synthesized and the final netlist of run 12 (the ECO's), and the eleven of release 1.1 on
-its synthesis and run 13's final netlist, each from three random starts and from all ones, and all passed.
-``reset_search`` and the bench's newer checks have run on RTL only, since the head's source has no netlist of its
-own yet. An early version of the search tested cells in the pipeline's first steps, whose window flops have no
-reset, and so reported a false detection from a random start; the search now skips them.
+All twelve runs took 19.8 seconds of simulation together in the sign-off command's bench of release 1.4's release
+run (run 26). Its gate-level check ran all twelve on run 25's synthesized and final netlists, each from three random
+starts and from all ones, and all passed. An early version of the search tested cells in the pipeline's first steps,
+whose window flops have no reset, and so reported a false detection from a random start; the search now skips them.
 
 On the frozen RTL the frame of ``predictions`` takes 3,760 cycles from its last sample to its last record, 336 more
 than the worst frame of ``workload`` (3,424). That is six cycles for each of the seven further predictions of each
@@ -77,10 +75,11 @@ Coverage and mutants
 The sign-off command measures line and branch coverage over the runs and draws mutants from the RTL. On the
 frozen RTL (commit 4615570) coverage was 100% of lines (1,190) and 98.6% of branches (438 of 444), and the bench
 caught 28 of 30 mutants drawn over all modules (93%) and 18 of 20 in control logic (90%), against bars of 85% and
-70%. Six branches are not reached: the prediction count saturating at 15 on an overrun, a miss count reaching 15,
-the negative saturation of a track distance, one arm of the beamformer's sequencer, and the two arms of the frame
-controller's configuration copy in which ``frame_accept`` is low. That copy is clocked only at an accepted
-``rx_sof``, so those two arms can run only in scan.
+70%. On release 1.4's RTL (run 26) coverage is 100% of lines (1,213) and 98.7% of branches (452 of 458), and the
+bench catches 29 of 30 and 18 of 20. The same six branches are not reached: the prediction count saturating at 15
+on an overrun, a miss count reaching 15, the negative saturation of a track distance, one arm of the beamformer's
+sequencer, and the two arms of the frame controller's configuration copy in which ``frame_accept`` is low. That
+copy is clocked only at an accepted ``rx_sof``, so those two arms can run only in scan.
 
 A detection that a track takes must be marked taken, or a later track or a new track could use it again.
 ``model/gen_cases.py`` can rerun a scene in the model with the mark of one list position never set and compare the

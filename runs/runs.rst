@@ -261,3 +261,14 @@ excluded. Records of each run are beside this file.
      - clean (590 rules)
      - 731,640
      - 24_release_1_3.rst
+   * - 25
+     - 40e9c80
+     - release 1.4's whole run from an empty build folder, both ECO rounds, ``--record``: SIGNOFF FAIL on
+       ``rebuilt`` alone (the views it was about to commit)
+     - +0.006
+     - 0
+     - +0.007
+     - 0
+     - clean
+     - 735,630
+     - 25_release_1_4_record.rst
