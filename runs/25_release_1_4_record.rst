@@ -64,7 +64,8 @@ the views in 7e6d962.
 The floorplan check passed 47 items and found the four synchronizer pairs of the two ``rsp_reset_sync`` and the two
 level synchronizers kept together in their chains; the new sampling flops of ``rsp_reset_sync_clocked`` take their
 input through the test-mode multiplexer and are stitched like other flops. Chains hold 764, 764, 763, 764, 763, 764,
-763 and 308 flops. The netlist simulations, power, clock report and views passed with their bad cases. The sign-off
+763 and 308 flops. The netlist simulations, power, clock report and views passed with their bad cases, and the own
+checks ended with status 0, the region, operand hold and bus reset edge checks included. The sign-off
 command's gate-level check ran this run's tree, the bench before case ``reset_pulse``; the bench of 11429db passed it
 on this run's synthesized and final netlists too (24 of 24, ``signoff run --only gatesim`` in a clone of 06ebbe0
 beside this build).

@@ -272,3 +272,24 @@ excluded. Records of each run are beside this file.
      - clean
      - 735,630
      - 25_release_1_4_record.rst
+   * - 26
+     - 7e6d962
+     - release 1.4's release run in run 25's build (``make -o signed``): SIGNOFF PASS with the release bars, own
+       checks status 0
+     - +0.006
+     - 0
+     - +0.007
+     - 0
+     - clean (590 rules)
+     - 735,630
+     - 26_release_1_4.rst
+   * - 27
+     - 7e6d962
+     - release 1.4's release run from an empty build folder: SIGNOFF PASS, the same signed database as run 25
+     - +0.006
+     - 0
+     - +0.007
+     - 0
+     - clean (590 rules)
+     - 735,630
+     - 27_release_1_4_clean.rst

@@ -7,13 +7,69 @@ snapshots, and in the receiver's idle gap runs a 2D CFAR, keeps the 16 strongest
 more, and updates eight Kalman tracks. Clutter-removed samples leave east exactly 6 cycles after entry, detection and
 track records leave east on a valid/ready stream, and the host programs the block over AXI4-Lite from the north.
 
-![Release 1.3 database, cells coloured by unit](runs/layout.png)
+![Release 1.4 database, cells coloured by unit](runs/layout.png)
 
-Release 1.3's signed database (run 23, the second ECO round's, 1883 by 1179 um), fill left out: SRAMs hatched,
+Release 1.4's signed database (run 25, the second ECO round's, 1883 by 1179 um), fill left out: SRAMs hatched,
 flops coloured by unit (beamformer blue, clutter green, map purple, CFAR red, detection list orange, tracker olive,
 records pink, bus side indigo), other cells grey.
 
+## Release 1.4
+
+Release 1.4 repairs the bus reset of release 1.3 and is laid out anew on the same outline, pins and SRAM placement
+with the same flow. The repair is in 620ab7f and 40e9c80.
+
+Release 1.3's `rsp_reset_sync_clocked` sampled the `aresetn` pin with two plain flops, so an `aresetn` pulse that
+held no rising `aclk` edge reset nothing but the AXI outputs: a read in flight was answered after the pulse, and the
+registers and `IRQ_STATUS` kept their values. The two sampling flops now take the output of the `aclk`
+`rsp_reset_sync`, which falls with `aresetn` and stays low through the next `aclk` edge, so every pulse of at least
+1 ns resets the bus side. Its reset is still asserted and released only at `aclk` edges, so the configuration
+registers and the write path that loads them still change only at edges. The AXI outputs and `irq` are held at 0
+from the fall by the synchronizer's output ANDed with both sampling flops, which rises with the bus side's reset.
+The registers still reach their reset values at the third `aclk` edge after the fall. The bus side now first changes
+at the fifth rising `aclk` edge after `aresetn` rises (the third in release 1.3), and `IRQ_STATUS` is held in reset up
+to and including the fourth (the second); the interface and the integration notes say so (section Resets in
+each). `rsp_reset_sync_clocked` has a file of its own. The `rst_n` synchronizer clears both its flops as the pin
+falls and misses no pulse, and no other flop samples a reset pin.
+
+The bench's `reset_bus` run goes on with case `reset_pulse`: `aresetn` pulses of 10.4, 3.3 and 8.1 ns between two
+`aclk` edges, with the registers away from their reset values and `irq` high, and with a coefficient read or write in
+flight. No answer may follow, every register must read its reset value with `irq` low, and the next access must be
+taken at the exact edge and return its own word. It failed on release 1.3's RTL (`AXI outputs or irq are not 0
+before edge 6 after aresetn rose`; with that check off, `irq` high, `CTRL` reading 1 and the cut read answered 9
+cycles after its handshake) and passes on 1.4's ([doc/verification.rst](doc/verification.rst), section Release 1.4).
+
+Run 25, a whole `make signoff SIGNOFF_FLAGS=--record` on a clean clone of 40e9c80 with an empty build folder, ran
+both ECO rounds and gave SIGNOFF FAIL on `rebuilt` alone, the views it was about to commit
+([runs/25_release_1_4_record.rst](runs/25_release_1_4_record.rst)). Its views and `runs/signoff.csv` are committed in
+**7e6d962**, the release commit. Run 26, `make -o signed signoff SIGNOFF_FLAGS=--release` on 7e6d962 in a copy
+of run 25's build folder, gave **SIGNOFF PASS** (31 checks passed with the release bars; frozen, levels and faults
+not applicable; `rebuilt` 4 of 4, `record` 20 of 20) and own checks status 0
+([runs/26_release_1_4.rst](runs/26_release_1_4.rst)). Run 27, `make signoff SIGNOFF_FLAGS=--release` on a clean
+clone of 7e6d962 with an empty build folder, gave **SIGNOFF PASS** as well, and its signed database and netlist have
+the same MD5 sums as run 25's ([runs/27_release_1_4_clean.rst](runs/27_release_1_4_clean.rst)).
+
+| figure | release 1.3 (runs 23, 24) | release 1.4 (run 25) | goal or bar |
+|---|---|---|---|
+| `cell_area_um2` | 731,640 um2 | 735,630 um2 | at most 755,000 |
+| `power_mw`, sign-off workload (SRAMs an estimate) | 14.442 mW | 14.332 mW | at most 14.65 |
+| standard cells, full load | 11.679 mW | 11.553 mW | at most 11.92 |
+| 16 beams, share of full load | 58.0% | 6.712 mW, 58.1% | at most 60% |
+| idle, share of full load | 1.040 mW, 8.9% | 1.051 mW, 9.1% | at most 15% |
+| worst setup, hold (both modes, every corner) | +0.044, +0.024 ns | +0.006, +0.007 ns | 0 |
+| clock slew, typical corner | 105.0 ps | 102.8 ps | 150 ps |
+| `clk` mean arrival, slow corner | 3.065 ns (aclk 3.665) | 3.045 ns (aclk 3.651) | 4.0 ns |
+| IR drop, worst rail | 0.355 mV (0.030%, VSS) | 0.384 mV (0.032%, VDD) | 3% |
+| utilization less SRAMs and keep-outs | 52.01% | 52.29% | 70% |
+| flops behind clock gates | 98.7% | 98.6% (5,576 of 5,653) | 85% |
+| DRC, LVS | clean, 11 of 11 | clean (run 25: 862 rules), 11 of 11 | clean |
+| mutants (all, control), coverage (lines, branches) | 29/30, 18/20; 100%, 98.7% | 29/30, 18/20; 100%, 98.7% | 85%, 70%; 90%, 90% |
+
+The standard-cell figures come from `make power` and `make clock_report` on run 25's signed database; the SRAMs'
+share of `power_mw` rests on their typical-only model and is an estimate.
+
 ## Release 1.3
+
+Release 1.3's figures below are runs 23's and 24's; its database is superseded by release 1.4's.
 
 Release 1.3 repairs two faults in release 1.2's RTL and is laid out anew on the same outline, pins and SRAM
 placement with release 1.2's flow. The repairs are in d1c6cda:
@@ -98,8 +154,9 @@ described in [doc/plan.rst](doc/plan.rst) (section Power and area recovery), the
 
 ## Source and releases
 
-The source at the head holds release 1.3: release 1.1's function with two repairs in the RTL (section Release 1.3
-above). Its RTL is release 1.1's, which the specification locked until release 1.2, changed only in d1c6cda, and its
+The source at the head holds release 1.4: release 1.1's function with the repairs of releases 1.3 and 1.4 in the RTL
+(sections above). Its RTL is release 1.1's, which the specification locked until release 1.2, changed only in
+d1c6cda, 620ab7f and 40e9c80, and its
 model, cases and testbench check the `DETECTIONS_DROPPED` event with the four cases that release 1.1 left out and
 the table accesses at a frame's last sample ([doc/verification.rst](doc/verification.rst) lists what stays
 untested). The sections from Targets and results on keep release 1.0's and 1.1's figures, each naming its run.
@@ -110,6 +167,7 @@ untested). The sections from Targets and results on keep release 1.0's and 1.1's
 | 1.1 | **f737dda** | `DETECTIONS_DROPPED` (`IRQ_STATUS[3]`, `IRQ_ENABLE[3]`), `ID` version 2; a layout ECO on 1.0's signed-off database | `make eco1`, then `make eco1_signoff SIGNOFF_FLAGS=--release` (builds 1.0 first) | run 13, repeated from an empty build in run 14 |
 | 1.2 | **a42f4a1** | 1.1's source laid out anew with less area and power; same outline, pins and LEF | `make signoff SIGNOFF_FLAGS=--release` | run 19 (`--record`), repeated by the release run 20 |
 | 1.3 | **ac4a43f** | two RTL repairs (`ENGINE_BUSY` at a frame's completion, the bus reset at `aclk` edges), laid out anew; same outline, pins and LEF | `make signoff SIGNOFF_FLAGS=--release` (run 24 used `make -o signed` in run 23's build) | runs 23 and 24 |
+| 1.4 | **7e6d962** | the bus reset takes every `aresetn` pulse, laid out anew; same outline, pins and LEF | `make signoff SIGNOFF_FLAGS=--release` | run 25 (`--record`), repeated by the release runs 26 and 27 (from empty) |
 
 The 1.0 and 1.1 commands gave **SIGNOFF PASS** with the release bars and own checks status 0: 1.0's on adac671 itself (run 12's
 release run) and, from an empty build folder, on ba55f3d, whose flow, views and scripts are adac671's; 1.1's from an
@@ -190,7 +248,10 @@ names its reason in its commit message: the region clock gates and the narrowed 
 power and RTL-check reports of run 07) and the host read flops of the coefficient table (1fe488a, the operand hold
 check). From commit 337ef43 `rtl/` held release 1.1's RTL, which the specification locked for releases 1.1 and
 1.2. Release 1.3 changes it in d1c6cda: `engine_busy` includes `frame_complete`, and the `aclk` flops take the bus
-reset at `aclk` edges, with the AXI outputs and `irq` held at 0 from its fall. The outline stays as fixed.
+reset at `aclk` edges, with the AXI outputs and `irq` held at 0 from its fall. Release 1.4 changes it in 620ab7f and
+40e9c80: the bus reset's sampling flops take the `aclk` synchronizer's output rather than the pin, so that a pulse
+with no `aclk` edge inside resets the bus side, and `rsp_reset_sync_clocked` moves to a file of its own. The outline
+stays as fixed.
 
 ## What is closed and what is open
 
@@ -225,14 +286,19 @@ release 1.2's RTL and pass on 1.3's, the documents, the flow changes that the ne
 exception for the test-mode path, the delay cell ahead of the sampled reset, a second ECO round), the views and
 `runs/signoff.csv` of run 23, and run 24's release run on ac4a43f with SIGNOFF PASS. Run 24's own checks had passed every part that finished (floorplan, netlist simulations, power, clock report, views and their bad cases) when the work stopped; its region check, operand hold and bus reset edge checks on the RTL were still running, and they passed on c53ec83 (the same RTL) before.
 
+Release 1.4 is closed with runs 25 to 27: the bus reset repair (620ab7f, 40e9c80), the bench case `reset_pulse`
+that fails on release 1.3's RTL and passes on 1.4's, the bench's model of the new release edges, the documents, the
+floorplan check's new bad case, run 25's whole run from an empty build folder with its views and `runs/signoff.csv`,
+run 26's release run on 7e6d962 with SIGNOFF PASS and own checks status 0, and run 27, the same release run from an
+empty build folder, with SIGNOFF PASS on the same database.
+
 Open:
-- release 1.3's signed database was not made from an empty build folder in one run: run 22 made it from empty to the
-  first ECO round on 2b32abb, and run 23 added the second round in a copy of that folder. A whole `make signoff` from
-  an empty folder on ac4a43f has not been run; the flow has repeated byte for byte at 8 threads before (runs 19 and
-  20);
-- the release runs' DRC ran 590 of the deck's 862 rules (the sign-off command leaves the kit's extra rules out of a
-  release over 10,000 cells); runs 21 and 22 ran all 862 clean on their databases, and run 23's database differs from
-  run 22's only by the second ECO round's 10 cells and 20 nets;
+- the 1 ns least width of a reset pulse rests on the kit's Liberty (the flops' minimum reset pulse width) and the
+  input's delay cell; no pulse that short was simulated at gate level with delays, and the bench's pulses are 3.3 ns
+  and longer at RTL. The sign-off command allows at most twelve bench runs, so the pulse case runs inside
+  `reset_bus` rather than as a run of its own;
+- release runs' DRC runs 590 of the deck's 862 rules (the sign-off command leaves the kit's extra rules out of a
+  release over 10,000 cells); run 25 ran all 862 clean on release 1.4's signed database;
 - the back end's own timing reports, which read `func.sdc` with the test pins free, no longer show `aresetn`'s
   test-mode path to the AXI outputs; mode shift times it in sign-off;
 - the bench leaves some edges of the event untested, listed in [doc/verification.rst](doc/verification.rst)
@@ -241,7 +307,7 @@ Open:
   the search decision and the map release;
 - an event whose `aclk` edge comes less than one `clk` period after `rst_n` falls may be kept or lost, because the
   core reset clears the event flops asynchronously (design review D1). The interface says so; a `clk`-synchronous
-  clear of the event flops would remove the window, and release 1.3, which makes only its two repairs, leaves it;
+  clear of the event flops would remove the window, and releases 1.3 and 1.4, which make only their repairs, leave it;
 - the sign-off command's lock check fails on the release commits adac671 and f737dda beside the lock as it now
   stands (1.1's RTL), see section Source and releases;
 - the surviving mutants, each listed with what was tried and why no port shows it in
@@ -253,8 +319,8 @@ Open:
 
 ## Hand-off
 
-The committed views are release 1.3's, from run 23's signed database: its LEF, byte-equal to 1.0's, 1.1's and
-1.2's, and its Liberty models. `make signoff` leaves every hand-off view in `build/views` (in 1.1's release commit
+The committed views are release 1.4's, from run 25's signed database: its LEF, byte-equal to 1.0's to 1.3's, and
+its Liberty models. `make signoff` leaves every hand-off view in `build/views` (in 1.1's release commit
 `make eco1_signoff` leaves them in `build/eco1/views`); `make views VIEWS_DB=...` rebuilds them from any routed
 database.
 [doc/integration.rst](doc/integration.rst) says what each holds and how it was checked.
@@ -262,8 +328,8 @@ database.
 | view | file | committed |
 |---|---|---|
 | layout, SRAMs merged | `jute_rsp.gds` | no |
-| abstract | `jute_rsp.lef` | `views/` (1.0 to 1.3 alike) |
-| timing models, slow, typical and fast | `jute_rsp_<corner>.lib` | `views/` (1.3) |
+| abstract | `jute_rsp.lef` | `views/` (1.0 to 1.4 alike) |
+| timing models, slow, typical and fast | `jute_rsp_<corner>.lib` | `views/` (1.4) |
 | scan-inserted netlist | `jute_rsp.v` | no |
 | parasitics of each corner | `jute_rsp_<corner>.spef` | no |
 | constraints of each mode and corner as the SoC reads them | `jute_rsp_<mode>_<corner>.sdc` | no |
@@ -294,7 +360,7 @@ model. The flow runs with 8 threads.
 | `make picture` | the layout picture of the signed-off database in `runs/` |
 | `make check_floorplan` | holds the placed database to the floorplan and scan targets |
 | `make netsim`, `make netsim_cases` | scan shift, four-state reset and latency simulations of a netlist (`NETLIST`, default the final one), and their bad cases |
-| `make signoff` | the back end of the source as it now is to GDS, the views, the sign-off command and our own scripts; every part runs, and it fails if any failed (release 1.3, runs 22 to 24) |
+| `make signoff` | the back end of the source as it now is to GDS, the views, the sign-off command and our own scripts; every part runs, and it fails if any failed (release 1.4, runs 25 to 27) |
 | `make signed` | checks the routed design's timing and electrical bars and runs the ECO if one is missed, and its second round if the first still misses one; the signed-off database goes to `build/flow/results/ihp-sg13g2/jute_rsp/signed` |
 | `make eco`, `make eco2` | the incremental ECO on the routed database (repair, then reroute of the changed nets only), finished as flow variant `eco`, and its second round on that result (a delay cell ahead of each fast-corner hold miss on the routed parasitics first), as `eco2` |
 | `make views`, `make views_cases` | the hand-off views of the routed database (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC of each mode and the SoC's side) into `build/views`, and their bad cases |
