@@ -13,5 +13,6 @@ Result: **SIGNOFF PASS**, 31 checks passed with the release bars, frozen, levels
 the sign-off command finished at 20:40 (DRC 590 rules, 551 s). Setup +0.006 ns, hold +0.007 ns, ``power_mw``
 14.332, the bench's twelve runs 15.4 s of simulation.
 
-The own checks of this run were still running when this record was written; run 26's, on the same database and
-source, ended with status 0.
+Own checks, status 0 (the make target's whole run ended at 21:56): the floorplan check, the netlist simulations,
+power, the clock report, the views, the region check with all twelve runs, the operand hold checks and the bus reset
+edge check, each with its bad case failing as required.

@@ -285,7 +285,8 @@ excluded. Records of each run are beside this file.
      - 26_release_1_4.rst
    * - 27
      - 7e6d962
-     - release 1.4's release run from an empty build folder: SIGNOFF PASS, the same signed database as run 25
+     - release 1.4's release run from an empty build folder: SIGNOFF PASS, own checks status 0, the same signed
+       database as run 25
      - +0.006
      - 0
      - +0.007

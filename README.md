@@ -45,10 +45,10 @@ both ECO rounds and gave SIGNOFF FAIL on `rebuilt` alone, the views it was about
 of run 25's build folder, gave **SIGNOFF PASS** (31 checks passed with the release bars; frozen, levels and faults
 not applicable; `rebuilt` 4 of 4, `record` 20 of 20) and own checks status 0
 ([runs/26_release_1_4.rst](runs/26_release_1_4.rst)). Run 27, `make signoff SIGNOFF_FLAGS=--release` on a clean
-clone of 7e6d962 with an empty build folder, gave **SIGNOFF PASS** as well, and its signed database and netlist have
-the same MD5 sums as run 25's ([runs/27_release_1_4_clean.rst](runs/27_release_1_4_clean.rst)).
+clone of 7e6d962 with an empty build folder, gave **SIGNOFF PASS** and own checks status 0 as well, and its signed
+database and netlist have the same MD5 sums as run 25's ([runs/27_release_1_4_clean.rst](runs/27_release_1_4_clean.rst)).
 
-| figure | release 1.3 (runs 23, 24) | release 1.4 (run 25) | goal or bar |
+| figure | release 1.3 (runs 23, 24) | release 1.4 (runs 25 to 27) | goal or bar |
 |---|---|---|---|
 | `cell_area_um2` | 731,640 um2 | 735,630 um2 | at most 755,000 |
 | `power_mw`, sign-off workload (SRAMs an estimate) | 14.442 mW | 14.332 mW | at most 14.65 |
@@ -290,7 +290,7 @@ Release 1.4 is closed with runs 25 to 27: the bus reset repair (620ab7f, 40e9c80
 that fails on release 1.3's RTL and passes on 1.4's, the bench's model of the new release edges, the documents, the
 floorplan check's new bad case, run 25's whole run from an empty build folder with its views and `runs/signoff.csv`,
 run 26's release run on 7e6d962 with SIGNOFF PASS and own checks status 0, and run 27, the same release run from an
-empty build folder, with SIGNOFF PASS on the same database.
+empty build folder, with SIGNOFF PASS and own checks status 0 on the same database.
 
 Open:
 - the 1 ns least width of a reset pulse rests on the kit's Liberty (the flops' minimum reset pulse width) and the
@@ -373,5 +373,5 @@ model. The flow runs with 8 threads.
 `build/` may be a link to a cache folder; everything in it is rebuilt from committed files.
 
 `.ci/run` (`make ci`) passed in 15.6 minutes on a clean clone of 14b5ee4 with an empty `HOME`, beside the RTL
-checks of run 15, in 19.4 minutes on b1ab82e (the same code, with run 15's record), and in 19.6 minutes on ab76889, with 1.1's RTL and bench. On 8b9fa12 (release 1.2's documents and views) it passed in 9.0 minutes, niced beside a whole run. Release 1.1's CI, which also ran the
+checks of run 15, in 19.4 minutes on b1ab82e (the same code, with run 15's record), and in 19.6 minutes on ab76889, with 1.1's RTL and bench. On 8b9fa12 (release 1.2's documents and views) it passed in 9.0 minutes, niced beside a whole run. On b0e8559 (release 1.4's records) it passed in 10.9 minutes, beside run 27's own checks. Release 1.1's CI, which also ran the
 patched copy's front end, took 19.5 minutes on f737dda. The mutants (about 5 minutes) run beside placement.
