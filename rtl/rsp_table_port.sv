@@ -63,15 +63,16 @@ module rsp_table_port (
   assign read_wanted  = read_waiting || table_read_start;
   assign access_ready = !table_request && (write_wanted || read_wanted);
 
-  // While core_up is low we answer at once. A new request waits until the clk half has let go of the previous one,
-  // which after a reset of either side may still be under way there with the acknowledge yet to come.
+  // While core_up is low we answer every access at once, the request in flight and any waiting one. A new request
+  // waits until the clk half has let go of the previous one, which after a reset of either side may still be under
+  // way there with the acknowledge yet to come.
   assign launch = access_ready && core_up && !engaged;
-  assign refuse = access_ready && !core_up;
-  assign finish = table_request && (acknowledge || !core_up);
+  assign refuse = !core_up;
+  assign finish = table_request && (acknowledge || refuse);
 
   assign table_write_done = (finish && access_write) || (refuse && write_wanted);
-  assign table_read_done  = (finish && !access_write) || (refuse && !write_wanted);
-  assign table_error      = !core_up || acknowledge_error;
+  assign table_read_done  = (finish && !access_write) || (refuse && read_wanted);
+  assign table_error      = refuse || acknowledge_error;
 
   always_ff @(posedge aclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -80,7 +81,7 @@ module rsp_table_port (
       table_request <= 1'b0;
     end else begin
       write_waiting <= write_wanted && !launch && !refuse;
-      read_waiting  <= read_wanted && !((launch || refuse) && !write_wanted);
+      read_waiting  <= read_wanted && !(launch && !write_wanted) && !refuse;
       table_request <= launch || (table_request && !finish);
     end
   end
@@ -108,17 +109,19 @@ module rsp_table_port (
     access_strobe  <= table_write_strobe;
   end
 
-  // Core half: access sequence. The request reaches this half two clk edges late, so for three cycles after the
-  // core reset we refuse a request that the bus half may still hold from before it.
+  // Core half: access sequence. The bus half sees core_up through two aclk flops, so after a short core reset it
+  // may still launch a request on its old copy up to the first aclk edge after core_up rises, and then finish it
+  // with SLVERR. Such a request starts here at most five clk edges after core_up rises, and one launched on the new
+  // copy at least eight. We refuse every start through the sixth edge, so that an error answer means nothing was done.
   logic       start;
   logic       served;
-  logic [2:0] out_of_reset;
+  logic [6:0] out_of_reset;
   logic       stage0;
   logic       stage1;
   logic       stage2;
 
   assign start  = core_table_request && !(stage0 || stage1 || stage2 || acknowledge);
-  assign served = out_of_reset[2] && !engine_busy && !(access_map && access_write);
+  assign served = out_of_reset[6] && !engine_busy && !(access_map && access_write);
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -129,7 +132,7 @@ module rsp_table_port (
       coef_host_enable <= 1'b0;
       map_host_enable  <= 1'b0;
     end else begin
-      out_of_reset     <= {out_of_reset[1:0], 1'b1};
+      out_of_reset     <= {out_of_reset[5:0], 1'b1};
       stage0           <= start;
       stage1           <= stage0;
       stage2           <= stage1;
@@ -158,14 +161,14 @@ module rsp_table_port (
   always_ff @(posedge clk) begin
     engaged           <= core_table_request || stage0 || stage1 || stage2;
     acknowledge       <= stage2 || (acknowledge && core_table_request);
-    acknowledge_error <= !out_of_reset[2] || (start ? !served : acknowledge_error);
+    acknowledge_error <= !out_of_reset[6] || (start ? !served : acknowledge_error);
     read_load         <= stage1 && !access_write && !acknowledge_error;
   end
 
   assign table_engaged = engaged;
 
   // The bus half launches on engaged alone, which covers the acknowledge
-  assert property (@(posedge clk) disable iff (!out_of_reset[2]) !acknowledge || engaged);
+  assert property (@(posedge clk) disable iff (!out_of_reset[6]) !acknowledge || engaged);
 
   // Read data, two cycles after a served read
   logic read_clk;
