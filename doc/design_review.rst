@@ -109,11 +109,15 @@ test or run that covers it.
      - Each reset clears its domain's flops between the other clock's edges. A core reset at an ``aclk`` edge let the
        bus side's control flops see ``core_up`` and the acknowledge fall at different times, so a table access could
        hang or be answered twice, and a bus reset at an ``rx_sof`` could let a frame copy half-reset configuration.
+       After a core reset shorter than a ``clk`` cycle the bus side's copy of ``core_up`` still read 1, so a table
+       write handshaken as the core came up answered SLVERR and was carried out.
      - serious
      - ``core_up`` and the table request cross through two-flop level synchronizers, and the table port's held
-       access and acknowledge take no reset. Every ``aclk`` flop takes the bus reset from two flops that sample
-       the ``aresetn`` synchronizer, so the configuration registers and the write path that loads them change only at
-       ``aclk`` edges, and a pulse with no ``aclk`` edge inside still resets them.
+       access and acknowledge take no reset. The core side refuses every table request that starts up to the sixth
+       ``clk`` edge after ``core_up`` rises, which covers every request launched on the old copy, and while the copy
+       is low the bus side refuses waiting accesses too. Every ``aclk`` flop takes the bus reset from two flops that
+       sample the ``aresetn`` synchronizer, so the configuration registers and the write path that loads them change
+       only at ``aclk`` edges, and a pulse with no ``aclk`` edge inside still resets them.
      - random-reset simulation of the table port against every access (not part of the bench); bench runs
        ``reset_core`` and ``reset_bus`` (with case ``reset_pulse``, pulses that hold no ``aclk`` edge);
        ``make bus_reset_edges``

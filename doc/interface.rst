@@ -410,10 +410,13 @@ counters, the detection list and its drop flag (plan, section Detection list), p
 of every track. The contents of the four SRAM tables are kept, except that a word being written in the cycle in which
 ``rst_n`` falls may be lost. After release the clutter stream stays inactive until the next accepted ``rx_sof``, and
 the background is reseeded until one complete snapshot of 512 samples has been written (``STATUS.SEEDING``). The bus
-side stays up: registers keep their values, and every table access answers SLVERR. An access in progress when
-``rst_n`` is asserted answers SLVERR and may already have been carried out. When ``rst_n`` falls less than one
-``clk`` period before the ``aclk`` edge at which the answer is given, the access has been carried out and may answer
-OKAY.
+side stays up: registers keep their values, and every table access answers SLVERR, including one still waiting behind
+another. An access in progress when ``rst_n`` is asserted answers SLVERR and may already have been carried out. When
+``rst_n`` falls less than one ``clk`` period before the ``aclk`` edge at which the answer is given, the access has
+been carried out and may answer OKAY. A table access handshaken after ``rst_n`` falls and before the eighth rising
+``clk`` edge after it rises answers SLVERR and changes nothing, and one handshaken at that edge or later is served.
+The core acts again from the third edge, so an access handshaken at one of the first two or three ``aclk`` edges at
+which the core acts is refused although the core is up.
 ``IRQ_STATUS`` keeps its bits, so a ``DETECTIONS_DROPPED`` set before the reset stays set until software clears it.
 An event reaches ``IRQ_STATUS`` at the first ``aclk`` edge after the core raises it, and ``rst_n`` clears the core's
 event flops as it falls. An event is therefore set if its ``aclk`` edge comes before ``rst_n`` falls, and lost if
@@ -455,7 +458,7 @@ Where requests meet
      - host access while ``ENGINE_BUSY`` is 1
      - SLVERR, nothing changes
    * - any table
-     - host access while the core is in reset
+     - host access while the core is in reset, or before the eighth rising ``clk`` edge after ``rst_n`` rises
      - SLVERR, nothing changes
    * - any table
      - the core enters reset during an access

@@ -349,8 +349,13 @@ leaves no false event behind. An event from ``clk`` to ``aclk`` is a pulse two `
 one ``aclk`` edge samples. A table access is a four-phase request and acknowledge: the bus side raises the request
 with address and data held, the core side answers with an acknowledge and held read data and error flag, the bus
 side drops the request, and the core side drops the acknowledge. The bus side answers SLVERR by itself while
-``core_up`` is low. A core reset clears ``core_up`` between clock edges, so the bus side takes it through a two-flop
-synchronizer (``rsp_level_sync``) and decides only on that copy, which may trail the reset by two ``aclk`` cycles.
+``core_up`` is low, for the request in flight and for any access waiting behind it. A core reset clears ``core_up``
+between clock edges, so the bus side takes it through a two-flop synchronizer (``rsp_level_sync``) and decides only
+on that copy, which may trail the reset by two ``aclk`` cycles. After a pulse on ``rst_n`` shorter than a ``clk``
+cycle the copy still reads 1 for up to three ``aclk`` edges, so the bus side may launch a request that it then
+answers with SLVERR when the copy falls. Such a request starts in the core side at most five ``clk`` edges after
+``core_up`` rises, and the first one launched on the new copy no earlier than eight, so the core side refuses every
+request that starts up to the sixth edge. An error answer then always means that the table was not changed.
 The core reset leaves the table port's acknowledge, error flag and read data alone, so they too change only on
 ``clk`` edges, and instead turns the answer of an access in progress into an error. In the other direction the
 table request reaches the core through a second ``rsp_level_sync``, and the held address and data take no reset.
