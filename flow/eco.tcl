@@ -162,8 +162,19 @@ est::set_parasitics_src placement
 global_route -start_incremental
 set index 0
 foreach pin $hold_pins {
-  insert_buffer -buffer_cell [lindex [get_lib_cells sg13g2_dlygate4sd1_1] 0] -net [get_nets -of_objects $pin] \
-    -load_pins [list $pin] -buffer_name eco_hold_$index -net_name eco_hold_net_$index
+  # An SRAM input net from its buffer at the keep-out edge is dont-touch, so the delay cell goes ahead of that buffer
+  set load $pin
+  set net [get_nets -of_objects $pin]
+  if {[[$block findNet [get_full_name $net]] isDoNotTouch]} {
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    set load [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+    if {[llength $driver] != 1 || [llength $load] != 1} {
+      error "eco: the dont-touch net at [get_full_name $pin] is not driven by a buffer"
+    }
+    set net [get_nets -of_objects $load]
+  }
+  insert_buffer -buffer_cell [lindex [get_lib_cells sg13g2_dlygate4sd1_1] 0] -net $net \
+    -load_pins [list $load] -buffer_name eco_hold_$index -net_name eco_hold_net_$index
   incr index
 }
 puts "eco: $index hold misses on routed parasitics given a delay cell:\
