@@ -7,7 +7,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
   WORK_HOME=$(BUILD)
 OPENROAD = openroad -exit -no_init -threads 8
 
-.PHONY: synth floorplan place cts route final eco eco2 check_floorplan check_floorplan_case picture model ci power breakdown power_case clock_report clock_report_case netsim netsim_cases views views_cases region_check region_check_case operand_hold signed signoff own_checks clean
+.PHONY: synth floorplan place cts route final eco eco2 eco3 check_floorplan check_floorplan_case picture model ci power breakdown power_case clock_report clock_report_case netsim netsim_cases views views_cases region_check region_check_case operand_hold signed signoff own_checks clean
 
 synth:
 	$(ORFS) synth
@@ -28,26 +28,33 @@ final:
 	$(ORFS) finish
 
 # Timing ECO rounds, each finished as a flow variant of its own: eco repairs the routed database, and eco2 the
-# result of eco where that still misses a bar, giving a fast-corner hold miss a delay cell before it repairs
+# result of eco where that still misses a bar, giving a fast-corner hold miss a delay cell before it repairs. eco3
+# repairs the result of eco2 where that still misses, with 0.05 ns of setup margin: the resizer times the nets that
+# it changes on placement estimates, and in run 28 a path that eco2 left at +0.005 ns read -0.040 ns once routed.
 ECO2_RESULTS := $(BUILD)/results/ihp-sg13g2/jute_rsp/eco2
+ECO3_RESULTS := $(BUILD)/results/ihp-sg13g2/jute_rsp/eco3
 
 define eco_round
 mkdir -p $(3)
 cp $(2)/6_final.odb $(3)/6_0_base.odb
 $(ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-  ECO_ODB=$(3)/6_0_base.odb ECO_SPEF=$(2)/6_final.spef ECO_HOLD_MEND=$(4)
+  ECO_ODB=$(3)/6_0_base.odb ECO_SPEF=$(2)/6_final.spef ECO_HOLD_MEND=$(4) SETUP_SLACK_MARGIN=$(5)
 cp $(3)/6_1_fill.sdc $(3)/6_final.sdc
 $(ORFS) FLOW_VARIANT=$(1) do-6_report do-gds
 endef
 
 eco: $(ECO_RESULTS)/6_final.odb
 eco2: $(ECO2_RESULTS)/6_final.odb
+eco3: $(ECO3_RESULTS)/6_final.odb
 
 $(ECO_RESULTS)/6_final.odb: $(RESULTS)/6_final.odb flow/eco.tcl
-	$(call eco_round,eco,$(RESULTS),$(ECO_RESULTS),0)
+	$(call eco_round,eco,$(RESULTS),$(ECO_RESULTS),0,0)
 
 $(ECO2_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_final.odb flow/eco.tcl
-	$(call eco_round,eco2,$(ECO_RESULTS),$(ECO2_RESULTS),1)
+	$(call eco_round,eco2,$(ECO_RESULTS),$(ECO2_RESULTS),1,0)
+
+$(ECO3_RESULTS)/6_final.odb: $(ECO2_RESULTS)/6_final.odb flow/eco.tcl
+	$(call eco_round,eco3,$(ECO2_RESULTS),$(ECO3_RESULTS),1,0.05)
 
 # Closure check of the database in results folder $(1), verdict into file $(2), logged in variant $(3)
 closure_check = $(ORFS) FLOW_VARIANT=$(3) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_check \
@@ -58,19 +65,24 @@ closure_check = $(ORFS) FLOW_VARIANT=$(3) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl 
 SIGNED := $(BUILD)/results/ihp-sg13g2/jute_rsp/signed
 ECO_CHECK = $(ECO_RESULTS)/closure.txt
 ECO2_CHECK = $(ECO2_RESULTS)/closure.txt
+ECO3_CHECK = $(ECO3_RESULTS)/closure.txt
 signed: final
 	$(MAKE) $(SIGNED)/source.txt
 
 # Redone when the routed database or the ECO script is newer than the signed copy
 $(SIGNED)/source.txt: $(RESULTS)/6_final.odb flow/eco.tcl flow/config.mk
-	mkdir -p $(ECO_RESULTS) $(ECO2_RESULTS)
-	rm -f $(ECO_CHECK) $(ECO2_CHECK)
+	mkdir -p $(ECO_RESULTS) $(ECO2_RESULTS) $(ECO3_RESULTS)
+	rm -f $(ECO_CHECK) $(ECO2_CHECK) $(ECO3_CHECK)
 	$(call closure_check,$(RESULTS),$(ECO_CHECK),eco)
 	source=$(RESULTS); \
 	if grep -qx missed $(ECO_CHECK); then \
 	  $(MAKE) eco || exit 1; source=$(ECO_RESULTS); \
 	  $(call closure_check,$(ECO_RESULTS),$(ECO2_CHECK),eco2) || exit 1; \
-	  if grep -qx missed $(ECO2_CHECK); then $(MAKE) eco2 || exit 1; source=$(ECO2_RESULTS); \
+	  if grep -qx missed $(ECO2_CHECK); then \
+	    $(MAKE) eco2 || exit 1; source=$(ECO2_RESULTS); \
+	    $(call closure_check,$(ECO2_RESULTS),$(ECO3_CHECK),eco3) || exit 1; \
+	    if grep -qx missed $(ECO3_CHECK); then $(MAKE) eco3 || exit 1; source=$(ECO3_RESULTS); \
+	    elif ! grep -qx met $(ECO3_CHECK); then echo "no closure verdict after eco2"; exit 1; fi; \
 	  elif ! grep -qx met $(ECO2_CHECK); then echo "no closure verdict after eco"; exit 1; fi; \
 	elif ! grep -qx met $(ECO_CHECK); then echo "no closure verdict"; exit 1; fi; \
 	rm -rf $(SIGNED) && mkdir -p $(SIGNED) && \
