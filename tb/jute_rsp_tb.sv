@@ -49,6 +49,16 @@ module jute_rsp_tb;
   localparam int PULSE_AFTER_WORD = 33;
   localparam int PULSE_QUIET_EDGES = 32;
 
+  // Coefficient halves of case reset_core that the reset_core run accesses around pulses on rst_n after its own
+  // checks: a write to word 50's bits [31:0] at 0x1190 and a read of word 54's bits [63:32] at 0x11B4 after each
+  // pulse, and a write to word 34's bits [31:0] at 0x1110 with that read, both in progress as a pulse falls
+  localparam int CORE_PULSE_WORD = 50;
+  localparam int CORE_PULSE_READ_WORD = 54;
+  localparam int CORE_PULSE_CUT_WORD = 34;
+  localparam logic [3:0] CORE_PULSE_STROBE = 4'hA;
+  // A table access handshaken before this rising clk edge after rst_n rises is refused, one at it or later is served
+  localparam int TABLE_SERVE_EDGE = 8;
+
   localparam logic [1:0] OKAY = 2'd0;
   localparam logic [1:0] SLVERR = 2'd2;
 
@@ -88,7 +98,9 @@ module jute_rsp_tb;
   end
 
   // Ports
-  logic        rst_n = 1'b1;
+  logic        rst_n_cycles = 1'b1;
+  logic        rst_n_pulse = 1'b1;
+  wire         rst_n = rst_n_cycles && rst_n_pulse;
   logic        aresetn_cycles = 1'b1;
   logic        aresetn_pulse = 1'b1;
   wire         aresetn = aresetn_cycles && aresetn_pulse;
@@ -591,7 +603,7 @@ module jute_rsp_tb;
   // value they start from
   initial begin : power_on_reset
     #(1ps);
-    rst_n = 1'b0;
+    rst_n_cycles = 1'b0;
     aresetn_cycles = 1'b0;
   end
 
@@ -616,7 +628,7 @@ module jute_rsp_tb;
     lfsr = {lfsr[30:0], lfsr[31] ^ lfsr[21] ^ lfsr[1] ^ lfsr[0]};
 
     core_pin = !(cycle < POWER_ON_RELEASE || (cycle >= core_reset_from && cycle < core_reset_to));
-    rst_n <= core_pin;
+    rst_n_cycles <= core_pin;
     aresetn_cycles <= !(cycle < POWER_ON_RELEASE || (cycle >= bus_reset_from && cycle < bus_reset_to));
     if (!rst_n) core_low = core_low + 1;
     else core_low = 0;
@@ -1505,9 +1517,9 @@ module jute_rsp_tb;
     end
     wait_cycle(pulse_cycle);
     #(period_ns * 0.125 * 1ns);
-    rst_n = 1'b0;
+    rst_n_pulse = 1'b0;
     #(period_ns * 0.25 * 1ns);
-    rst_n = 1'b1;
+    rst_n_pulse = 1'b1;
     frames_accepted = 0;
     wait_cycle(cycle + 4);
     test_mode <= 1'b0;
@@ -1522,6 +1534,324 @@ module jute_rsp_tb;
       end
     end
     finish_run(3'b000, 32'h11);
+  endtask
+
+  // The reset_core run goes on, with the core idle, with pulses on rst_n that meet no clk edge and coefficient
+  // accesses around them. Rising clk edges after such a pulse are named C1, C2, ... and the core acts from C3.
+
+  // rst_n low for width_ps from offset_ps after the rising clk edge of cycle edge_cycle, so that no clk edge sees it
+  // low. rst_n_pulse drives the pin next to the cycle-based level of core_side, which stays high. A pulse between two
+  // falling edges of clk escapes core_side, so we clear here what it clears while rst_n is asserted.
+  task automatic core_pulse(input int edge_cycle, input int offset_ps, input int width_ps);
+    int period_ps;
+    period_ps = int'(period_ns * 1000.0);
+    if (cycle >= edge_cycle) begin
+      case_fail($sformatf("cycle %0d is no clk edge still to come for the pulse on rst_n", edge_cycle));
+      return;
+    end
+    if (offset_ps <= 0 || width_ps <= 0 || offset_ps + width_ps >= period_ps) begin
+      case_fail($sformatf("rst_n low from %0d ps for %0d ps after a clk edge meets the next one, %0d ps later",
+                          offset_ps, width_ps, period_ps));
+      return;
+    end
+    if (rst_n_cycles !== 1'b1 || test_mode !== 1'b0) begin
+      case_fail("the pulse on rst_n meets a core reset of core_side or test mode");
+      return;
+    end
+    do @(posedge clk); while (cycle < edge_cycle);
+    #(offset_ps * 1ps);
+    rst_n_pulse = 1'b0;
+    cr_hold = '0;
+    rec_hold = '0;
+    rec_waiting = 1'b0;
+    rec_offered = 1'b0;
+    frames_accepted = 0;
+    #(width_ps * 1ps);
+    rst_n_pulse = 1'b1;
+  endtask
+
+  function automatic string core_pulse_story(input int edge_cycle, input int offset_ps, input int width_ps);
+    string phase;
+    phase = "not an aclk edge";
+    if (edge_cycle % 2 == 1) phase = "an aclk edge";
+    return $sformatf("rst_n low %0.1f ns after the clk edge of cycle %0d (%s) for %0.1f ns", offset_ps / 1000.0,
+                     edge_cycle, phase, width_ps / 1000.0);
+  endfunction
+
+  function automatic string rise_edge(input int pulse_edge, input int edge_cycle);
+    return $sformatf("C%0d (cycle %0d)", edge_cycle - pulse_edge, edge_cycle);
+  endfunction
+
+  function automatic string response_name(input logic [1:0] response);
+    if (response === OKAY) return "OKAY";
+    if (response === SLVERR) return "SLVERR";
+    return $sformatf("%b", response);
+  endfunction
+
+  function automatic logic [31:0] strobed(input logic [31:0] word, input logic [31:0] data, input logic [3:0] strobe);
+    logic [31:0] bytes;
+    bytes = {{8{strobe[3]}}, {8{strobe[2]}}, {8{strobe[1]}}, {8{strobe[0]}}};
+    return (word & ~bytes) | (data & bytes);
+  endfunction
+
+  // Each access has had its one answer, and none follows in PULSE_QUIET_EDGES aclk edges
+  task automatic no_second_answer(input string what);
+    for (int count = 0; count < PULSE_QUIET_EDGES && !failed; count++) begin
+      if (s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0) begin
+        fail($sformatf("%s: a second answer, bvalid %0d and rvalid %0d at cycle %0d", what, s_axi_bvalid,
+                       s_axi_rvalid, cycle));
+      end
+      axi_point();
+    end
+  endtask
+
+  // A pulse on rst_n after the clk edge C0, which is an aclk edge or not as asked, and then a write of
+  // CORE_PULSE_WORD, a read of CORE_PULSE_READ_WORD or both, handshaken at C<take>, an aclk edge. The write has strobe
+  // CORE_PULSE_STROBE and data that differ from the word in every bit. Handshaken before C<TABLE_SERVE_EDGE>, each
+  // access answers SLVERR, a read with rdata 0, and the word keeps its value. Handshaken at that edge or later, each
+  // is served and answers OKAY 4 to 12 aclk cycles later, and the written bytes read back.
+  task automatic pulse_before_access(input bit after_aclk_edge, input int offset_ps, input int width_ps,
+                                     input int take, input bit do_write, input bit do_read);
+    logic [1:0] write_response;
+    logic [1:0] read_response;
+    logic [1:0] expected_response;
+    logic [31:0] value;
+    logic [31:0] kept;
+    logic [31:0] data;
+    logic [31:0] expected;
+    logic [31:0] read_kept;
+    logic [15:0] address;
+    logic [15:0] read_address;
+    int write_edge;
+    int read_edge;
+    int write_latency;
+    int read_latency;
+    int pulse_edge;
+    int take_edge;
+    bit served;
+    string kind;
+    string latency;
+    string what;
+
+    address = 16'(COEF_BASE + 8 * CORE_PULSE_WORD);
+    read_address = 16'(COEF_BASE + 8 * CORE_PULSE_READ_WORD + 4);
+    kept = coef_words[CORE_PULSE_WORD][31:0];
+    read_kept = coef_words[CORE_PULSE_READ_WORD][63:32];
+    data = ~kept;
+
+    // C0 comes late enough for an access at C1 to be offered three cycles ahead, at an AXI point still to come
+    pulse_edge = cycle + 8;
+    if ((pulse_edge % 2 == 1) != after_aclk_edge) pulse_edge++;
+    take_edge = pulse_edge + take;
+    if (take_edge % 2 != 1) begin
+      case_fail($sformatf("C%0d after a pulse following the clk edge of cycle %0d is no aclk edge", take, pulse_edge));
+      return;
+    end
+    served = take >= TABLE_SERVE_EDGE;
+    expected_response = served ? OKAY : SLVERR;
+    latency = "";
+    if (served) latency = " 4 to 12 aclk cycles after the handshake";
+    kind = "read";
+    if (do_write) kind = do_read ? "write and read" : "write";
+    what = $sformatf("%s: coefficient %s handshaken at %s", core_pulse_story(pulse_edge, offset_ps, width_ps), kind,
+                     rise_edge(pulse_edge, take_edge));
+
+    fork
+      core_pulse(pulse_edge, offset_ps, width_ps);
+      begin
+        axi_point_at(take_edge - 3);
+        axi_access(do_write, address, data, CORE_PULSE_STROBE, do_read, read_address, 1'b1, 0, write_response,
+                   read_response, value, write_edge, read_edge, write_latency, read_latency);
+      end
+    join
+    if (failed) return;
+    if ((do_write && write_edge != take_edge) || (do_read && read_edge != take_edge)) begin
+      fail($sformatf("%s: the handshake was at cycle %0d, planned %0d", what, do_write ? write_edge : read_edge,
+                     take_edge));
+      return;
+    end
+    if (do_write && (write_response !== expected_response
+                     || (served && (write_latency < 4 || write_latency > 12)))) begin
+      fail($sformatf("%s: the write of %h with strobe %b to %h answered %s at %s, expected %s%s", what, data,
+                     CORE_PULSE_STROBE, address, response_name(write_response),
+                     rise_edge(pulse_edge, write_edge + 2 * write_latency), response_name(expected_response),
+                     latency));
+    end else if (do_read && (read_response !== expected_response || value !== (served ? read_kept : 32'h0)
+                             || (served && (read_latency < 4 || read_latency > 12)))) begin
+      fail($sformatf("%s: the read of %h answered %s with %h at %s, expected %s with %h%s", what, read_address,
+                     response_name(read_response), value, rise_edge(pulse_edge, read_edge + 2 * read_latency),
+                     response_name(expected_response), served ? read_kept : 32'h0, latency));
+    end
+    no_second_answer(what);
+    if (failed || !do_write) return;
+
+    // The word, written back if the write was served
+    expected = served ? strobed(kept, data, CORE_PULSE_STROBE) : kept;
+    bus_read(address, OKAY, value);
+    if (!failed && value !== expected) begin
+      fail($sformatf("%s: the write of %h with strobe %b to %h answered %s at %s, and the word then reads %h, expected %h",
+                     what, data, CORE_PULSE_STROBE, address, response_name(write_response),
+                     rise_edge(pulse_edge, write_edge + 2 * write_latency), value, expected));
+    end
+    if (failed || !served) return;
+    bus_write(address, kept, 4'hF, OKAY);
+    bus_read(address, OKAY, value);
+    if (!failed && value !== kept) begin
+      fail($sformatf("after the %s: %h reads %h once written back, expected %h", what, address, value, kept));
+    end
+  endtask
+
+  // A write of CORE_PULSE_CUT_WORD and a read of CORE_PULSE_READ_WORD handshaken together at aclk edge A0, and a
+  // pulse on rst_n after the clk edge A0 + step, while the write is in flight and the read waits behind it. Each
+  // answers SLVERR once, the read with rdata 0. The write may already have been carried out, so its word may read
+  // either value, and we write it back.
+  task automatic pulse_cuts_table_pair(input int step, input int offset_ps, input int width_ps);
+    logic [1:0] write_response;
+    logic [1:0] read_response;
+    logic [31:0] value;
+    logic [31:0] kept;
+    logic [31:0] data;
+    logic [31:0] merged;
+    logic [15:0] address;
+    logic [15:0] read_address;
+    int write_edge;
+    int read_edge;
+    int write_latency;
+    int read_latency;
+    int take_edge;
+    int pulse_edge;
+    string what;
+
+    address = 16'(COEF_BASE + 8 * CORE_PULSE_CUT_WORD);
+    read_address = 16'(COEF_BASE + 8 * CORE_PULSE_READ_WORD + 4);
+    kept = coef_words[CORE_PULSE_CUT_WORD][31:0];
+    data = ~kept;
+    merged = strobed(kept, data, CORE_PULSE_STROBE);
+    take_edge = cycle + 6;
+    if (take_edge % 2 != 1) take_edge++;
+    pulse_edge = take_edge + step;
+    what = $sformatf("coefficient write of %h with strobe %b to %h and read of %h handshaken at cycle %0d, %s",
+                     data, CORE_PULSE_STROBE, address, read_address, take_edge,
+                     core_pulse_story(pulse_edge, offset_ps, width_ps));
+
+    fork
+      core_pulse(pulse_edge, offset_ps, width_ps);
+      begin
+        axi_point_at(take_edge - 3);
+        axi_access(1'b1, address, data, CORE_PULSE_STROBE, 1'b1, read_address, 1'b1, 0, write_response,
+                   read_response, value, write_edge, read_edge, write_latency, read_latency);
+      end
+    join
+    if (failed) return;
+    if (write_edge != take_edge || read_edge != take_edge) begin
+      fail($sformatf("%s: the handshakes were at cycles %0d and %0d", what, write_edge, read_edge));
+    end else if (write_response !== SLVERR) begin
+      fail($sformatf("%s: the write answered %s at cycle %0d, expected SLVERR", what, response_name(write_response),
+                     write_edge + 2 * write_latency));
+    end else if (read_response !== SLVERR || value !== 32'h0) begin
+      fail($sformatf("%s: the waiting read answered %s with %h at cycle %0d, expected SLVERR with 00000000", what,
+                     response_name(read_response), value, read_edge + 2 * read_latency));
+    end
+    no_second_answer(what);
+    if (failed) return;
+    bus_read(address, OKAY, value);
+    if (!failed && value !== kept && value !== merged) begin
+      fail($sformatf("after the %s: the word reads %h, neither %h nor %h", what, value, kept, merged));
+    end
+    bus_write(address, kept, 4'hF, OKAY);
+    bus_read(address, OKAY, value);
+    if (!failed && value !== kept) begin
+      fail($sformatf("after the %s: %h reads %h once written back, expected %h", what, address, value, kept));
+    end
+  endtask
+
+  task automatic run_core_pulses();
+    logic [1:0] write_response;
+    logic [1:0] read_response;
+    logic [31:0] value;
+    logic [15:0] cut_address;
+    logic [15:0] read_address;
+    int write_edge;
+    int read_edge;
+    int write_latency;
+    int read_latency;
+    int period_ps;
+    int answer_step;
+    int pulses;
+
+    reg_expect(ADDR_STATUS, 32'h11, "STATUS before the pulses on rst_n");
+    coefficients_expect("coefficients before the pulses on rst_n");
+    if (failed) return;
+    period_ps = int'(period_ns * 1000.0);
+    pulses = 0;
+
+    // Pulses of 2.4 ns at 5.8 ns and 4.3 ns at 1.9 ns after the edge, and of 1 to 8 ns each at 0.2 ns, midway and
+    // as late as leaves 0.1 ns before the next edge, after a clk edge that is not an aclk edge and after one that
+    // is. After each a write, a read, and both together, at each aclk edge from the first after the pulse to the
+    // first at or after C<TABLE_SERVE_EDGE>. The first edge at which the core acts is C3 in the first phase and C4
+    // in the second, and the last one refused C7 and C6.
+    for (int phase = 0; phase < 2 && !failed; phase++) begin
+      for (int shape = 0; shape < 26 && !failed; shape++) begin
+        int offset_ps;
+        int width_ps;
+        int latest;
+        if (shape == 0) begin
+          offset_ps = 5800;
+          width_ps = 2400;
+        end else if (shape == 1) begin
+          offset_ps = 1900;
+          width_ps = 4300;
+        end else begin
+          width_ps = 1000 * ((shape - 2) / 3 + 1);
+          latest = (period_ps - width_ps - 100) / 100 * 100;
+          case ((shape - 2) % 3)
+            0: offset_ps = 200;
+            1: offset_ps = (200 + latest) / 200 * 100;
+            default: offset_ps = latest;
+          endcase
+        end
+        for (int take = phase + 1; take <= TABLE_SERVE_EDGE + 1 && !failed; take += 2) begin
+          pulse_before_access(phase == 1, offset_ps, width_ps, take, 1'b1, 1'b0);
+          pulse_before_access(phase == 1, offset_ps, width_ps, take, 1'b0, 1'b1);
+          pulse_before_access(phase == 1, offset_ps, width_ps, take, 1'b1, 1'b1);
+          pulses += 3;
+        end
+      end
+    end
+    if (failed) return;
+
+    // The same write and read without a pulse: the write is answered first, answer_step cycles after A0, and the
+    // read after it
+    cut_address = 16'(COEF_BASE + 8 * CORE_PULSE_CUT_WORD);
+    read_address = 16'(COEF_BASE + 8 * CORE_PULSE_READ_WORD + 4);
+    axi_access(1'b1, cut_address, coef_words[CORE_PULSE_CUT_WORD][31:0], CORE_PULSE_STROBE, 1'b1, read_address,
+               1'b0, 0, write_response, read_response, value, write_edge, read_edge, write_latency, read_latency);
+    if (failed) return;
+    if (write_edge != read_edge || write_response !== OKAY || read_response !== OKAY
+        || value !== coef_words[CORE_PULSE_READ_WORD][63:32] || read_latency <= write_latency) begin
+      fail($sformatf("coefficient write to %h and read of %h at cycles %0d and %0d answered %s after %0d and %s with %h after %0d aclk cycles, expected OKAY, then OKAY with %h",
+                     cut_address, read_address, write_edge, read_edge, response_name(write_response), write_latency,
+                     response_name(read_response), value, read_latency, coef_words[CORE_PULSE_READ_WORD][63:32]));
+      return;
+    end
+    answer_step = 2 * write_latency;
+
+    // Pulses after each clk edge from A0 on, as long as rst_n falls more than one clk period before the aclk edge
+    // A0 + answer_step at which the write would be answered, so that the interface leaves no OKAY open
+    for (int step = 0; step <= answer_step - 2 && !failed; step++) begin
+      pulse_cuts_table_pair(step, 1900, 4300);
+      pulse_cuts_table_pair(step, 200, 1000);
+      pulse_cuts_table_pair(step, 7500, 1000);
+      pulse_cuts_table_pair(step, 300, 8000);
+      pulses += 4;
+    end
+
+    coefficients_expect("coefficients after the pulses on rst_n");
+    registers_expect("register after the pulses on rst_n");
+    reg_expect(ADDR_STATUS, 32'h11, "STATUS after the pulses on rst_n");
+    reg_expect(ADDR_IRQ_STATUS, 32'h0, "IRQ_STATUS after the pulses on rst_n");
+    reg_expect(ADDR_FRAME_COUNT, 32'h0, "FRAME_COUNT after the pulses on rst_n");
+    if (!failed) $display("%0d pulses on rst_n with no clk edge inside met coefficient accesses", pulses);
   endtask
 
   task automatic run_reset_bus();
@@ -2517,7 +2847,10 @@ module jute_rsp_tb;
         "workload": run_workload(3);
         "beams16": run_workload(2);
         "idle": run_idle();
-        "reset_core": run_reset_core();
+        "reset_core": begin
+          run_reset_core();
+          if (!failed) run_core_pulses();
+        end
         "reset_bus": begin
           run_reset_bus();
           if (!failed) run_bus_pulse_case();
