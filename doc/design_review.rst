@@ -119,8 +119,8 @@ test or run that covers it.
        sample the ``aresetn`` synchronizer, so the configuration registers and the write path that loads them change
        only at ``aclk`` edges, and a pulse with no ``aclk`` edge inside still resets them.
      - random-reset simulation of the table port against every access (not part of the bench); bench runs
-       ``reset_core`` and ``reset_bus`` (with case ``reset_pulse``, pulses that hold no ``aclk`` edge);
-       ``make bus_reset_edges``
+       ``reset_core`` (with 730 ``rst_n`` pulses that hold no ``clk`` edge against table accesses) and
+       ``reset_bus`` (with case ``reset_pulse``, pulses that hold no ``aclk`` edge); ``make bus_reset_edges``
    * - C1
      - The plan named ``image_valid`` as the start of the image region without saying who owns it. Were it a flop of
        the beamformer, the clutter's valid would have cleared before the region passed its first edge, and every

@@ -28,7 +28,8 @@ Runs
      - ``rst_n`` alone in mid-frame, a table read during the reset, the exact release edge, reseeding, and the
        test-mode bypass of both synchronizers. Last, in test mode, a pulse on ``rst_n`` that meets no clock edge,
        in the one cycle in which bin 10 waits for the lanes, after which the map must still hold the previous
-       frame's powers in that bin
+       frame's powers in that bin. Then, with the core idle, 730 pulses on ``rst_n`` between two ``clk`` edges
+       against coefficient accesses (section Release 1.5)
    * - ``reset_bus``
      - ``aresetn`` alone with a write in flight; the core finishes its frame and accepts no more; access in the
        first cycle after release, taken at the exact edge. Also drops tracks on a miss and divides by zero in the
@@ -526,3 +527,43 @@ On release 1.3's RTL the run failed with ``BENCH FAIL AXI outputs or irq are not
 no enabled status bit is set (after aresetn low 4.0 ns after an aclk edge for 10.4 ns)``, with ``CTRL`` reading 1,
 and with the cut coefficient read answered 9 cycles after its handshake. ``make bus_reset_edges`` passes on release
 1.4's RTL with 356 changes, all at clock edges.
+
+Release 1.5
+-----------
+
+Release 1.5 repairs the table port after a pulse on ``rst_n`` shorter than a ``clk`` cycle. The bus side's copy of
+``core_up`` trails the core by two ``aclk`` edges, so after such a pulse it still read 1 at the first edge at which
+the core acted again. A coefficient write handshaken there was launched, answered SLVERR when the copy fell, and
+carried out by the core side, whose refusal ended three cycles after the reset. A read waiting behind a refused
+write was launched once the copy read 1 again and answered OKAY. The core side now refuses every request that starts
+up to the sixth ``clk`` edge after ``core_up`` rises, and while the copy reads 0 the bus side answers waiting
+accesses too.
+
+The ``reset_core`` run goes on, with the core idle, with pulses on ``rst_n`` that the bench drives as the cycle-based
+level ANDed with ``rst_n_pulse``, placed at an exact offset after a rising ``clk`` edge and refused if they would
+reach the next edge. Naming the rising ``clk`` edges after the pulse C1, C2 and so on:
+
+- 702 pulses: the two failing shapes (5.8 ns after the edge and 2.4 ns long, 1.9 ns and 4.3 ns) and widths of 1 to
+  8 ns at 0.2 ns, midway and 0.1 ns before the next edge, after an edge that is an ``aclk`` edge and after one that
+  is not. After each, a coefficient write with strobe 0xA and every bit changed, a read, or both, handshaken at one
+  ``aclk`` edge from the first after the pulse to the first at or after C8, which covers the first edge at which the
+  core acts (C3 or C4). Before C8 each access must answer SLVERR, a read with ``rdata`` 0, and the word must read
+  back unchanged. From C8 on it must answer OKAY 4 to 12 ``aclk`` cycles later, and the written bytes must read back.
+- 28 pulses after a write and a read handshaken together at ``aclk`` edge A0, one after each ``clk`` edge from A0 to
+  two edges before the write's answer, in four shapes. Both must answer SLVERR, the read with ``rdata`` 0. The
+  written word may hold either value, as the interface allows, and is written back.
+- Every access gets one answer, and none follows in 32 ``aclk`` edges. All 64 coefficient words, the registers,
+  ``STATUS``, ``IRQ_STATUS`` and ``FRAME_COUNT`` are checked before and after.
+
+On release 1.4's table port the run failed at its first check with ``rst_n low 5.8 ns after the clk edge of cycle
+284438 (not an aclk edge) for 2.4 ns: coefficient write handshaken at C3 (cycle 284441): the write of d26aff73 with
+strobe 1010 to 1190 answered SLVERR at C5 (cycle 284443), and the word then reads d295ff8c, expected 2d95008c``. With
+the sweep switched off in a private copy of the bench, the pair failed with ``the waiting read answered OKAY with
+da5b4646 at cycle 284209, expected SLVERR with 00000000``, and a copy that went on after each failure counted 224
+misses. The other eleven runs passed on release 1.4. On release 1.5's RTL all twelve pass, and with ``LANES`` at 4
+the 730 pulses pass too (a one-off run of the ``idle`` case made for four lanes, since ``reset_core``'s own checks
+know the two-lane timing only). Map reads around a pulse are not covered.
+
+The bench sees the pulses in one simulation without delays. The bound behind the refusal, that a request launched on
+the old copy starts at most five ``clk`` edges after ``core_up`` rises, allows for the fall meeting the copy's first
+flop in its setup window, which no simulation shows.
