@@ -294,3 +294,25 @@ excluded. Records of each run are beside this file.
      - clean (590 rules)
      - 735,630
      - 27_release_1_4_clean.rst
+   * - 28
+     - ffa4746, ECO rounds redone with 6d30df8 and 2d06f37
+     - release 1.5's whole run from an empty build folder; second ECO round stopped on a dont-touch net, then a
+       setup miss of -0.039 ns after it, repaired by a third round; SIGNOFF FAIL on ``rebuilt`` alone (the views it
+       was about to commit)
+     - +0.143
+     - 0
+     - +0.030
+     - 0
+     - clean
+     - 735,612
+     - 28_release_1_5_record.rst
+   * - 29
+     - d04e187
+     - release 1.5's release run in run 28's build (``make -o signed``): SIGNOFF PASS with the release bars
+     - +0.143
+     - 0
+     - +0.030
+     - 0
+     - clean (590 rules)
+     - 735,612
+     - 29_release_1_5.rst
