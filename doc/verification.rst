@@ -531,19 +531,16 @@ and with the cut coefficient read answered 9 cycles after its handshake. ``make 
 Release 1.5
 -----------
 
-Release 1.5 repairs the table port after a pulse on ``rst_n`` shorter than a ``clk`` cycle. The bus side's copy of
-``core_up`` trails the core by two ``aclk`` edges, so after such a pulse it still read 1 at the first edge at which
-the core acted again. A coefficient write handshaken there was launched, answered SLVERR when the copy fell, and
-carried out by the core side, whose refusal ended three cycles after the reset. A read waiting behind a refused
-write was launched once the copy read 1 again and answered OKAY. The core side now refuses every request that starts
-up to the sixth ``clk`` edge after ``core_up`` rises, and while the copy reads 0 the bus side answers waiting
-accesses too.
+Release 1.5 changes the table port so that every table access around a pulse on ``rst_n`` shorter than a ``clk``
+cycle gets one answer that matches what was done (interface, section Resets). The core side refuses every request
+that starts up to the sixth ``clk`` edge after ``core_up`` rises, and while the bus side's copy of ``core_up`` reads 0
+it answers waiting accesses too.
 
 The ``reset_core`` run goes on, with the core idle, with pulses on ``rst_n`` that the bench drives as the cycle-based
 level ANDed with ``rst_n_pulse``, placed at an exact offset after a rising ``clk`` edge and refused if they would
 reach the next edge. Naming the rising ``clk`` edges after the pulse C1, C2 and so on:
 
-- 702 pulses: the two failing shapes (5.8 ns after the edge and 2.4 ns long, 1.9 ns and 4.3 ns) and widths of 1 to
+- 702 pulses: two fixed shapes (5.8 ns after the edge and 2.4 ns long, 1.9 ns and 4.3 ns) and widths of 1 to
   8 ns at 0.2 ns, midway and 0.1 ns before the next edge, after an edge that is an ``aclk`` edge and after one that
   is not. After each, a coefficient write with strobe 0xA and every bit changed, a read, or both, handshaken at one
   ``aclk`` edge from the first after the pulse to the first at or after C8, which covers the first edge at which the

@@ -15,40 +15,29 @@ records pink, bus side indigo), other cells grey.
 
 ## Release 1.5
 
-Release 1.5 repairs the table port after a short `rst_n` pulse and is laid out anew on the same outline, pins and
-SRAM placement, with a third ECO round added to the flow. The repair is in ffa4746.
+Release 1.5 changes the table port so that every table access around a short `rst_n` pulse gets one answer that
+matches what was done (ffa4746), and is laid out anew on the same outline, pins and SRAM placement. The core side
+refuses every table request that starts up to the sixth `clk` edge after `core_up` rises. That covers every request
+that the bus side can still launch on its two-flop copy of `core_up`, which trails the core, and none launched once
+the copy reads 1 again. While the copy reads 0 the bus side answers the request in flight and every waiting access
+with SLVERR. A table access handshaken after `rst_n` falls and before the eighth rising `clk` edge after it rises
+answers SLVERR and changes nothing, and one handshaken at that edge or later is served (interface, section Resets).
+`STATUS` and `FRAME_COUNT`, the other reads of the copy, behave as the interface gives.
 
-The bus side decides on a copy of `core_up` taken through two `aclk` flops, which trails the core. After an `rst_n`
-pulse that held no `clk` edge the copy still read 1 at the first `aclk` edge at which the core acted again, so a
-table write handshaken there was launched, answered SLVERR when the copy fell two edges later, and still carried out
-by the core side, whose refusal ended three cycles after the reset. A read waiting behind a refused write was
-launched once the copy read 1 again and answered OKAY. The core side now refuses every table request that starts up
-to the sixth `clk` edge after `core_up` rises, which covers every request launched on the old copy (at most five
-edges after, one edge later when the fall meets the copy's first flop in its setup window) and none launched on the
-new one (eight edges or more). While the copy reads 0 the bus side answers the request in flight and any waiting
-access at once. An error answer now always means that the table was not changed. The first edge at which a table
-access is served after `rst_n` rises has not moved: the interface now states it, the eighth rising `clk` edge after
-the rise, and that every access handshaken after the fall and before it answers SLVERR and changes nothing (section
-Resets and the table in Where requests meet). The other place where the bus side reads its copy, `STATUS` and
-`FRAME_COUNT`, keeps the behaviour that the interface gives for it.
+The bench's `reset_core` run goes on with 730 `rst_n` pulses of 1 to 8 ns between two `clk` edges, in both `aclk`
+phases: a write, a read or both handshaken at every `aclk` edge from the first after the pulse to the first at or
+after the eighth `clk` edge, each read back, and a write and a read handshaken together just before a pulse. It
+fails on release 1.4's RTL and passes on 1.5's ([doc/verification.rst](doc/verification.rst), section Release 1.5).
 
-The bench's `reset_core` run goes on with 730 `rst_n` pulses of 1 to 8 ns between two `clk` edges: a write, a
-read or both handshaken at every `aclk` edge from the first after the pulse to the first at or after the eighth
-`clk` edge, in both `aclk` phases, each read back, and a write and a read handshaken together just before a pulse.
-It failed on release 1.4's RTL (`the write of d26aff73 with strobe 1010 to 1190 answered SLVERR at C5 (cycle
-284443), and the word then reads d295ff8c, expected 2d95008c`; with the sweep off, `the waiting read answered OKAY`)
-and passes on 1.5's ([doc/verification.rst](doc/verification.rst), section Release 1.5).
-
-Run 28, a whole `make signoff SIGNOFF_FLAGS=--record` on a clean clone of ffa4746 with an empty build folder, needed
-two repairs of the flow's ECO rounds, which it then redid in the same build folder on the same routed database
-([runs/28_release_1_5_record.rst](runs/28_release_1_5_record.rst)). The second round stopped where its hold delay
-cell was to go on a dont-touch net from an SRAM input's edge buffer, and now puts it ahead of that buffer (6d30df8).
-The second round then left one path at -0.039 ns once routed, which its resizer had estimated at +0.005 ns, so a
-third round with 0.05 ns of setup margin now follows where the second still misses a bar (2d06f37). Run 28 then
-gave SIGNOFF FAIL on `rebuilt` alone, the views it was about to commit, with setup +0.143 ns; its views and
-`runs/signoff.csv` are committed in **d04e187**, the release commit. Run 29, `make -o signed signoff
-SIGNOFF_FLAGS=--release` on d04e187 in a copy of run 28's build folder, gave **SIGNOFF PASS** (31 checks passed with the release bars; frozen, levels and faults not applicable;
-`rebuilt` 4 of 4, `record` 20 of 20) on a signed database with the same MD5 sum as run 28's
+Two changes to the ECO rounds came with this layout: a fast-corner hold miss at an SRAM input gets its delay cell
+ahead of the input's buffer at the keep-out edge, whose net to the macro is dont-touch (6d30df8), and a third round
+with 0.05 ns of setup margin follows where the second still misses a bar (2d06f37). Run 28, a whole `make signoff
+SIGNOFF_FLAGS=--record` begun on a clean clone of ffa4746 with an empty build folder and with its ECO rounds redone
+in that folder after each change, gave SIGNOFF FAIL on `rebuilt` alone, the views it was about to commit
+([runs/28_release_1_5_record.rst](runs/28_release_1_5_record.rst)). Its views and `runs/signoff.csv` are committed
+in **d04e187**, the release commit. Run 29, `make -o signed signoff SIGNOFF_FLAGS=--release` on d04e187 in a copy
+of run 28's build folder, gave **SIGNOFF PASS** (31 checks passed with the release bars; frozen, levels and faults
+not applicable; `rebuilt` 4 of 4, `record` 20 of 20) on a signed database with the same MD5 sum as run 28's
 ([runs/29_release_1_5.rst](runs/29_release_1_5.rst)).
 
 | figure | release 1.4 (runs 25 to 27) | release 1.5 (runs 28, 29) | goal or bar |
