@@ -355,7 +355,8 @@ on that copy, which may trail the reset by two ``aclk`` cycles. After a pulse on
 cycle the copy still reads 1 for up to three ``aclk`` edges, so the bus side may launch a request that it then
 answers with SLVERR when the copy falls. Such a request starts in the core side at most five ``clk`` edges after
 ``core_up`` rises, and the first one launched on the new copy no earlier than eight, so the core side refuses every
-request that starts up to the sixth edge. An error answer then always means that the table was not changed.
+request that starts up to the sixth edge. An error answer to an access handshaken after the reset then always
+means that the table was not changed.
 The core reset leaves the table port's acknowledge, error flag and read data alone, so they too change only on
 ``clk`` edges, and instead turns the answer of an access in progress into an error. In the other direction the
 table request reaches the core through a second ``rsp_level_sync``, and the held address and data take no reset.

@@ -531,8 +531,8 @@ and with the cut coefficient read answered 9 cycles after its handshake. ``make 
 Release 1.5
 -----------
 
-Release 1.5 changes the table port so that every table access around a pulse on ``rst_n`` shorter than a ``clk``
-cycle gets one answer that matches what was done (interface, section Resets). The core side refuses every request
+Release 1.5 changes the table port so that every table access handshaken after a pulse on ``rst_n`` shorter than a
+``clk`` cycle falls gets one answer that matches what was done (interface, section Resets). The core side refuses every request
 that starts up to the sixth ``clk`` edge after ``core_up`` rises, and while the bus side's copy of ``core_up`` reads 0
 it answers waiting accesses too.
 

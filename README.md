@@ -15,8 +15,8 @@ records pink, bus side indigo), other cells grey.
 
 ## Release 1.5
 
-Release 1.5 changes the table port so that every table access around a short `rst_n` pulse gets one answer that
-matches what was done (ffa4746), and is laid out anew on the same outline, pins and SRAM placement. The core side
+Release 1.5 changes the table port so that every table access handshaken after a short `rst_n` pulse falls gets one
+answer that matches what was done (ffa4746), and is laid out anew on the same outline, pins and SRAM placement. The core side
 refuses every table request that starts up to the sixth `clk` edge after `core_up` rises. That covers every request
 that the bus side can still launch on its two-flop copy of `core_up`, which trails the core, and none launched once
 the copy reads 1 again. While the copy reads 0 the bus side answers the request in flight and every waiting access
