@@ -92,13 +92,27 @@ applicable. The sign-off command ran from 00:52 to 01:37, DRC with all 862 rules
      - clean
      - clean (862 rules), 11 of 11
 
-Idle rose by 0.125 mW, and 0.105 mW of that is the clock tree that runs in every cycle (trunks and gates, 0.822 mW
-against run 25's 0.717 mW), which is built anew with each layout; flops add 0.020 mW. Idle stays within its 15% bar.
+Idle rose by 0.125 mW, to 1.176 mW. ``make breakdown`` on runs 25's and 28's signed databases puts 0.050 mW of it
+in the table port, whose refusal counter has four more flops on the ungated clock (0.020 mW in the flops, 0.030 mW
+in the clock buffers that reach them), 0.015 mW in the clock of ``u_table_request_sync``, and most of the rest in
+the clock buffers of the other ungated flops, which the clock tree builder placed differently this time
+(``u_rx`` +0.032 mW, ``u_frame_ctrl`` +0.030 mW, ``u_core_reset_sync`` +0.016 mW, ``u_beamformer`` -0.021 mW). Idle
+is 10.1% of full load, within the specification's 15%, but above release 1.1's 1.085 mW, which the power script
+holds as a release 1.2 goal, so ``make power`` fails.
 
-The own checks ran on the signed database beside the sign-off command. The floorplan check, the netlist
-simulations (scan shift through 5,657 flops in 8 chains, four-state reset, latency), power, the clock report, the
-views and the region check with all twelve runs passed, each bad case failing as required; the region check's own
-bad case, the operand hold checks and the bus reset edge check were still running when this record was written.
+The own checks ran on the signed database beside the sign-off command and ended with **status 1**, on one item:
+
+::
+
+    ok    idle is 10.1% of full load, at most 15%
+    ok    16 beams is 58.5% of full load, at most 60%
+    ok    16 beams 6.835 mW, at most 7.27 mW
+    FAIL  idle 1.176 mW, at most 1.085 mW
+
+Every other part passed, each bad case failing as required: the floorplan check, the netlist simulations (scan shift
+through 5,657 flops in 8 chains, four-state reset, latency), the rest of power (98.6% of flops gated), the clock
+report, the views, the region check with all twelve runs, the operand hold checks and the bus reset edge check (356
+changes, all at clock edges).
 
 A random simulation of the table port alone, outside the repository and not part of the bench, drove 3,000
 ``rst_n`` pulses of 1 to 200 ns at random offsets against random table accesses for each seed and held every

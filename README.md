@@ -46,7 +46,7 @@ not applicable; `rebuilt` 4 of 4, `record` 20 of 20) on a signed database with t
 | `power_mw`, sign-off workload (SRAMs an estimate) | 14.332 mW | 14.464 mW | at most 14.65 |
 | standard cells, full load | 11.553 mW | 11.689 mW | at most 11.92 |
 | 16 beams, share of full load | 6.712 mW, 58.1% | 6.835 mW, 58.5% | at most 60% |
-| idle, share of full load | 1.051 mW, 9.1% | 1.176 mW, 10.1% | at most 15% |
+| idle, share of full load | 1.051 mW, 9.1% | 1.176 mW, 10.1% | at most 15%; release 1.2 goal 1.085 mW, **missed** |
 | worst setup, hold (both modes, every corner) | +0.006, +0.007 ns | +0.143, +0.030 ns | 0 |
 | clock slew, typical corner | 102.8 ps | 107.5 ps | 150 ps |
 | `clk` mean arrival, slow corner | 3.045 ns (aclk 3.651) | 2.962 ns (aclk 3.626) | 4.0 ns |
@@ -57,8 +57,10 @@ not applicable; `rebuilt` 4 of 4, `record` 20 of 20) on a signed database with t
 | mutants (all, control), coverage (lines, branches) | 29/30, 18/20; 100%, 98.7% | 29/30, 18/20; 100%, 98.7% | 85%, 70%; 90%, 90% |
 
 The standard-cell figures come from `make power` and `make clock_report` on run 28's signed database; the SRAMs'
-share of `power_mw` rests on their typical-only model and is an estimate. The clock tree that runs in every cycle
-draws 0.105 mW more than in release 1.4, which raises idle to 10.1%.
+share of `power_mw` rests on their typical-only model and is an estimate. Idle rose by 0.125 mW: 0.050 mW in the
+table port, whose refusal counter adds four flops on the ungated clock with their clock buffers, and most of the rest
+in the clock buffers of other ungated flops, which the tree builder placed differently
+([runs/28_release_1_5_record.rst](runs/28_release_1_5_record.rst)).
 
 ## Release 1.4
 
@@ -348,10 +350,14 @@ Release 1.5 is closed with runs 28 and 29: the table port repair (ffa4746), the 
 pulses against table accesses, which fail on release 1.4's RTL and pass on 1.5's, the documents (interface, plan,
 design review S6, verification), the two flow repairs that the new layout needed (a hold delay cell ahead of an
 SRAM input's edge buffer, the third ECO round), run 28's whole run with its views and `runs/signoff.csv`, and run
-29's release run on d04e187 with SIGNOFF PASS. The own checks of runs 28 and 29 were still running when this was written (run 28's had passed the floorplan
-check, the netlist simulations, power, the clock report, the views and the region check).
+29's release run on d04e187 with SIGNOFF PASS. Run 28's own checks ended with status 1 on one item, the power
+script's release 1.2 goal for idle (open below); every other part passed.
 
 Open:
+- idle power is 1.176 mW (10.1% of full load, within the specification's 15%), above the 1.085 mW of release 1.1
+  that the power script holds as a release 1.2 goal, so `make power` and the own checks fail on release 1.5. The
+  table port's refusal counter runs on the ungated clock; gating it once it is full, and a clock tree that keeps
+  release 1.4's buffers for the other ungated flops, would be the next layout's work;
 - the table port's refusal up to the sixth `clk` edge after `core_up` rises rests on `aclk` being `clk` divided by
   two with aligned edges (a requirement of the integration notes) and on a bound that allows one late sample of the
   fall by the `core_up` copy. Neither the bench nor the random probe of run 28's record simulates metastability,
