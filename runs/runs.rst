@@ -316,3 +316,14 @@ excluded. Records of each run are beside this file.
      - clean (590 rules)
      - 735,612
      - 29_release_1_5.rst
+   * - 30
+     - f8479e2, signed off on 7cd7170
+     - release 1.5 from an empty build folder in one pass: SIGNOFF PASS with the release bars, the same signed
+       database as run 28
+     - +0.143
+     - 0
+     - +0.030
+     - 0
+     - clean (590 rules)
+     - 735,612
+     - 30_release_1_5_clean.rst

@@ -38,9 +38,12 @@ in that folder after each change, gave SIGNOFF FAIL on `rebuilt` alone, the view
 in **d04e187**, the release commit. Run 29, `make -o signed signoff SIGNOFF_FLAGS=--release` on d04e187 in a copy
 of run 28's build folder, gave **SIGNOFF PASS** (31 checks passed with the release bars; frozen, levels and faults
 not applicable; `rebuilt` 4 of 4, `record` 20 of 20) on a signed database with the same MD5 sum as run 28's
-([runs/29_release_1_5.rst](runs/29_release_1_5.rst)).
+([runs/29_release_1_5.rst](runs/29_release_1_5.rst)). Run 30 repeated the release from an empty build folder in
+one pass, `make signed` on a clean clone of f8479e2 (the release's flow and RTL) and then `make signoff
+SIGNOFF_FLAGS=--release` on 7cd7170, and gave **SIGNOFF PASS** on the same signed database
+([runs/30_release_1_5_clean.rst](runs/30_release_1_5_clean.rst)).
 
-| figure | release 1.4 (runs 25 to 27) | release 1.5 (runs 28, 29) | goal or bar |
+| figure | release 1.4 (runs 25 to 27) | release 1.5 (runs 28 to 30) | goal or bar |
 |---|---|---|---|
 | `cell_area_um2` | 735,630 um2 | 735,612 um2 | at most 755,000 |
 | `power_mw`, sign-off workload (SRAMs an estimate) | 14.332 mW | 14.464 mW | at most 14.65 |
@@ -219,7 +222,7 @@ untested). The sections from Targets and results on keep release 1.0's and 1.1's
 | 1.2 | **a42f4a1** | 1.1's source laid out anew with less area and power; same outline, pins and LEF | `make signoff SIGNOFF_FLAGS=--release` | run 19 (`--record`), repeated by the release run 20 |
 | 1.3 | **ac4a43f** | two RTL repairs (`ENGINE_BUSY` at a frame's completion, the bus reset at `aclk` edges), laid out anew; same outline, pins and LEF | `make signoff SIGNOFF_FLAGS=--release` (run 24 used `make -o signed` in run 23's build) | runs 23 and 24 |
 | 1.4 | **7e6d962** | the bus reset takes every `aresetn` pulse, laid out anew; same outline, pins and LEF | `make signoff SIGNOFF_FLAGS=--release` | run 25 (`--record`), repeated by the release runs 26 and 27 (from empty) |
-| 1.5 | **d04e187** | the table port's answers after a short `rst_n` pulse, laid out anew with a third ECO round; same outline, pins and LEF | `make signoff SIGNOFF_FLAGS=--release` | run 28 (`--record`), repeated by the release run 29 |
+| 1.5 | **d04e187** | the table port's answers after a short `rst_n` pulse, laid out anew with a third ECO round; same outline, pins and LEF | `make signoff SIGNOFF_FLAGS=--release` | run 28 (`--record`), repeated by the release runs 29 and 30 (from empty) |
 
 The 1.0 and 1.1 commands gave **SIGNOFF PASS** with the release bars and own checks status 0: 1.0's on adac671 itself (run 12's
 release run) and, from an empty build folder, on ba55f3d, whose flow, views and scripts are adac671's; 1.1's from an
@@ -346,11 +349,11 @@ floorplan check's new bad case, run 25's whole run from an empty build folder wi
 run 26's release run on 7e6d962 with SIGNOFF PASS and own checks status 0, and run 27, the same release run from an
 empty build folder, with SIGNOFF PASS and own checks status 0 on the same database.
 
-Release 1.5 is closed with runs 28 and 29: the table port repair (ffa4746), the `reset_core` run's 730 `rst_n`
+Release 1.5 is closed with runs 28 to 30: the table port repair (ffa4746), the `reset_core` run's 730 `rst_n`
 pulses against table accesses, which fail on release 1.4's RTL and pass on 1.5's, the documents (interface, plan,
 design review S6, verification), the two flow repairs that the new layout needed (a hold delay cell ahead of an
 SRAM input's edge buffer, the third ECO round), run 28's whole run with its views and `runs/signoff.csv`, and run
-29's release run on d04e187 with SIGNOFF PASS. Run 28's own checks ended with status 1 on one item, the power
+29's release run on d04e187 and run 30's from an empty build folder, both with SIGNOFF PASS. Run 28's own checks ended with status 1 on one item, the power
 script's release 1.2 goal for idle (open below); every other part passed.
 
 Open:
@@ -362,8 +365,6 @@ Open:
   two with aligned edges (a requirement of the integration notes) and on a bound that allows one late sample of the
   fall by the `core_up` copy. Neither the bench nor the random probe of run 28's record simulates metastability,
   and map reads around a pulse are not covered;
-- release 1.5 has not been repeated from an empty build folder: run 28 started from one, but its ECO rounds were
-  redone in the same folder after the two flow repairs;
 - the 1 ns least width of a reset pulse rests on the kit's Liberty (the flops' minimum reset pulse width) and the
   input's delay cell; no pulse that short was simulated at gate level with delays, and the bench's pulses are 3.3 ns
   and longer at RTL. The sign-off command allows at most twelve bench runs, so the pulse case runs inside
@@ -431,7 +432,7 @@ model. The flow runs with 8 threads.
 | `make picture` | the layout picture of the signed-off database in `runs/` |
 | `make check_floorplan` | holds the placed database to the floorplan and scan targets |
 | `make netsim`, `make netsim_cases` | scan shift, four-state reset and latency simulations of a netlist (`NETLIST`, default the final one), and their bad cases |
-| `make signoff` | the back end of the source as it now is to GDS, the views, the sign-off command and our own scripts; every part runs, and it fails if any failed (release 1.5, runs 28 and 29) |
+| `make signoff` | the back end of the source as it now is to GDS, the views, the sign-off command and our own scripts; every part runs, and it fails if any failed (release 1.5, runs 28 to 30) |
 | `make signed` | checks the routed design's timing and electrical bars and runs the ECO if one is missed, its second round if the first still misses one, and its third if the second does; the signed-off database goes to `build/flow/results/ihp-sg13g2/jute_rsp/signed` |
 | `make eco`, `make eco2`, `make eco3` | the incremental ECO on the routed database (repair, then reroute of the changed nets only), finished as flow variant `eco`; its second round on that result (a delay cell ahead of each fast-corner hold miss on the routed parasitics first), as `eco2`; and a third on that, with 0.05 ns of setup margin, as `eco3` |
 | `make views`, `make views_cases` | the hand-off views of the routed database (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC of each mode and the SoC's side) into `build/views`, and their bad cases |
@@ -444,5 +445,5 @@ model. The flow runs with 8 threads.
 `build/` may be a link to a cache folder; everything in it is rebuilt from committed files.
 
 `.ci/run` (`make ci`) passed in 15.6 minutes on a clean clone of 14b5ee4 with an empty `HOME`, beside the RTL
-checks of run 15, in 19.4 minutes on b1ab82e (the same code, with run 15's record), and in 19.6 minutes on ab76889, with 1.1's RTL and bench. On 8b9fa12 (release 1.2's documents and views) it passed in 9.0 minutes, niced beside a whole run. On b0e8559 (release 1.4's records) it passed in 10.9 minutes, beside run 27's own checks, and on f8479e2 (release 1.5's RTL, bench and flow) in 12.8 minutes, niced beside run 28's sign-off. Release 1.1's CI, which also ran the
+checks of run 15, in 19.4 minutes on b1ab82e (the same code, with run 15's record), and in 19.6 minutes on ab76889, with 1.1's RTL and bench. On 8b9fa12 (release 1.2's documents and views) it passed in 9.0 minutes, niced beside a whole run. On b0e8559 (release 1.4's records) it passed in 10.9 minutes, beside run 27's own checks, on f8479e2 (release 1.5's RTL, bench and flow) in 12.8 minutes, niced beside run 28's sign-off, and on 7cd7170 in 11.2 minutes. Release 1.1's CI, which also ran the
 patched copy's front end, took 19.5 minutes on f737dda. The mutants (about 5 minutes) run beside placement.
