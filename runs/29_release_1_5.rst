@@ -28,5 +28,8 @@ extra rules out of a release of over 10,000 cells (654 s); run 28 ran all 862 cl
 The bench's twelve runs took 14.8 s of simulation. The gate-level check ran them, with the ``rst_n`` pulses of
 ``reset_core``, on run 28's synthesized and final netlists.
 
-The own checks on the same database were still running when this record was written; run 28's are given in its
-record.
+Own checks, **status 1** (the make target's whole run ended at 03:30), on the same item as in run 28: the power
+script's release 1.2 goal for idle (``FAIL  idle 1.176 mW, at most 1.085 mW``), with idle at 10.1% of full load
+against the specification's 15%. Every other part passed with its bad case failing as required: the floorplan check,
+the netlist simulations, the rest of power, the clock report, the views, the region check with all twelve runs, the
+operand hold checks and the bus reset edge check (356 changes, all at clock edges). The figures equal run 28's.

@@ -353,8 +353,8 @@ Release 1.5 is closed with runs 28 to 30: the table port repair (ffa4746), the `
 pulses against table accesses, which fail on release 1.4's RTL and pass on 1.5's, the documents (interface, plan,
 design review S6, verification), the two flow repairs that the new layout needed (a hold delay cell ahead of an
 SRAM input's edge buffer, the third ECO round), run 28's whole run with its views and `runs/signoff.csv`, and run
-29's release run on d04e187 and run 30's from an empty build folder, both with SIGNOFF PASS. Run 28's own checks ended with status 1 on one item, the power
-script's release 1.2 goal for idle (open below); every other part passed.
+29's release run on d04e187 and run 30's from an empty build folder, both with SIGNOFF PASS. The own checks of runs 28 and 29 ended with status 1 on one item,
+the power script's release 1.2 goal for idle (open below); every other part passed.
 
 Open:
 - idle power is 1.176 mW (10.1% of full load, within the specification's 15%), above the 1.085 mW of release 1.1
