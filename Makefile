@@ -98,7 +98,7 @@ check_floorplan:
 check_floorplan_case:
 	CHECK_ODB=$(CHECK_DB) BAD_ODB=$(BUILD)/moved_pin.odb $(OPENROAD) tests/cases/moved_pin.tcl
 	! CHECK_ODB=$(BUILD)/moved_pin.odb $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/moved_pin.log 2>&1
-	grep "FAIL.*rx_valid (east, not west)" $(BUILD)/moved_pin.log
+	bash scripts/bad_case.sh $(BUILD)/moved_pin.log "FAIL.*rx_valid (east, not west)"
 	sed '/^set_input_delay .* \[get_ports rx_\*\]$$/d' constraints/func.sdc > $(BUILD)/unclocked_rx.sdc
 	! cmp -s constraints/func.sdc $(BUILD)/unclocked_rx.sdc
 	! CHECK_ODB=$(CHECK_DB) CHECK_SDC=$(BUILD)/unclocked_rx.sdc $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/unclocked_rx.log 2>&1
@@ -137,7 +137,7 @@ breakdown:
 power_case:
 	! POWER_ODB=$(POWER_DB) POWER_WORKLOAD=tests/cases/power_clock_only.vcd POWER_BEAMS16=$(POWER_OUT)/beams16.vcd \
 	  POWER_IDLE=$(POWER_OUT)/idle.vcd $(OPENROAD) scripts/power.tcl > $(POWER_OUT)/clock_only.log 2>&1
-	grep "FAIL  run workload activity on 1 pins" $(POWER_OUT)/clock_only.log
+	bash scripts/bad_case.sh $(POWER_OUT)/clock_only.log "FAIL  run workload activity on 1 pins"
 
 # Utilization, clock insertion delay and port-register skew of the routed design, one session for each corner.
 # CLOCK_SPEF names one SPEF for all corners, or a folder that holds CORNER.spef for each.
@@ -161,7 +161,7 @@ clock_report_case:
 	CLOCK_ODB=$(CLOCK_DB) BAD_ODB=$(CLOCK_OUT)/delayed_clock.odb $(CLOCK_OPENROAD) tests/cases/delayed_clock.tcl
 	! CLOCK_ODB=$(CLOCK_OUT)/delayed_clock.odb CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_CORNER=slow_1p08V_125C \
 	  $(CLOCK_OPENROAD) scripts/clock_report.tcl > $(CLOCK_OUT)/delayed_clock.log 2>&1
-	grep 'FAIL  clk mean register arrival' $(CLOCK_OUT)/delayed_clock.log
+	bash scripts/bad_case.sh $(CLOCK_OUT)/delayed_clock.log 'FAIL  clk mean register arrival'
 
 # Netlist simulations of our own: scan shift through all eight chains, no unknown control output after reset,
 # and clutter latency at the pins. NETLIST picks the netlist, by default the final one.
@@ -177,13 +177,13 @@ netsim_cases:
 	mkdir -p $(NETSIM_BAD)
 	python3 tests/cases/netlist_edit.py scan_cut $(NETLIST) $(NETSIM_BAD)/scan_cut.v
 	! NETSIM_WORK=$(NETSIM_BAD)/scan_cut bash scripts/scan_shift.sh $(NETSIM_BAD)/scan_cut.v > $(NETSIM_BAD)/scan_cut.log
-	grep 'FAIL: chain [0-7]: no 1 reached' $(NETSIM_BAD)/scan_cut.log
+	bash scripts/bad_case.sh $(NETSIM_BAD)/scan_cut.log 'FAIL: chain [0-7]: no 1 reached'
 	python3 tests/cases/netlist_edit.py reset_cut $(NETLIST) $(NETSIM_BAD)/reset_cut.v rec_valid
 	! NETSIM_WORK=$(NETSIM_BAD)/reset_cut bash scripts/reset_xcheck.sh $(NETSIM_BAD)/reset_cut.v > $(NETSIM_BAD)/reset_cut.log
-	grep 'FAIL: rec_valid unknown' $(NETSIM_BAD)/reset_cut.log
+	bash scripts/bad_case.sh $(NETSIM_BAD)/reset_cut.log 'FAIL: rec_valid unknown'
 	python3 tests/cases/netlist_edit.py output_delay $(NETLIST) $(NETSIM_BAD)/output_delay.v 'cr_q[5]'
 	! NETSIM_WORK=$(NETSIM_BAD)/output_delay bash scripts/latency.sh $(NETSIM_BAD)/output_delay.v > $(NETSIM_BAD)/output_delay.log
-	grep 'FAIL: cr_q bit 5 has latency 7' $(NETSIM_BAD)/output_delay.log
+	bash scripts/bad_case.sh $(NETSIM_BAD)/output_delay.log 'FAIL: cr_q bit 5 has latency 7'
 
 # Hand-off views of a routed database (VIEWS_DB, by default the final one), each checked as it is written: the
 # abstract and netlist, parasitics and a Liberty model at each corner, the constraints of each mode resolved at each
@@ -226,52 +226,57 @@ views_cases:
 	sed '/^  PIN VDD/,/^  END VDD/s/LAYER TopMetal1/LAYER TopMetal2/' $(VIEWS_OUT)/jute_rsp.lef > $(VIEWS_BAD)/lef/jute_rsp.lef
 	! VIEWS_ODB=$(VIEWS_DB) VIEWS_LEF=$(VIEWS_BAD)/lef/jute_rsp.lef $(VIEWS_OPENROAD) scripts/views_abstract.tcl \
 	  > $(VIEWS_BAD)/supply_layer.log 2>&1
-	grep 'FAIL  no shape above TopMetal1 (TopMetal2)' $(VIEWS_BAD)/supply_layer.log
+	bash scripts/bad_case.sh $(VIEWS_BAD)/supply_layer.log 'FAIL  no shape above TopMetal1 (TopMetal2)'
 	ln -sf $(VIEWS_OUT)/jute_rsp.v $(VIEWS_OUT)/jute_rsp_slow_1p08V_125C.spef $(VIEWS_OUT)/sdc_func_slow_1p08V_125C.slacks \
 	  $(VIEWS_BAD)/sdc
 	sed 's/^set_clock_uncertainty -setup 0.2600 clk$$/set_clock_uncertainty -setup 0.5600 clk/' \
 	  $(VIEWS_OUT)/jute_rsp_func_slow_1p08V_125C.sdc > $(VIEWS_BAD)/sdc/jute_rsp_func_slow_1p08V_125C.sdc
 	! VIEWS_OUT=$(VIEWS_BAD)/sdc VIEWS_CORNER=slow_1p08V_125C VIEWS_MODE=func VIEWS_READ_BACK=1 $(VIEWS_OPENROAD) \
 	  scripts/views_sdc.tcl > $(VIEWS_BAD)/sdc.log 2>&1
-	grep 'FAIL  worst setup and hold slack' $(VIEWS_BAD)/sdc.log
+	bash scripts/bad_case.sh $(VIEWS_BAD)/sdc.log 'FAIL  worst setup and hold slack'
 	klayout -zz -r tests/cases/empty_sram.py -rd gds=$(VIEWS_GDS) -rd output=$(VIEWS_BAD)/gds/empty_sram.gds
 	! $(VIEWS_GDS_CHECK) -rd gds=$(VIEWS_BAD)/gds/empty_sram.gds -rd output=$(VIEWS_BAD)/gds/copy.gds \
 	  > $(VIEWS_BAD)/gds.log 2>&1
-	grep 'FAIL  RM_IHPSG13_1P_64x64_c2_bm_bist (2 placed) equal to the kit' $(VIEWS_BAD)/gds.log
+	bash scripts/bad_case.sh $(VIEWS_BAD)/gds.log 'FAIL  RM_IHPSG13_1P_64x64_c2_bm_bist (2 placed) equal to the kit'
 	cp $(VIEWS_OUT)/jute_rsp.lef $(VIEWS_OUT)/jute_rsp_soc_*.sdc $(VIEWS_OUT)/jute_rsp_slow_1p08V_125C.lib \
 	  $(VIEWS_OUT)/jute_rsp_typ_1p20V_25C.lib $(VIEWS_BAD)/corners
 	sed 's/^library (jute_rsp_slow_1p08V_125C)/library (jute_rsp_fast_1p32V_m40C)/' \
 	  $(VIEWS_OUT)/jute_rsp_slow_1p08V_125C.lib > $(VIEWS_BAD)/corners/jute_rsp_fast_1p32V_m40C.lib
 	! VIEWS_OUT=$(VIEWS_BAD)/corners $(VIEWS_OPENROAD) scripts/views_check.tcl > $(VIEWS_BAD)/corners.log 2>&1
-	grep 'FAIL  [0-9]* outputs slower at slow than at typical' $(VIEWS_BAD)/corners.log
+	bash scripts/bad_case.sh $(VIEWS_BAD)/corners.log 'FAIL  [0-9]* outputs slower at slow than at typical'
 	! VIEWS_OUT=$(VIEWS_OUT) VIEWS_CORNER=slow_1p08V_125C VIEWS_SOC=unbalanced $(VIEWS_OPENROAD) scripts/views_check.tcl \
 	  > $(VIEWS_BAD)/unbalanced.log 2>&1
-	grep 'FAIL  slow_1p08V_125C: clk and aclk rising edges within 0.3 ns' $(VIEWS_BAD)/unbalanced.log
+	bash scripts/bad_case.sh $(VIEWS_BAD)/unbalanced.log 'FAIL  slow_1p08V_125C: clk and aclk rising edges within 0.3 ns'
 
 # Full sign-off of the routed design, with our own scripts on the final netlist and database beside it (they
-# finish well inside sign-off's DRC). Every part runs even when an earlier one fails, and the target fails if any did.
+# finish well inside sign-off's DRC). Every part runs even when an earlier one fails, and the target fails if any did;
+# its last line names the parts that failed.
 # SIGNOFF_FLAGS=--release holds the run to the release bars, with nothing left open.
 SIGNOFF_FLAGS ?=
 signoff: signed
-	status=0; \
-	$(MAKE) views views_cases VIEWS_DB=$(SIGNED)/6_final.odb || status=1; \
+	failed=; \
+	$(MAKE) views views_cases VIEWS_DB=$(SIGNED)/6_final.odb || failed="$$failed views"; \
 	$(MAKE) own_checks > $(CURDIR)/build/own_checks.log 2>&1 & own=$$!; \
-	signoff run signoff/jute_rsp.toml $(SIGNOFF_FLAGS) || status=1; \
-	wait $$own || status=1; \
+	signoff run signoff/jute_rsp.toml $(SIGNOFF_FLAGS) || failed="$$failed sign-off"; \
+	wait $$own || failed="$$failed own_checks"; \
 	cat $(CURDIR)/build/own_checks.log; \
-	exit $$status
+	if [ -n "$$failed" ]; then echo "make signoff: failed in$$failed"; exit 1; fi; \
+	echo "make signoff: views, sign-off and own checks passed"
 
-# Our own scripts on the signed database and netlist, each with its bad case
+# Our own scripts on the signed database and netlist, each with its bad case, each part in a make of its own so
+# that every part runs whatever failed before it. A bad case's expected failure is printed behind "bad case, failing
+# as required"; the last line names the parts that failed.
+SIGNED_DB = POWER_DB=$(SIGNED)/6_final.odb POWER_SPEF=$(SIGNED)/6_final.spef CLOCK_DB=$(SIGNED)/6_final.odb \
+  CLOCK_SPEF=$(SIGNED)/6_final.spef NETLIST=$(SIGNED)/6_final.v
+OWN_PARTS = check_floorplan netsim netsim_cases power power_case clock_report clock_report_case region_check \
+  region_check_case operand_hold bus_reset_edges bus_reset_edges_case
 own_checks:
-	status=0; \
-	$(MAKE) check_floorplan || status=1; \
-	$(MAKE) netsim netsim_cases NETLIST=$(SIGNED)/6_final.v || status=1; \
-	$(MAKE) power power_case POWER_DB=$(SIGNED)/6_final.odb POWER_SPEF=$(SIGNED)/6_final.spef || status=1; \
-	$(MAKE) clock_report clock_report_case CLOCK_DB=$(SIGNED)/6_final.odb CLOCK_SPEF=$(SIGNED)/6_final.spef || status=1; \
-	$(MAKE) region_check region_check_case operand_hold || status=1; \
-	$(MAKE) bus_reset_edges bus_reset_edges_case || status=1; \
-	echo "own checks: status $$status"; \
-	exit $$status
+	failed=; \
+	for part in $(OWN_PARTS); do \
+	  $(MAKE) $$part $(SIGNED_DB) || failed="$$failed $$part"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks: status 1, failed in$$failed"; exit 1; fi; \
+	echo "own checks: status 0"
 
 # Region clock gates against the same RTL with them held open, and the check's own bad case
 region_check:
@@ -281,7 +286,7 @@ REGION_BAD = $(CURDIR)/build/region_bad
 region_check_case:
 	bash tests/cases/region_cut.sh $(REGION_BAD)/rtl
 	! REGION_WORK=$(REGION_BAD) REGION_RUNS=association bash scripts/region_check.sh $(REGION_BAD)/rtl > $(REGION_BAD)/check.log 2>&1
-	grep 'association: FAIL: .* differs first' $(REGION_BAD)/check.log
+	bash scripts/bad_case.sh $(REGION_BAD)/check.log 'association: FAIL: .* differs first'
 
 # Operand hold checks of the bench on the RTL, and on copies that reload each operand group while it is unused
 operand_hold:
@@ -299,7 +304,7 @@ bus_reset_edges_case:
 	  $(BUS_EDGES_BAD)/rtl/rsp_reset_sync_clocked.sv
 	grep -q '^  assign reset_out_n = reset_in_n;' $(BUS_EDGES_BAD)/rtl/rsp_reset_sync_clocked.sv
 	! bash tests/cases/bus_reset_edges.sh $(BUS_EDGES_BAD)/work $(BUS_EDGES_BAD)/rtl > $(BUS_EDGES_BAD)/check.log 2>&1
-	grep -q 'EDGE MISS u_regs.register_write changed' $(BUS_EDGES_BAD)/check.log
+	bash scripts/bad_case.sh $(BUS_EDGES_BAD)/check.log 'EDGE MISS u_regs.register_write changed'
 
 # Bench cases from the reference model
 model:

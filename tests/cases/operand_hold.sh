@@ -119,16 +119,22 @@ cat "$work/builds.txt"
   done
 } | xargs -P "$jobs" -L 1 -d '\n' bash -c 'IFS="#" read -r name plusargs <<< "$0"; run "$name" "$plusargs"' \
   > "$work/results.txt"
-sort "$work/results.txt"
+grep '^design ' "$work/results.txt" | sort
 
+# A reloading copy's line is printed behind "bad copy, failing as required", since its HOLD FAIL is what it is for
 missing=0
 while read -r plusargs; do
   grep -qxF "design $plusargs: PASS" "$work/results.txt" || { echo "FAIL: operand hold: run $plusargs on the RTL"; missing=1; }
 done <<< "$runs"
 for entry in "${mutants[@]}"; do
   IFS='#' read -r name file substitution plusargs check <<< "$entry"
-  grep -qF "$name $plusargs: HOLD FAIL $check in " "$work/results.txt" \
-    || { echo "FAIL: operand hold: the $check check did not fire on $name"; missing=1; }
+  line=$(grep -m 1 -F "$name $plusargs: HOLD FAIL $check in " "$work/results.txt")
+  if [ -n "$line" ]; then
+    echo "bad copy, failing as required: $line"
+  else
+    echo "FAIL: operand hold: the $check check did not fire on $name: $(grep -m 1 -F "$name $plusargs: " "$work/results.txt")"
+    missing=1
+  fi
 done
 [ $missing -eq 0 ] || fail "see $work/results.txt"
 echo "PASS: operand hold, every run keeps its operands and each of the ${#mutants[@]} reloading copies is caught"
