@@ -409,5 +409,11 @@ an input is missing, and has a bad case of its own that must fail.
 Their bad cases are ``make power_case``, ``make netsim_cases`` and ``make clock_report_case``.
 
 ``make own_checks`` runs all three on the signed-off database and netlist with their bad cases, together with the
-floorplan and scan check, the region check of the clock gates and the operand hold checks, and ``make signoff``
-runs it beside the sign-off command. It prints ``own checks: status 0`` when every part passed.
+floorplan and scan check, the region check of the clock gates and its bad case, the operand hold checks and the bus
+reset edge check and its bad case, each part in a make of its own, and ``make signoff`` runs it beside the sign-off
+command. It ends with ``own checks: status 0`` when every part passed, and otherwise with ``own checks: status 1,
+failed in`` and the parts that failed; ``make signoff`` ends the same way with ``make signoff: failed in`` and the
+failed parts (``views``, ``sign-off``, ``own_checks``). A line that starts with ``FAIL`` is a failure on the design.
+A bad case's expected failure is printed behind ``bad case, failing as required``, with the name of its log, and an
+operand hold copy's behind ``bad copy, failing as required``; the logs of the bad cases hold their whole output, with
+its ``FAIL`` lines.

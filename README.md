@@ -65,6 +65,21 @@ table port, whose refusal counter adds four flops on the ungated clock with thei
 in the clock buffers of other ungated flops, which the tree builder placed differently
 ([runs/28_release_1_5_record.rst](runs/28_release_1_5_record.rst)).
 
+`make signoff` on release 1.5 exits with status 2 on that one miss. The sign-off command passes, the views and every
+other own check pass, and the output ends with `own checks: status 1, failed in power` (from `FAIL  idle 1.176 mW,
+at most 1.085 mW`) and `make signoff: failed in own_checks`. Run 31, `make signoff` on a clean clone of 4cf8e8c with
+an empty build folder on another machine, rebuilt the same signed database (MD5 sum equal to run 28's), gave
+SIGNOFF PASS with all 862 DRC rules, and failed its own checks in `power` alone
+([runs/31_signoff_clean.rst](runs/31_signoff_clean.rst)). Run 32 ran `make signoff` with the present own checks on
+that database ([runs/32_own_checks_output.rst](runs/32_own_checks_output.rst)).
+
+A line of the output that starts with `FAIL` is a failure on the design. Each own check also runs on a bad input of
+its own, which must fail: its expected failure is printed behind `bad case, failing as required` with the name of
+its log (for example the clock report's `FAIL  clk mean register arrival 4.124 ns` on a database whose `clk` tree
+starts with delay cells, and the region check's `association: FAIL: tb.s_axi_bready differs first` on a copy whose
+search region drops `results_done` from its enable), and each operand hold copy's behind `bad copy, failing as
+required`. The bad cases' logs hold their whole output, with its `FAIL` and `N passed, 1 failed` lines.
+
 ## Release 1.4
 
 Release 1.4's figures below are runs 25's to 27's; its database is superseded by release 1.5's.
@@ -354,13 +369,18 @@ pulses against table accesses, which fail on release 1.4's RTL and pass on 1.5's
 design review S6, verification), the two flow repairs that the new layout needed (a hold delay cell ahead of an
 SRAM input's edge buffer, the third ECO round), run 28's whole run with its views and `runs/signoff.csv`, and run
 29's release run on d04e187 and run 30's from an empty build folder, both with SIGNOFF PASS. The own checks of runs 28 and 29 ended with status 1 on one item,
-the power script's release 1.2 goal for idle (open below); every other part passed.
+the power script's release 1.2 goal for idle (open below); every other part passed. Run 31 repeated `make signoff`
+from a clean clone of 4cf8e8c on another machine, with the same signed database, SIGNOFF PASS and the same one
+failing part, and run 32 gave the own checks' present output on that database.
 
 Open:
 - idle power is 1.176 mW (10.1% of full load, within the specification's 15%), above the 1.085 mW of release 1.1
-  that the power script holds as a release 1.2 goal, so `make power` and the own checks fail on release 1.5. The
-  table port's refusal counter runs on the ungated clock; gating it once it is full, and a clock tree that keeps
-  release 1.4's buffers for the other ungated flops, would be the next layout's work;
+  that the power script holds as a release 1.2 goal, so `make power`, the own checks and `make signoff` fail on
+  release 1.5 (runs 28 to 32). Of the idle run's 1.176 mW, 0.822 mW is the clock tree that runs in every cycle and
+  0.348 mW the ungated flops (run 31). The table port's refusal counter runs on the ungated clock; gating it once it
+  is full, or counting to seven in three flops (release 1.4 had three), would take about 0.05 mW off (the make breakdown
+  comparison of run 28's record), short of the 0.091 mW needed. Meeting the goal needs that change to the RTL, a
+  new layout, and clock buffers for the other ungated flops back near release 1.4's;
 - the table port's refusal up to the sixth `clk` edge after `core_up` rises rests on `aclk` being `clk` divided by
   two with aligned edges (a requirement of the integration notes) and on a bound that allows one late sample of the
   fall by the `core_up` copy. Neither the bench nor the random probe of run 28's record simulates metastability,
@@ -432,7 +452,8 @@ model. The flow runs with 8 threads.
 | `make picture` | the layout picture of the signed-off database in `runs/` |
 | `make check_floorplan` | holds the placed database to the floorplan and scan targets |
 | `make netsim`, `make netsim_cases` | scan shift, four-state reset and latency simulations of a netlist (`NETLIST`, default the final one), and their bad cases |
-| `make signoff` | the back end of the source as it now is to GDS, the views, the sign-off command and our own scripts; every part runs, and it fails if any failed (release 1.5, runs 28 to 30) |
+| `make signoff` | the back end of the source as it now is to GDS, the views, the sign-off command and our own scripts; every part runs, and it fails if any failed, its last line naming the failed parts (release 1.5: `own_checks`, on the idle goal; runs 28 to 32) |
+| `make own_checks` | our own scripts on the signed database and netlist, each part with its bad case in a make of its own; ends with `own checks: status 0`, or with status 1 and the failed parts |
 | `make signed` | checks the routed design's timing and electrical bars and runs the ECO if one is missed, its second round if the first still misses one, and its third if the second does; the signed-off database goes to `build/flow/results/ihp-sg13g2/jute_rsp/signed` |
 | `make eco`, `make eco2`, `make eco3` | the incremental ECO on the routed database (repair, then reroute of the changed nets only), finished as flow variant `eco`; its second round on that result (a delay cell ahead of each fast-corner hold miss on the routed parasitics first), as `eco2`; and a third on that, with 0.05 ns of setup margin, as `eco3` |
 | `make views`, `make views_cases` | the hand-off views of the routed database (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC of each mode and the SoC's side) into `build/views`, and their bad cases |
