@@ -327,3 +327,25 @@ excluded. Records of each run are beside this file.
      - clean (590 rules)
      - 735,612
      - 30_release_1_5_clean.rst
+   * - 31
+     - 4cf8e8c
+     - ``make signoff`` from a clean clone and an empty build folder on another machine: the same signed database
+       as run 28, SIGNOFF PASS; own checks status 1 on the idle goal alone, every other ``FAIL`` line a bad case's
+     - +0.143
+     - 0
+     - +0.030
+     - 0
+     - clean (862 rules)
+     - 735,612
+     - 31_signoff_clean.rst
+   * - 32
+     - ecb5f35
+     - ``make -o signed signoff`` on run 31's signed database with the present own checks: each part in a make of
+       its own, bad cases printed as such, the last lines naming the failed parts
+     - +0.143
+     - 0
+     - +0.030
+     - 0
+     - clean (862 rules)
+     - 735,612
+     - 32_own_checks_output.rst
