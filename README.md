@@ -65,9 +65,10 @@ table port, whose refusal counter adds four flops on the ungated clock with thei
 in the clock buffers of other ungated flops, which the tree builder placed differently
 ([runs/28_release_1_5_record.rst](runs/28_release_1_5_record.rst)).
 
-`make signoff` on release 1.5 exits with status 2 on that one miss. The sign-off command passes, the views and every
-other own check pass, and the output ends with `own checks: status 1, failed in power` (from `FAIL  idle 1.176 mW,
-at most 1.085 mW`) and `make signoff: failed in own_checks`. Run 31, `make signoff` on a clean clone of 4cf8e8c with
+`make signoff` on release 1.5 exits with status 2 on that one miss, which stands under the key `power` in
+`signoff/pending`. Release 1.5 is not signed off while that row stands. The sign-off command passes, the views and
+every other own check pass, and the output ends with `own checks: status 1, failed in power` (from `FAIL  idle 1.176
+mW, at most 1.085 mW`) and `make signoff: failed in own_checks`. Run 31, `make signoff` on a clean clone of 4cf8e8c with
 an empty build folder on another machine, rebuilt the same signed database (MD5 sum equal to run 28's), gave
 SIGNOFF PASS with all 862 DRC rules, and failed its own checks in `power` alone
 ([runs/31_signoff_clean.rst](runs/31_signoff_clean.rst)). Run 32 ran `make signoff` with the present own checks on
@@ -364,8 +365,8 @@ floorplan check's new bad case, run 25's whole run from an empty build folder wi
 run 26's release run on 7e6d962 with SIGNOFF PASS and own checks status 0, and run 27, the same release run from an
 empty build folder, with SIGNOFF PASS and own checks status 0 on the same database.
 
-Release 1.5 is closed with runs 28 to 30: the table port repair (ffa4746), the `reset_core` run's 730 `rst_n`
-pulses against table accesses, which fail on release 1.4's RTL and pass on 1.5's, the documents (interface, plan,
+Release 1.5 is closed, except for the idle goal, with runs 28 to 30: the table port repair (ffa4746), the
+`reset_core` run's 730 `rst_n` pulses against table accesses, which fail on release 1.4's RTL and pass on 1.5's, the documents (interface, plan,
 design review S6, verification), the two flow repairs that the new layout needed (a hold delay cell ahead of an
 SRAM input's edge buffer, the third ECO round), run 28's whole run with its views and `runs/signoff.csv`, and run
 29's release run on d04e187 and run 30's from an empty build folder, both with SIGNOFF PASS. The own checks of runs 28 and 29 ended with status 1 on one item,
@@ -376,8 +377,8 @@ failing part, and run 32 gave the own checks' present output on that database.
 Open:
 - idle power is 1.176 mW (10.1% of full load, within the specification's 15%), above the 1.085 mW of release 1.1
   that the power script holds as a release 1.2 goal, so `make power`, the own checks and `make signoff` fail on
-  release 1.5 (runs 28 to 32). Of the idle run's 1.176 mW, 0.822 mW is the clock tree that runs in every cycle and
-  0.348 mW the ungated flops (run 31). The table port's refusal counter runs on the ungated clock; gating it once it
+  release 1.5 (runs 28 to 32). The miss is the row `power` of `signoff/pending`. Of the idle run's 1.176 mW,
+  0.822 mW is the clock tree that runs in every cycle and 0.348 mW the ungated flops (run 31). The table port's refusal counter runs on the ungated clock; gating it once it
   is full, or counting to seven in three flops (release 1.4 had three), would take about 0.05 mW off (the make breakdown
   comparison of run 28's record), short of the 0.091 mW needed. Meeting the goal needs that change to the RTL, a
   new layout, and clock buffers for the other ungated flops back near release 1.4's;
