@@ -5,12 +5,13 @@ Integration notes
 and the vital-sign processor sit to the east, and the fabric is to the north. This document gives what the SoC must
 provide, what it receives, and how the hand-off views are built and checked.
 
-Release 1.2's own figures are in the README (section Release 1.2, run 19): at the slow corner its mean register
-arrival is 3.118 ns for ``clk`` and 3.562 ns for ``aclk``, and its standard cells draw 11.548 mW at full load.
-Figures marked *run 12* are release 1.0's and were not measured again for 1.2. They come from run 12, the ``make
-signoff`` on a clean checkout of commit 43b1269 whose ECO'd database was signed off as release 1.0 (see the
-README). Figures marked *run 07* come from run 07 (commit 4615570) and were not measured again: they rest on the
-abstract LEF alone, and run 12's abstract is byte for byte the one of run 07 that ``views/`` holds.
+Release 1.5's own figures are in the README (section Release 1.5, run 28): at the slow corner its mean register
+arrival is 2.962 ns for ``clk`` and 3.626 ns for ``aclk``, and its standard cells draw 11.689 mW at full load.
+Figures marked *run 12* are release 1.0's. They come from run 12, the ``make signoff`` on a clean checkout of commit
+43b1269 whose ECO'd database was signed off as release 1.0 (see the README), and the README's tables give a later
+release's value where one was measured again. Figures marked *run 07* come from run 07 (commit 4615570) and were
+not measured again: they rest on the abstract LEF alone, and run 12's abstract is byte for byte the one of run 07
+that ``views/`` holds.
 
 Outline and pins
 ----------------
@@ -257,11 +258,11 @@ them from ``build/views`` and commit them with that run. The sign-off command's 
 committed files with the built ones, so a stale copy fails. The GDS, netlist, SPEF and SDC files are handed over
 from ``build/views`` and are not committed.
 
-The committed copies are those of release 1.2, built by ``make signoff`` in run 19 (commit 87533cb) from its signed
-database. Release 1.2 lays out release 1.1's source anew on the same outline and pins: its LEF is byte for byte equal
-to 1.1's and 1.0's, so the SoC integrates any of the three releases the same way, with that release's GDS, netlist,
-SPEF and Liberty models. Software tells 1.0 from the later two by ``ID[15:8]`` (version 1 or 2); 1.1 and 1.2 have
-the same function and registers. Release 1.1's views stay rebuildable from its commit f737dda.
+The committed copies are those of release 1.5, built by ``make signoff`` in run 28 from its signed database and
+committed in d04e187. Releases 1.2 to 1.5 are each laid out anew on the same outline and pins, and the LEF is byte
+for byte equal from 1.0 to 1.5, so the SoC integrates any release the same way, with that release's GDS, netlist,
+SPEF and Liberty models. In ``ID[15:8]`` release 1.0 reads version 1, and releases 1.1 to 1.5 read version 2.
+Release 1.1's views stay rebuildable from its commit f737dda.
 
 How the views are made
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -437,7 +437,8 @@ With ``aresetn`` alone asserted, every AXI output and ``irq`` is held at 0 from 
 reset. The rest of the bus side takes the reset only at ``aclk`` edges, and the registers return to their reset
 values at the third rising ``aclk`` edge after the fall (the fourth when ``aresetn`` falls within a flop's setup time
 of an edge), even when ``aresetn`` has risen again before that edge. An access in progress as ``aresetn`` falls gets
-no answer. A register write in progress may take effect before the registers reset, and a table access in progress
+no answer. An access counts as in progress from the cycle in which its ready is high, also when ``aresetn`` falls in
+that cycle. A register write in progress may take effect before the registers reset, and a table access in progress
 may or may not have been carried out in the core. The core finishes a frame in progress, including its search and
 records, with its own copy of the configuration. Once ``CTRL.ENABLE`` has reset to 0 it accepts no frame.
 ``IRQ_STATUS`` is held in reset from the fall of ``aresetn`` up to and including the fourth rising ``aclk`` edge
