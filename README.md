@@ -467,5 +467,5 @@ model. The flow runs with 8 threads.
 `build/` may be a link to a cache folder; everything in it is rebuilt from committed files.
 
 `.ci/run` (`make ci`) passed in 15.6 minutes on a clean clone of 14b5ee4 with an empty `HOME`, beside the RTL
-checks of run 15, in 19.4 minutes on b1ab82e (the same code, with run 15's record), and in 19.6 minutes on ab76889, with 1.1's RTL and bench. On 8b9fa12 (release 1.2's documents and views) it passed in 9.0 minutes, niced beside a whole run. On b0e8559 (release 1.4's records) it passed in 10.9 minutes, beside run 27's own checks, on f8479e2 (release 1.5's RTL, bench and flow) in 12.8 minutes, niced beside run 28's sign-off, on 7cd7170 in 11.2 minutes, and on 70fd19c (the own checks' present output) in 8.9 minutes, niced beside run 32. Release 1.1's CI, which also ran the
+checks of run 15, in 19.4 minutes on b1ab82e (the same code, with run 15's record), and in 19.6 minutes on ab76889, with 1.1's RTL and bench. On 8b9fa12 (release 1.2's documents and views) it passed in 9.0 minutes, niced beside a whole run. On b0e8559 (release 1.4's records) it passed in 10.9 minutes, beside run 27's own checks, on f8479e2 (release 1.5's RTL, bench and flow) in 12.8 minutes, niced beside run 28's sign-off, on 7cd7170 in 11.2 minutes, on 70fd19c (the own checks' present output) in 8.9 minutes, niced beside run 32, and on 6e266a7 (the pending row `power`) in 9.4 minutes. Release 1.1's CI, which also ran the
 patched copy's front end, took 19.5 minutes on f737dda. The mutants (about 5 minutes) run beside placement.
